@@ -1,0 +1,128 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+=======================
+Design review findings
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second reading added cases 13 and 14. Each finding
+below was fixed in the plan, and the last column names the test or run that
+covers it. Figures marked as estimates are hand calculations, not runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Reset with a lane idle: its gate is closed, so flops behind it keep their
+       power-up state and the lane reports busy or offers a stale word.
+     - high
+     - Every clock gate is held open by its reset stage while reset is
+       asserted. The minimum reset length counts the gate enable registers.
+     - Testbench run ``reset``; gate-level runs from random and all-ones
+       starts; the four-state run
+   * - 2
+     - A divider that is never reset leaves ``reg_clk`` and ``reg_clk_phase`` at
+       X in four-state simulation and at a random phase in silicon.
+     - high
+     - The divider is reset to a fixed value with its gate open, so
+       ``reg_clk`` runs at the core rate in reset and divides from a known
+       phase after it.
+     - Testbench run ``reset`` (phase and first access); the four-state run
+   * - 3
+     - N = 1: the next forward or output pass reads crossing 0 before the
+       update has written it, and gets the old charge, or X.
+     - high
+     - A pass that reads crossings after an update waits until each update
+       write has been issued.
+     - Testbench runs ``hazard`` and ``random`` (N = 1 and 2 at 16
+       iterations); the lane SRAM model's X on a same-address read and write
+   * - 4
+     - The packer filtered a slice with a threshold written after its dispatch.
+     - medium
+     - The lane copies the threshold at dispatch and compares in its own output
+       pass.
+     - Testbench run ``config`` (threshold written during an output pass)
+   * - 5
+     - A one-cycle event falls between ``reg_clk`` edges and is lost, or a write
+       strobe lasting two core cycles clears a counter twice.
+     - medium
+     - Counters and sticky bits live on ``core_clk`` and are read as levels.
+       Each write reaches the core as a one-cycle pulse.
+     - Testbench runs ``random`` and ``malformed`` (counter values)
+   * - 6
+     - Two slots in one staging SRAM: a dispatch read and an ingest write meet
+       on one port, and a stretched load leaves 11 cycles of budget.
+     - medium
+     - Slots alternate between the SRAMs, dispatch wins and ingest waits with
+       ``s_axis_tready`` low.
+     - Testbench run ``workload`` (``bench_slice_cycles``)
+   * - 7
+     - A stage gated by its own valid loses a word under back-pressure, and a
+       gated valid flop repeats the trailer.
+     - medium
+     - A back-pressured stage is gated by its load condition, and no valid flop
+       sits behind its own stage gate.
+     - Testbench run ``random`` (result back-pressure)
+   * - 8
+     - Empty regions (N = 0) were dropped as malformed or sent to a lane.
+     - medium
+     - N = 0 is legal and is answered by a trailer alone, in order, without a
+       lane.
+     - Testbench runs ``random`` and ``malformed``
+   * - 9
+     - Port registers near the root arrive 150 to 250 ps before the mean of
+       flops two gates deep (estimate), against a bar of 47 ps.
+     - medium
+     - The tree balances gated and ungated branches, and the flow reports
+       port-register skew after the tree.
+     - Clock-tree stage report; sign-off ``clocks`` check (not run yet)
+   * - 10
+     - The IR budget counted only the added macro power, not the Liberty's
+       2.9 mW for each free-running SRAM clock pin (about 40 mW for six
+       macros).
+     - medium
+     - Each SRAM clock pin is gated by its access, and each SRAM gets a macro
+       grid with dense M5 and M6 straps.
+     - Sign-off ``power`` and ``ir`` checks (not run yet)
+   * - 11
+     - SLVT on entry flops and an ungated configuration pipeline put idle power
+       at 10 to 15% of full load (estimate).
+     - medium
+     - Entry flops stay RVT or LVT. The configuration pipeline loads only on a
+       write. The idle budget is itemized in the specification.
+     - Power-ratio script on the ``idle``, ``onelane`` and ``workload`` runs
+       (not run yet)
+   * - 12
+     - Three lanes would need an idle ratio within 10% to meet the one-lane
+       target of 40%.
+     - medium
+     - The lane count is chosen on power as well as size, and stays at four.
+     - Power-ratio script at four lanes (not run yet)
+   * - 13
+     - One full slice then four empty ones: the empty slices wait in the four
+       slot descriptors, ``s_axis_tready`` stays low, and three lanes idle, so
+       full slices retire once per about 4,100 cycles.
+     - high
+     - Accepted slices wait in a 32-entry order queue in the packer, and an
+       empty slice takes no slot.
+     - Testbench run ``mixed``
+   * - 14
+     - The register file leaves reset one stage before the divider, and sees
+       two ``reg_clk`` edges 941 ps apart, so its first access is timed at
+       half the period that sign-off assumes.
+     - high
+     - The divider is released first, and the register file two core cycles
+       later, at a ``reg_clk`` edge.
+     - RTL assertion on ``reg_clk`` edge spacing; testbench run ``reset``
+       (first accepted access at E0 + 5)

@@ -1,0 +1,350 @@
+.. ============================================================================
+.. specification.rst : Griselinia-CS block specification
+.. ============================================================================
+
+=================================
+Griselinia-CS block specification
+=================================
+
+1 Design
+========
+
+Griselinia-CS is the charge solver of the liquid-argon TPC readout ASIC. For one
+time slice of one detector region it takes the charge measured on 32 wire
+groups of each of the three planes (U, V and W) and the candidate crossings that
+the upstream cell builder forms from them. It finds the non-negative charge at
+each crossing by L1-regularized least squares, run as a fixed number of
+projected gradient iterations. Four region lanes each solve one slice at a time.
+The ASIC carries eight instances of the block, one per anode-plane face, and
+each is hardened flat in ASAP7 at 1.0625 GHz (941 ps).
+
+The ports, word layouts, register map, reset behaviour and the outcome of every
+meeting of requests are given in the Griselinia-CS interface datasheet. This
+document gives the structure, the budgets and the implementation plan.
+
+The names below are used by the sign-off limits and are kept exactly.
+
+=======================================  ==========================================
+Item                                     Name
+=======================================  ==========================================
+Level (top module, sign-off name)        ``griselinia_cs``, one flat level
+Core clock                               ``core_clk`` on port ``clk``, 941 ps
+Register clock                           ``reg_clk``, generated, 1,882 ps, ``func`` only
+Modes                                    ``func``, ``shift`` (scan shift at 100 MHz)
+Port prefixes                            ``s_axis_``, ``m_axis_``, ``s_axil_``, ``scan_``
+Sizing parameter                         ``LANES``, 4
+=======================================  ==========================================
+
+2 Data flow
+===========
+
+A slice enters on the south edge as a header, 32 group words and N crossing
+words. The slice ingest unit checks it and writes the group and crossing words
+into one of four slots in the two staging SRAMs. A slice with N = 0, the commonest
+case, takes no slot and goes straight into the order queue of the output
+packer. A complete slot is dispatched in acceptance order to the lowest-numbered
+free lane, which copies the configuration, loads the 32 + N words into its own
+SRAM and solves the slice. After the last iteration the lane offers the
+crossings above its copy of the threshold to the output packer, which sends
+the results and a trailer for each slice, in acceptance order, on the north
+edge.
+
+3 Clocks, reset and modes
+=========================
+
+3.1 Clocks
+----------
+
+``core_clk`` runs every unit. ``reg_clk`` is ``core_clk`` passed by an
+integrated clock gate in every second cycle, so it is a divide-by-two with a
+25% duty cycle that shares the core tree. It is declared on the gate's output
+pin with ``create_generated_clock -edges {1 2 5}``. Paths between the two
+clocks are single-cycle paths of the core clock, so the block has no
+asynchronous crossing. ``reg_clk_phase`` is a registered copy of the divider
+state, from which a bus master and the testbench find the ``reg_clk`` edges.
+
+3.2 Reset
+---------
+
+``rst_n`` is synchronous to ``core_clk``. It is registered at the west edge and
+distributed through a pipelined reset tree with one stage for each lane pair.
+Every flop is reset synchronously, so every clock gate, the divider's included,
+is held open by its reset stage while reset is asserted. The divider state is
+reset to a fixed value, so ``reg_clk`` runs at the core rate during reset and
+divides from a known phase afterwards. The register file is released two core
+cycles after the divider, at a ``reg_clk`` edge, so that it never sees two
+``reg_clk`` edges one core cycle apart out of reset. An assertion in the RTL
+checks this in every simulation.
+
+The minimum reset length of 16 core cycles covers the three stages of the reset
+tree, one cycle for the clock gates' enable registers, the register clock,
+which runs at the core rate in reset, and the deepest handshake pipeline, with
+a margin of more than half. The exact timing after reset is in the interface
+datasheet, section 6.
+
+3.3 Modes
+---------
+
+The block has two modes, each with its own constraint file.
+
+=========  =============  ===============  ================================================
+Mode       ``core_clk``   ``reg_clk``      ``scan_en``
+=========  =============  ===============  ================================================
+func       941 ps         1,882 ps         held at 0 by case analysis
+shift      10 ns          not defined      free; every clock gate is held open by it
+=========  =============  ===============  ================================================
+
+In ``shift`` every clock gate passes the clock, so all flops shift on one clock
+and no lockup latch is needed.
+
+4 Units
+=======
+
+The block contains the units below. The cell figures in the second to last
+column are the requirements' estimates.
+
+========================  ===========================================================  ======================  ===========  =========
+Unit (module)             Function                                                     Memories                Cells (est.) Cells
+========================  ===========================================================  ======================  ===========  =========
+``slice_ingest``          Receiver with skid buffer, header and length checks,         two ``sram_sp_256x64``  block level  --
+                          four slot descriptors, staging writes, dispatch
+``region_lane`` (x 4)     Sequencer, lane SRAM, three accumulator files, three weight  one ``sram_1r1w_128x64`` 12,000 each  --
+                          multipliers, update datapath, output pass
+``output_packer``         Order queue, trailers for empty slices, lane result          none                    block level  --
+                          collection, result formatting, transmitter
+``register_file``         AXI4-Lite slave on ``reg_clk``, configuration, status,       none                    block level  --
+                          counters, distribution pipeline
+``clock_divider``,        Register clock gate and phase, reset pipeline                none                    block level  --
+``reset_tree``
+========================  ===========================================================  ======================  ===========  =========
+
+SRAMs and clock gates are instantiated only through the wrappers
+``sram_sp_256x64``, ``sram_1r1w_128x64`` and ``clock_gate``.
+
+5 Lane
+======
+
+5.1 Storage
+-----------
+
+The lane SRAM holds crossing word c at address c (0 to 95) and group word g at
+address 96 + g. Each accumulator file holds 32 entries of 20 bits as flops, one
+file for each plane. Each entry's 20 flops sit behind their own clock gate,
+enabled by a registered one-hot entry select.
+
+5.2 Passes
+----------
+
+Each iteration runs three passes, as defined in section 4 of the interface
+datasheet.
+
+1. Forward. The files are cleared in a turnaround cycle, with every entry gate
+   open, and each crossing then adds its charge to entry ``idx[p]`` of file p.
+   The add is a one-cycle loop (read the entry, add, saturate, write back), so
+   consecutive crossings on one group see each other's update.
+2. Residual. For each group and each plane in parallel, the weighted difference
+   replaces the accumulator entry. The three 5 x 20-bit multipliers have operand
+   isolation, so their inputs are held at zero outside this pass.
+3. Update. For each crossing the three residuals are read, summed, shifted with
+   rounding, reduced by the regularization constant, added to the charge and
+   clamped. The new charge is written to the same address on the write port.
+
+After the last iteration an output pass reads the crossings and offers those
+above the lane's copy of the threshold to the packer.
+
+A pass that reads crossings after an update pass waits until the update's
+write of each crossing has been issued, so a small slice (N = 1 or 2) never
+reads a stale charge. The gap is the larger of the turnaround and the update
+latency less N plus one. The lane never reads and writes one SRAM address in
+the same cycle, and the SRAM model returns X if it does.
+
+6 Cycle budget
+==============
+
+A lane must finish a full slice (96 crossings, 16 iterations) in at most 4,100
+cycles, load and output included, so that four lanes retire one slice every
+1,025 cycles. Each pass issues its SRAM reads while the previous pass drains,
+which leaves at most three idle cycles between passes. Staging slots alternate
+between the two staging SRAMs, and a dispatch read has priority over an ingest
+write, so a load is never stretched. The budget is derived below.
+
+=======================================================================  ==========================
+Phase                                                                    Cycles
+=======================================================================  ==========================
+Load from staging (32 group and 96 crossing words, 4 of latency)         132
+16 iterations of forward (96), residual (32) and update (96), 3 turnaround cycles each   16 x 233 = 3,728
+Output pass (96 crossings and the done beat, 4 of latency)               101
+Total, against 4,100                                                     3,961 (3.4% margin)
+=======================================================================  ==========================
+
+The order queue holds 32 slices, so a stream of one full slice and four empty
+ones (129 + 4 x 33 = 261 input cycles a group) keeps four lanes and a waiting
+slot busy: 5 full slices with their 20 empty ones take 25 entries.
+
+7 Memories
+==========
+
+The six macros are the ASAP7 platform's abstracts. Their Liberty is typical
+only, at 0.7 V, so every SRAM timing figure is an estimate and carries a 10%
+derate. The project writes its own behavioural model of each, with the LEF's
+pins.
+
+==========================  =======================  ==============  ====================================  ==================
+Instance                    Macro                    Size (um)       Ports                                 Power for IR drop
+==========================  =======================  ==============  ====================================  ==================
+Staging A and B             ``fakeram_256x64``       16.72 x 42.00   one read or write a cycle             2.5 mW each
+Lane SRAM, one a lane       ``fakeregfile_128x64``   8.36 x 33.60    one read and one write a cycle        1.5 mW each
+==========================  =======================  ==============  ====================================  ==================
+
+Every macro pin lies on M4 along the macro's left edge, so a macro is placed R0
+or MY with its pin edge facing the logic that uses it. Each SRAM clock pin sits
+behind its own clock gate, enabled by that port's access, because the Liberty
+charges about 2.9 mW for each clock pin toggling at 1.0625 GHz.
+
+8 Floorplan
+===========
+
+The outline is 5:1, with the long edges against the cell builder (south) and
+the clustering block (north). Rows run along the long edge.
+
+::
+
+   north: m_axis_* (centre)
+   +------+----------+----------+-----------------------+----------+----------+
+   | regs | lane 0   | lane 1   |    output packer      | lane 2   | lane 3   |
+   | AXIL | [L0 RAM] | [L1 RAM] | [STG A] ingest [STG B]| [L2 RAM] | [L3 RAM] | scan
+   +------+----------+----------+-----------------------+----------+----------+
+   west: s_axil_*, rst_n, reg_clk_phase     south: s_axis_*, clk (centre)     east: scan_*
+
+The staging SRAMs sit flush with the south edge either side of the slice-input
+pin field, facing the ingest logic between them. The packer sits above the
+ingest at the centre of the north edge. Lanes 0 and 1 lie west of the centre
+and lanes 2 and 3 east, each lane SRAM flush with the die edge inside its lane's
+column and facing that lane's logic. Staging reads reach the far lanes through
+a dispatch bus with one pipeline register at each lane pair, and lane results
+return the same way. Configuration leaves the west edge through two pipeline
+registers, loaded only when a register is written.
+
+9 Clock tree, power grid and power
+==================================
+
+9.1 Clock tree
+--------------
+
+The clock enters at the south centre. The tree has a trunk along the strip with
+one lane gate at each lane's centre. Trunk nets use a double-width,
+double-spacing rule on M5 and M6. SRAM clock pins join the register tree of
+their lane. Registers on port paths must arrive within 30 ps of the mean clock
+arrival at every corner, although most flops sit two gates deep, so the tree
+balances gated and ungated branches and the flow reports port-register skew
+after the tree.
+
+9.2 Power grid
+--------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
+straps, with the block's VDD and VSS pins on M9. Signals route on M1 to M7
+only. Each SRAM gets a macro grid with dense M5 and M6 straps. Static IR drop
+on each rail stays within 3% at the workload's power, counted as the Liberty
+power with 1.5 mW added for each ``fakeregfile_128x64`` and 2.5 mW for each
+``fakeram_256x64``.
+
+9.3 Power and threshold voltage
+-------------------------------
+
+RVT is the default flavour for flops, clock buffers and logic. LVT is used
+where timing needs it, and SLVT only on logic where LVT cannot close, never on
+the accumulator entry flops, and on at most 35% of cells.
+
+Standard-cell power at the typical corner must stay within 15% of full load at
+idle (clock running, no slice) and within 40% with one lane of four busy. The
+one-lane ratio is about I + (1 - I)/4 for an idle ratio I, so four lanes need I
+within 20% and three would need it within 10%. The idle budget below is an
+estimate against a full load of about 5 mW.
+
+=============================================================  =================
+Idle contribution                                              Budget (est.)
+=============================================================  =================
+Clock trunk and lane-gate inputs                               0.25 mW
+Ungated flops (valid bits, reset stages, divider, handshakes)  0.10 mW
+Register clock and its gate                                    0.05 mW
+Leakage, RVT and LVT                                           0.20 mW
+Leakage, SLVT                                                  0.10 mW
+Total, against 0.75 mW (15%)                                   0.70 mW
+=============================================================  =================
+
+Lane-level gates, per-entry accumulator gates, pipeline gates and register
+gates by write strobe put at least 90% of flops behind clock gates. A pipeline
+stage that can be back-pressured is gated by its load condition (valid in and
+ready), and no valid flop sits behind its own stage gate.
+
+10 Test
+=======
+
+Scan uses eight chains of mux-D flops, swapped in after the floorplan and
+stitched by location after the first global placement. The ASAP7 scan flop has
+only an inverted output, so the chains invert. Every clock gate's test enable
+is ``scan_en``, which gets its own buffer tree. Chains differ in length by at
+most one flop.
+
+11 Constraints
+==============
+
+The constraints are written by clock and interface, one file for each mode, in
+ps. Port budgets count from the mean clock arrival at the registers. Every
+clock has 28 ps setup and 8 ps hold uncertainty, and every cell and net 5%
+derate early and late (10% on the SRAMs, whose views are typical only). The
+port budgets are given below.
+
+==============================  =====  =================  ==================  ====================  ======
+Ports                           Mode   Input delay (max)  Output delay (max)  Driver                Load
+==============================  =====  =================  ==================  ====================  ======
+``s_axis_*``                    func   360 ps             360 ps              BUFx4_ASAP7_75t_R     5 fF
+``m_axis_*``                    func   330 ps             330 ps              BUFx4_ASAP7_75t_R     5 fF
+``s_axil_*``, to ``reg_clk``    func   850 ps             850 ps              BUFx4_ASAP7_75t_R     10 fF
+all others                      func   50%                50%                 BUFx4_ASAP7_75t_R     10 fF
+all                             shift  30%                30%                 BUFx4_ASAP7_75t_R     10 fF
+==============================  =====  =================  ==================  ====================  ======
+
+Every minimum delay is 0. Timing is signed off at SS (0.63 V, 100 C) for setup
+and at SS and FF for hold. The block is flat, so the sign-off timing is its
+flat timing.
+
+12 Verification
+===============
+
+The bit-exact Python reference model of the repository comes first. It
+generates the slice vectors that the self-checking SystemVerilog testbench
+reads. The testbench is written from the interface datasheet and this
+specification, not from the RTL, and each run ends with a verdict line. Its
+runs are listed below.
+
+=============  ================================================================================
+Run            Purpose
+=============  ================================================================================
+workload       All lanes busy with full slices at 16 iterations. Prints ``FIGURE slice_cycles``,
+               ``FIGURE slice_interval_cycles`` and ``FIGURE lanes``, and gives the activity for power
+mixed          One full slice and four empty ones, repeated, at full throughput
+random         Random slices, mostly empty, some with N = 1 and 2, with stream gaps and back-pressure
+config         Iterations, shift and constant extremes, threshold written during an output pass,
+               register access rules
+malformed      Slices too long, too short or over-counted, with counters and the sticky bit
+reset          Resets in mid-traffic and at the minimum length, an access in the first cycle after
+               each reset, and resets in each cycle of a register transfer
+hazard         Accumulator hazards, saturation, and N = 1 and 2 at 16 iterations
+idle           Clock running with no slice
+onelane        One lane busy, the others idle
+=============  ================================================================================
+
+The sign-off limits hold ``bench_slice_cycles`` and
+``bench_slice_interval_cycles * bench_lanes`` to at most 4,100.
+
+13 Flow
+=======
+
+The flow is the project's own Tcl, one script for each stage, each saving a
+checkpoint: synthesis, floorplan (outline, macros, pins, taps, grid), scan
+swap, placement with scan stitching, clock tree, routing, ECO, and finishing
+(fill, GDS, views). Make drives it and Python does the analysis. The tools that
+run each step, with their versions, are listed in the tool notes of the
+repository.

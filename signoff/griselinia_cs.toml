@@ -1,0 +1,55 @@
+# ============================================================================
+# griselinia_cs.toml : sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/griselinia_cs.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/griselinia_cs.v"
+def   = "build/flow/final/griselinia_cs.def"
+gds   = "build/flow/final/griselinia_cs.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp*", "s_axil_rresp*"]
+reason = "every register access is answered OKAY, as the interface datasheet states"
