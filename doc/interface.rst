@@ -111,7 +111,8 @@ Bits       Field        Meaning
 the order queue is full, while no slot is free for a slice with N above 0, and
 while a lane load reads the staging SRAM that the next word must be written to.
 A slice that has started is always received to its end, whatever
-``CONTROL.enable`` does meanwhile.
+``CONTROL.enable`` does meanwhile. A write to ``CONTROL.enable`` takes effect
+no later than 8 core cycles after its write response.
 
 A slice with N = 0 takes no slot and never wakes a lane. It is entered in the
 order queue when its last word is accepted and is answered by a trailer alone,
@@ -120,9 +121,9 @@ in its turn.
 2.3 Malformed slices
 --------------------
 
-A slice is malformed when its count is above 96, when ``s_axis_tlast`` comes
-before word 33 + N (counting the header as word 0), or when word 33 + N has no
-``s_axis_tlast``. A malformed slice gives no result and no trailer, increments
+Counting the header as word 0, a well-formed slice ends at word 32 + N. A
+slice is malformed when its count is above 96, when ``s_axis_tlast`` comes
+before word 32 + N, or when word 32 + N has no ``s_axis_tlast``. A malformed slice gives no result and no trailer, increments
 ``MALFORMED``, and sets ``STATUS.malformed``. The words are consumed up to and
 including the next word with ``s_axis_tlast``; the word after it starts a new
 slice. A malformed slice never disturbs the slices before or after it.
@@ -224,8 +225,9 @@ Offset   Register             Access  Reset      Fields
 0x28     ``ID``               RO      see 5.2    [31:16] 0x4743, [15:8] version 0x01, [7:0] lane count
 =======  ===================  ======  =========  =================================================
 
-A write of 0 to ``ITERATIONS`` stores 1, and a write above 16 stores 16, so the
-register never holds an illegal count. The counters count modulo 2^32 and are
+The iteration count is taken from bits [4:0] of a write whose byte 0 strobe is
+set. A value of 0 stores 1, and values from 17 to 31 store 16, so the register
+never holds an illegal count. The counters count modulo 2^32 and are
 cleared by writing 1 to ``CONTROL.clear``. A count and a clear in the same core
 cycle leave the counter at 0.
 
@@ -239,7 +241,7 @@ Bits     Field               Access  Meaning
 =======  ==================  ======  ==========================================
 [3:0]    ``lane_busy``       RO      Lane l holds a slice (bit l)
 [4]      ``receiving``       RO      A slice has started and not ended
-[5]      ``pending``         RO      The order queue holds a slice
+[5]      ``pending``         RO      A slice is accepted and not retired
 [8]      ``malformed``       W1C     A malformed slice was dropped (sticky)
 =======  ==================  ======  ==========================================
 
