@@ -280,8 +280,10 @@ register clock and every handshake. It resets every flop of both clocks, and
 every clock gate is held open while its part of the block is in reset. There
 is no reset of one clock alone.
 
-Let E0 be the first ``core_clk`` edge at which ``rst_n`` is sampled high. The
-block then behaves as follows.
+Every ready and valid output is low from the third core edge at which
+``rst_n`` is sampled low until the times given below, and ``reg_clk_phase`` is
+high from the first such edge. Let E0 be the first ``core_clk`` edge at which
+``rst_n`` is sampled high. The block then behaves as follows.
 
 * ``reg_clk`` rises at every core edge while the block is in reset, including
   E0, then at E0 + 1 and every second core edge after it.

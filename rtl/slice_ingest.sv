@@ -1,0 +1,441 @@
+// ============================================================================
+// slice_ingest.sv : slice receiver, staging slots and lane dispatch
+// ============================================================================
+
+module slice_ingest #(
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [63:0]      s_axis_tdata,
+  input  logic             s_axis_tvalid,
+  input  logic             s_axis_tlast,
+  output logic             s_axis_tready,
+
+  input  logic             enable,
+
+  output logic             queue_push,
+  output logic [46:0]      queue_entry,
+  input  logic             queue_full,
+  input  logic             queue_nearly_full,
+  output logic             lane_push,
+  output logic [LANES-1:0] lane_push_select,
+  input  logic [LANES-1:0] lane_release,
+
+  output logic [LANES-1:0] dispatch_start,
+  output logic [LANES-1:0] dispatch_valid,
+  output logic [6:0]       dispatch_count,
+  output logic [63:0]      dispatch_data,
+
+  output logic [LANES-1:0] lane_busy,
+  output logic             receiving,
+  output logic             accepted_event,
+  output logic             malformed_event
+);
+
+  localparam logic [7:0] MAX_CROSSINGS = 8'd96;
+
+  // ---------------------------------------------------------------------------
+  // Port boundary
+  // ---------------------------------------------------------------------------
+
+  // The port tracks slice boundaries itself, so that no header is taken while
+  // the block is disabled even though words wait in the buffer behind it.
+  logic port_boundary;
+  logic port_boundary_next;
+
+  assign port_boundary_next = (s_axis_tvalid & s_axis_tready) ? s_axis_tlast : port_boundary;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_boundary <= 1'b1;
+    end else begin
+      port_boundary <= port_boundary_next;
+    end
+  end
+
+  assign receiving = ~port_boundary;
+
+  // ---------------------------------------------------------------------------
+  // Input buffer
+  // ---------------------------------------------------------------------------
+
+  logic        word_valid;
+  logic        word_ready;
+  logic        word_last;
+  logic [63:0] word_data;
+
+  stream_skid_buffer #(.WIDTH(65)) u_input_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .accept    (~(port_boundary_next & ~enable)),
+    .in_valid  (s_axis_tvalid),
+    .in_ready  (s_axis_tready),
+    .in_data   ({s_axis_tlast, s_axis_tdata}),
+    .out_valid (word_valid),
+    .out_ready (word_ready),
+    .out_data  ({word_last, word_data})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Slot state
+  // ---------------------------------------------------------------------------
+
+  // Slot k lies in staging SRAM k mod 2 at base 128 x (k div 2). Slots are
+  // filled and dispatched in ring order, so consecutive slices alternate SRAMs.
+  logic [3:0]  slot_full;
+  logic [1:0]  fill_slot;
+  logic [1:0]  dispatch_slot;
+  logic [6:0]  slot_count [4];
+  logic        commit;
+  logic        release_slot;
+
+  // ---------------------------------------------------------------------------
+  // Slice decode
+  // ---------------------------------------------------------------------------
+
+  logic        in_slice;
+  logic        dropping;
+  logic [7:0]  word_index;
+  logic [31:0] slice_id;
+  logic [7:0]  region_id;
+  logic [6:0]  crossing_count;
+  logic [7:0]  header_count;
+  logic        header_legal;
+  logic        header_blocked;
+  logic        write_needed;
+  logic        write_free;
+  logic        body_blocked;
+  logic        last_position;
+  logic        header_taken;
+  logic        body_taken;
+  logic        good_end;
+  logic        early_end;
+  logic        late_end;
+  logic        malformed_end;
+
+  assign header_count = word_data[47:40];
+  assign header_legal = header_count <= MAX_CROSSINGS;
+
+  // A legal header waits for a queue entry, and for a free slot unless N is 0.
+  // The entry of the slice before may still be on its way into the queue.
+  assign header_blocked = ~word_last & header_legal
+                        & (queue_full | (queue_nearly_full & queue_push)
+                           | (header_count != 8'd0 & slot_full[fill_slot]));
+
+  assign write_needed  = in_slice & ~dropping & crossing_count != 7'd0;
+  assign body_blocked  = write_needed & ~write_free;
+
+  assign word_ready = in_slice ? ~body_blocked : ~header_blocked;
+
+  assign header_taken = word_valid & word_ready & ~in_slice;
+  assign body_taken   = word_valid & word_ready & in_slice;
+
+  assign good_end  = body_taken & ~dropping & word_last & last_position;
+  assign early_end = body_taken & ~dropping & word_last & ~last_position;
+  assign late_end  = body_taken & ~dropping & ~word_last & last_position;
+
+  assign malformed_end = (header_taken & word_last)
+                       | early_end
+                       | (body_taken & dropping & word_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_slice <= 1'b0;
+      dropping <= 1'b0;
+    end else begin
+      if (header_taken) begin
+        in_slice <= ~word_last;
+        dropping <= ~word_last & ~header_legal;
+      end else if (body_taken) begin
+        in_slice <= ~word_last;
+        dropping <= ~word_last & (dropping | late_end);
+      end
+    end
+  end
+
+  // The last position is flagged one word ahead, to keep the compare off the
+  // path from the buffer to the staging write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_position <= 1'b0;
+    end else if (header_taken) begin
+      last_position <= 1'b0;
+    end else if (body_taken) begin
+      last_position <= word_index + 8'd1 == {1'b0, crossing_count} + 8'd32;
+    end
+  end
+
+  gated_register #(.WIDTH(8)) u_word_index (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .load     (header_taken | body_taken),
+    .data_in  (header_taken ? 8'd1 : word_index + 8'd1),
+    .data_out (word_index)
+  );
+
+  gated_register #(.WIDTH(47)) u_header (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .load     (header_taken),
+    .data_in  ({word_data[31:0], word_data[39:32], header_count[6:0]}),
+    .data_out ({slice_id, region_id, crossing_count})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Order queue entry and events
+  // ---------------------------------------------------------------------------
+
+  // The push is registered. The header register changes no earlier than the
+  // edge that writes the entry, so the entry is taken from it directly.
+  assign queue_entry = {slice_id, region_id, crossing_count};
+  assign commit      = good_end & crossing_count != 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_push      <= 1'b0;
+      accepted_event  <= 1'b0;
+      malformed_event <= 1'b0;
+    end else begin
+      queue_push      <= good_end;
+      accepted_event  <= good_end;
+      malformed_event <= malformed_end;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Staging write stage
+  // ---------------------------------------------------------------------------
+
+  logic        write_valid;
+  logic        write_sram;
+  logic [7:0]  write_address;
+  logic [63:0] write_data;
+  logic        write_drain;
+  logic        write_load;
+  logic [6:0]  word_offset;
+  logic        read_active;
+  logic        read_sram;
+
+  // A dispatch read owns its SRAM, so a write to it waits here.
+  assign write_drain = write_valid & ~(read_active & read_sram == write_sram);
+  assign write_free  = ~write_valid | write_drain;
+  assign write_load  = body_taken & write_needed;
+  assign word_offset = word_index[6:0] - 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_load | (write_valid & ~write_drain);
+    end
+  end
+
+  gated_register #(.WIDTH(73)) u_write_stage (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .load     (write_load),
+    .data_in  ({fill_slot[0], fill_slot[1], word_offset, word_data}),
+    .data_out ({write_sram, write_address, write_data})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Slot ring
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_full     <= 4'b0000;
+      fill_slot     <= 2'd0;
+      dispatch_slot <= 2'd0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (commit && fill_slot == 2'(slot)) begin
+          slot_full[slot] <= 1'b1;
+        end else if (release_slot && dispatch_slot == 2'(slot)) begin
+          slot_full[slot] <= 1'b0;
+        end
+      end
+      if (commit) begin
+        fill_slot <= fill_slot + 2'd1;
+      end
+      if (release_slot) begin
+        dispatch_slot <= dispatch_slot + 2'd1;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot_count
+    gated_register #(.WIDTH(7)) u_count (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .load     (commit && fill_slot == 2'(slot)),
+      .data_in  (crossing_count),
+      .data_out (slot_count[slot])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane selection
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0] claimed;
+  logic [1:0]       free_lane;
+  logic             lane_available;
+  logic             dispatch_go;
+  logic [1:0]       dispatch_lane;
+
+  always_comb begin
+    free_lane      = '0;
+    lane_available = 1'b0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (!claimed[lane]) begin
+        free_lane      = 2'(lane);
+        lane_available = 1'b1;
+      end
+    end
+  end
+
+  // A slot whose last word still waits in the write stage is not read yet.
+  assign dispatch_go = ~read_active & slot_full[dispatch_slot] & lane_available
+                     & ~(write_valid & write_sram == dispatch_slot[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dispatch_go && free_lane == 2'(lane)) begin
+          claimed[lane] <= 1'b1;
+        end else if (lane_release[lane]) begin
+          claimed[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign lane_busy       = claimed;
+  assign lane_push = dispatch_go;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    assign lane_push_select[lane] = free_lane == 2'(lane);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dispatch reads
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] read_address;
+  logic [7:0] read_end;
+  logic       read_first;
+  logic       read_last;
+
+  assign read_last    = read_active & read_address == read_end;
+  assign release_slot = read_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_first  <= 1'b0;
+    end else begin
+      read_active <= dispatch_go | (read_active & ~read_last);
+      read_first  <= dispatch_go;
+    end
+  end
+
+  gated_register #(.WIDTH(19)) u_dispatch_setup (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .load     (dispatch_go),
+    .data_in  ({dispatch_slot[0],
+                dispatch_slot[1], slot_count[dispatch_slot] + 7'd31,
+                free_lane,
+                slot_count[dispatch_slot],
+                dispatch_slot[1]}),
+    .data_out ({read_sram, read_end, dispatch_lane, dispatch_count, read_address[7]})
+  );
+
+  gated_register #(.WIDTH(7)) u_read_offset (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .load     (dispatch_go | read_active),
+    .data_in  (dispatch_go ? 7'd0 : read_address[6:0] + 7'd1),
+    .data_out (read_address[6:0])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Staging SRAMs
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] read_data [2];
+
+  for (genvar sram = 0; sram < 2; sram++) begin : g_staging
+    logic read_here;
+    logic write_here;
+
+    assign read_here  = read_active & read_sram == 1'(sram);
+    assign write_here = write_valid & write_sram == 1'(sram) & ~read_here;
+
+    sram_sp_256x64 u_sram (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .chip_enable  (read_here | write_here),
+      .write_enable (write_here),
+      .address      (read_here ? read_address : write_address),
+      .write_data   (write_data),
+      .read_data    (read_data[sram])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dispatch bus
+  // ---------------------------------------------------------------------------
+
+  // Read data is registered next to the SRAMs. The start goes out one cycle
+  // ahead of the first word, so the lane sees its words from the next cycle.
+  logic read_returning;
+  logic return_sram;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_returning <= 1'b0;
+      return_sram    <= 1'b0;
+      dispatch_start <= '0;
+      dispatch_valid <= '0;
+    end else begin
+      read_returning <= read_active;
+      return_sram    <= read_sram;
+      for (int lane = 0; lane < LANES; lane++) begin
+        dispatch_start[lane] <= read_first & dispatch_lane == 2'(lane);
+        dispatch_valid[lane] <= read_returning & dispatch_lane == 2'(lane);
+      end
+    end
+  end
+
+  gated_register #(.WIDTH(64)) u_staging_data (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .load     (read_returning),
+    .data_in  (read_data[return_sram]),
+    .data_out (dispatch_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && queue_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(commit && slot_full[fill_slot]));
+
+endmodule
