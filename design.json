@@ -5,6 +5,7 @@
     "rtl/clock_divider.sv",
     "rtl/clock_gate.sv",
     "rtl/dispatch_stage.sv",
+    "rtl/event_counter.sv",
     "rtl/gated_register.sv",
     "rtl/lane_output.sv",
     "rtl/lane_sequencer.sv",
