@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile : synthesis, layout stages and flow checks
+# ============================================================================
+
+include tools/tools.mk
+
+DESIGN   := griselinia_cs
+THREADS  ?= 8
+FLOW     := build/flow
+REPORTS  := $(FLOW)/reports
+LOGS     := $(FLOW)/logs
+
+RTL      := $(sort $(wildcard rtl/*.sv))
+SETTINGS := flow/settings.tcl flow/common.tcl
+
+export FLOW_BUILD   := $(FLOW)
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC     := constraints/func.sdc
+export FLOW_NETLIST := $(FLOW)/synth/$(DESIGN).v
+
+.DEFAULT_GOAL := place
+
+.PHONY: synth floorplan pdn scan_swap global stitch place congestion picture \
+	check-place equivalence check-floorplan check-floorplan-placed check-floorplan-fails \
+	signoff-early ci-flow clean-flow
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(FLOW)/synth/$(DESIGN).v
+
+$(FLOW)/synth/$(DESIGN).v: $(RTL) constraints/func.sdc $(SYNTH_SCRIPT) flow/settings.tcl
+	@mkdir -p $(LOGS)
+	$(call synthesize,$(DESIGN),$(FLOW)/synth,constraints/func.sdc,$(RTL)) > $(LOGS)/0_synth.log 2>&1 \
+		|| { tail -n 40 $(LOGS)/0_synth.log; exit 1; }
+	@mkdir -p $(REPORTS)
+	python3 scripts/cell_counts.py $@ > $(REPORTS)/0_synth.units
+	cat $(REPORTS)/0_synth.units
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+floorplan: $(FLOW)/1_floorplan.odb
+pdn:       $(FLOW)/2_pdn.odb
+scan_swap: $(FLOW)/3_scan_swap.odb
+global:    $(FLOW)/4_1_global.odb
+stitch:    $(FLOW)/4_2_stitched.odb
+place:     $(FLOW)/4_3_placed.odb
+
+$(FLOW)/1_floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(FLOW_NETLIST) $(FLOW_SDC)
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(call layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+
+$(FLOW)/2_pdn.odb: flow/pdn.tcl $(SETTINGS) $(FLOW)/1_floorplan.odb
+	$(call layout,flow/pdn.tcl,$(LOGS)/2_pdn.log)
+
+$(FLOW)/3_scan_swap.odb: flow/scan_swap.tcl $(SETTINGS) $(FLOW)/2_pdn.odb
+	$(call layout,flow/scan_swap.tcl,$(LOGS)/3_scan_swap.log)
+
+$(FLOW)/4_1_global.odb: flow/place.tcl $(SETTINGS) $(FLOW)/3_scan_swap.odb
+	$(call layout,flow/place.tcl,$(LOGS)/4_1_global.log)
+
+$(FLOW)/4_2_stitched.odb: flow/scan_stitch.tcl $(SETTINGS) $(FLOW)/4_1_global.odb
+	$(call layout,flow/scan_stitch.tcl,$(LOGS)/4_2_stitched.log)
+
+$(FLOW)/4_3_placed.odb: flow/repair.tcl $(SETTINGS) $(FLOW)/4_2_stitched.odb
+	$(call layout,flow/repair.tcl,$(LOGS)/4_3_placed.log)
+
+# Overflow and wire timing of a trial global route, for the run records
+congestion: $(FLOW)/4_3_placed.odb flow/congestion.tcl
+	$(call layout,flow/congestion.tcl,$(LOGS)/congestion.log)
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+picture: doc/img/placed.png
+
+# The screenshot is taken as PPM and packed into a palette PNG, which keeps
+# the committed picture small.
+doc/img/placed.png: flow/picture.tcl scripts/ppm_to_png.py $(FLOW)/4_3_placed.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/4_3_placed.def PICTURE_IMAGE=$(FLOW)/placed.ppm \
+		PICTURE_WIDTH=1600 openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+		|| { tail -n 40 $(LOGS)/picture.log; exit 1; }
+	python3 scripts/ppm_to_png.py $(FLOW)/placed.ppm $@
+
+# ============================================================================
+# Flow checks
+# ============================================================================
+
+# Constraints of both modes, macros and supplies of the stitched global
+# placement
+check-place: $(FLOW)/4_2_stitched.odb flow/check_place.tcl
+	CHECK_STAGE=4_2_stitched FLOW_SDC=constraints/func.sdc \
+		$(call layout,flow/check_place.tcl,$(LOGS)/check_place_func.log)
+	CHECK_STAGE=4_2_stitched FLOW_SDC=constraints/shift.sdc \
+		$(call layout,flow/check_place.tcl,$(LOGS)/check_place_shift.log)
+
+# The stitched netlist against the RTL, with scan_en held low
+equivalence: $(FLOW)/4_2_stitched.odb
+	$(call equivalence,$(FLOW)/4_2_stitched.v,$(FLOW)/synth/stages,$(FLOW)/equivalence)
+
+# Floorplan and scan targets, then the same check on a wrong copy of the
+# settings, which must fail
+check-floorplan: $(FLOW)/4_2_stitched.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+		--start $(FLOW)/3_scan_swap.def --placed $(FLOW)/4_2_stitched.def
+
+check-floorplan-placed: $(FLOW)/4_3_placed.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --legal \
+		--start $(FLOW)/3_scan_swap.def --placed $(FLOW)/4_3_placed.def
+
+check-floorplan-fails: $(FLOW)/4_2_stitched.odb
+	@mkdir -p $(FLOW)/wrong
+	sed -e 's/^set core_utilization .*/set core_utilization   0.70/' \
+		-e 's/^set signal_layers .*/set signal_layers          M2-M9/' \
+		flow/settings.tcl > $(FLOW)/wrong/settings.tcl
+	! python3 scripts/check_floorplan.py --settings $(FLOW)/wrong/settings.tcl \
+		--start $(FLOW)/3_scan_swap.def --placed $(FLOW)/4_2_stitched.def > $(FLOW)/wrong/check.log
+	grep -q "FAIL settings: starting utilization 0.70" $(FLOW)/wrong/check.log
+	grep -q "FAIL settings: signal_layers M2-M9" $(FLOW)/wrong/check.log
+	@echo "check_floorplan failed on the wrong settings, as it must"
+
+signoff-early: $(FLOW)/4_2_stitched.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW)/4_2_stitched.def --out build/signoff-early
+
+ci-flow: check-place equivalence check-floorplan check-floorplan-fails signoff-early
+
+clean-flow:
+	rm -rf $(FLOW)

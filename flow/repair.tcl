@@ -1,0 +1,46 @@
+# ============================================================================
+# repair.tcl : port buffers, electrical and setup repair, legal placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 4_2_stitched
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Electrical repair
+# ============================================================================
+
+buffer_ports -inputs -outputs
+repair_design
+
+# ============================================================================
+# Setup repair
+# ============================================================================
+
+repair_timing -setup
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+set reports $build/reports
+report_wns                                                     > $reports/4_3_placed.wns
+report_tns                                                     > $reports/4_3_placed.tns
+report_worst_slack -max                                        > $reports/4_3_placed.worst
+report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} -digits 1 > $reports/4_3_placed.paths
+report_checks -path_delay max -format end -group_path_count 2000 > $reports/4_3_placed.ends
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_3_placed.electrical
+report_design_area                                             > $reports/4_3_placed.area
+
+save_stage 4_3_placed

@@ -1,0 +1,32 @@
+.. ============================================================================
+.. README.rst : table of flow runs
+.. ============================================================================
+
+=========
+Flow runs
+=========
+
+1 Runs
+======
+
+Every run below starts from the RTL in ``rtl/`` and ends at the stage given.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM
+views, 28 ps setup and 8 ps hold uncertainty, scan flops and clock gates in
+place, and ideal clocks before the clock tree. Hold before the clock tree is
+given for completeness only. Overflow is that of a trial global route of the
+placed design with a quarter of each layer held back. Area counts cells, taps
+and macros.
+
+The table lists the runs on the full RTL, with the record of each run that
+decided something. Run 3 took the lane RTL as revised after run 2, with
+``rst_n`` named as the reset in synthesis, and changed no layout setting.
+
+===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
+Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
+===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
+1    Placement, trial route      +39.0     0         +25.3      30        --     10,443      ``01_first_placement.rst``
+2    Placement, trial route      +38.5     0         +25.0      19        --     10,443      ``01_first_placement.rst``
+3    Placement, trial route      +74.9     0         +35.8      16        --     10,484      --
+===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
+
+DRC is not run before detailed routing.
