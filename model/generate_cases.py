@@ -229,6 +229,22 @@ def uniform_slice(rng, slice_id, count):
     return item
 
 
+def threshold_slice(rng, slice_id, threshold):
+    """Charges on and beside the threshold, kept through the solve."""
+    item = Slice(slice_id, rng.randrange(256))
+
+    # A weight of 0 gives residuals of 0, so with LAMBDA at 0 every final
+    # charge equals its starting estimate.
+    item.groups = [Group(tuple(rng.randrange(65536) for _ in range(3)), (0, 0, 0))
+                   for _ in range(gm.GROUPS)]
+    charges = [threshold + offset for offset in (-2, -1, 0, 1, 2)]
+    charges += [0, gm.CHARGE_MAX, rng.randrange(65536)]
+    rng.shuffle(charges)
+    item.crossings = [Crossing(rng.randrange(32), rng.randrange(32), rng.randrange(32),
+                               max(0, min(gm.CHARGE_MAX, charge))) for charge in charges]
+    return item
+
+
 def mixed_slice(rng, slice_id, count):
     if rng.random() < 0.7:
         return physical_slice(rng, slice_id, count)
@@ -444,6 +460,21 @@ def config():
     scenario.write(gm.CONTROL, gm.CONTROL_ENABLE | gm.CONTROL_CLEAR)
     scenario.check_counters()
     scenario.send(physical_slice(rng, scenario.new_slice_id(), 5))
+
+    # threshold edges on every lane
+    # Each threshold write drains the block, so the four slices after it take
+    # lanes 0 to 3 in turn. Eight iterations keep lane 0 busy past the read.
+    lanes = 4
+    scenario.write(gm.ITERATIONS, 8)
+    scenario.write(gm.SHIFT, 4)
+    scenario.write(gm.LAMBDA, 0)
+    for threshold in (0x0400, 0xFBFF, 0x5555, 0xAAAA):
+        scenario.write(gm.THRESHOLD, threshold)
+        for _ in range(lanes):
+            scenario.send(threshold_slice(rng, scenario.new_slice_id(), threshold))
+        scenario.op(WAIT_SENT)
+        scenario.cycles(100)
+        scenario.read(gm.STATUS, mask=(1 << lanes) - 1, expected=(1 << lanes) - 1)
     scenario.finish()
     return scenario
 
