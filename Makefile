@@ -7,6 +7,8 @@ include tools/tools.mk
 DESIGN   := griselinia_cs
 THREADS  ?= 8
 FLOW     := build/flow
+FINAL    := $(FLOW)/final
+VIEWS    := $(FLOW)/views
 REPORTS  := $(FLOW)/reports
 LOGS     := $(FLOW)/logs
 
@@ -20,9 +22,23 @@ export FLOW_NETLIST := $(FLOW)/synth/$(DESIGN).v
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan pdn scan_swap global stitch place congestion picture \
+.PHONY: test model-test bench synth floorplan pdn scan_swap global stitch place congestion picture \
+	cts grt route eco final views routed-picture signoff signoff-timing \
 	check-place equivalence check-floorplan check-floorplan-placed check-floorplan-fails \
 	signoff-early ci-flow clean-flow
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+# The test command of the README, run by continuous integration
+test: model-test bench ci-flow
+
+model-test:
+	python3 -m pytest -q tests/model
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # ============================================================================
 # Synthesis
@@ -68,15 +84,62 @@ $(FLOW)/4_2_stitched.odb: flow/scan_stitch.tcl $(SETTINGS) $(FLOW)/4_1_global.od
 $(FLOW)/4_3_placed.odb: flow/repair.tcl $(SETTINGS) $(FLOW)/4_2_stitched.odb
 	$(call layout,flow/repair.tcl,$(LOGS)/4_3_placed.log)
 
+cts:   $(FLOW)/5_1_cts.odb
+grt:   $(FLOW)/6_1_grt.odb
+route: $(FLOW)/6_2_route.odb
+eco:   $(FLOW)/7_1_eco.odb
+final: $(FINAL)/$(DESIGN).gds
+
+$(FLOW)/5_1_cts.odb: flow/cts.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/4_3_placed.odb
+	$(call layout,flow/cts.tcl,$(LOGS)/5_1_cts.log)
+
+$(FLOW)/6_1_grt.odb: flow/global_route.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/5_1_cts.odb
+	$(call layout,flow/global_route.tcl,$(LOGS)/6_1_grt.log)
+
+$(FLOW)/6_2_route.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/6_1_grt.odb
+	$(call layout,flow/detail_route.tcl,$(LOGS)/6_2_route.log)
+
+$(FLOW)/7_1_eco.odb: flow/eco.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/6_2_route.odb
+	$(call layout,flow/eco.tcl,$(LOGS)/7_1_eco.log)
+
+# The final database, DEF and netlist, and the GDS merged by KLayout
+$(FINAL)/$(DESIGN).gds: flow/finish.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/7_1_eco.odb
+	@mkdir -p $(FINAL)
+	$(call layout,flow/finish.tcl,$(LOGS)/8_1_final.log)
+
+$(FINAL)/$(DESIGN).def: $(FINAL)/$(DESIGN).gds
+
 # Overflow and wire timing of a trial global route, for the run records
 congestion: $(FLOW)/4_3_placed.odb flow/congestion.tcl
 	$(call layout,flow/congestion.tcl,$(LOGS)/congestion.log)
 
 # ============================================================================
-# Picture
+# Views
+# ============================================================================
+
+# The timing views are written from a copy of the functional constraints
+# without the driving cells, which would count into every arc of the model.
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
+
+$(VIEWS)/$(DESIGN).sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN).lef: flow/views.tcl $(SETTINGS) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
+	VIEW_KIND=abstract FLOW_SDC=$(VIEWS)/$(DESIGN).sdc $(call layout,flow/views.tcl,$(LOGS)/9_abstract.log)
+
+$(VIEWS)/$(DESIGN)_SS.lib: flow/views.tcl $(SETTINGS) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
+	VIEW_KIND=slow FLOW_SDC=$(VIEWS)/$(DESIGN).sdc $(call layout,flow/views.tcl,$(LOGS)/9_slow.log)
+
+$(VIEWS)/$(DESIGN)_FF.lib: flow/views.tcl $(SETTINGS) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
+	VIEW_KIND=fast FLOW_SDC=$(VIEWS)/$(DESIGN).sdc $(call layout,flow/views.tcl,$(LOGS)/9_fast.log)
+
+# ============================================================================
+# Pictures
 # ============================================================================
 
 picture: doc/img/placed.png
+routed-picture: doc/img/routed.png
 
 # The screenshot is taken as PPM and packed into a palette PNG, which keeps
 # the committed picture small.
@@ -85,6 +148,27 @@ doc/img/placed.png: flow/picture.tcl scripts/ppm_to_png.py $(FLOW)/4_3_placed.od
 		PICTURE_WIDTH=1600 openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/picture.log; exit 1; }
 	python3 scripts/ppm_to_png.py $(FLOW)/placed.ppm $@
+
+doc/img/routed.png: flow/picture.tcl scripts/ppm_to_png.py $(FINAL)/$(DESIGN).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_IMAGE=$(FLOW)/routed.ppm \
+		PICTURE_WIDTH=1600 openroad -exit -no_init flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1 \
+		|| { tail -n 40 $(LOGS)/routed_picture.log; exit 1; }
+	python3 scripts/ppm_to_png.py $(FLOW)/routed.ppm $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+-include tools/checks.mk
+
+# The whole sign-off of the final layout, then the project's own checks
+signoff: $(FINAL)/$(DESIGN).gds views
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
+	$(MAKE) own-checks
+
+# Slack, limits and clocks alone, between layouts
+signoff-timing: $(FINAL)/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff-timing -j $(THREADS)
 
 # ============================================================================
 # Flow checks
