@@ -1,0 +1,120 @@
+# ============================================================================
+# checks.mk : the project's own sign-off checks
+# ============================================================================
+
+NETLIST    ?= build/flow/final/griselinia_cs.v
+DEF        ?= build/flow/final/griselinia_cs.def
+SPEF       ?= $(wildcard build/flow/final/griselinia_cs.spef)
+STITCH_LOG ?= build/flow/logs/4_2_stitched.log
+
+CHECKS     := build/checks
+CELL_LIST  := $(CHECKS)/models/cells.f
+OWN_CHECKS := own-power own-gated own-slvt own-utilization own-fourstate own-scan
+
+# Sub-makes read the same makefiles as this one
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST)))
+
+.PHONY: own-checks own-checks-fails $(OWN_CHECKS)
+
+# ============================================================================
+# All checks
+# ============================================================================
+
+# Every check runs, so that one failure does not hide the others' figures
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "==== $$check"; \
+		$(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# ============================================================================
+# Netlist and layout figures
+# ============================================================================
+
+own-gated:
+	@mkdir -p $(CHECKS)
+	python3 scripts/gated_share.py $(NETLIST) --report $(CHECKS)/gated_share.json
+
+own-slvt:
+	@mkdir -p $(CHECKS)
+	python3 scripts/vt_share.py $(NETLIST) --report $(CHECKS)/vt_share.json
+
+own-utilization:
+	@mkdir -p $(CHECKS)
+	python3 scripts/utilization.py $(DEF) --report $(CHECKS)/utilization.json
+
+# ============================================================================
+# Simulations
+# ============================================================================
+
+$(CELL_LIST): scripts/cell_models.py
+	python3 scripts/cell_models.py --out $(CHECKS)/models
+
+own-fourstate: $(CELL_LIST)
+	@mkdir -p $(CHECKS)/fourstate
+	tools/fourstate.sh $(NETLIST) $(CELL_LIST) $(CHECKS)/fourstate/fourstate.log
+
+# The structure is judged after the simulation, so that a broken chain
+# still shows what the shift saw.
+own-scan: $(CELL_LIST)
+	@mkdir -p $(CHECKS)/scan
+	@rm -f $(CHECKS)/scan/chains.args
+	python3 scripts/scan_chains.py $(NETLIST) --stitch-log $(STITCH_LOG) \
+		--report $(CHECKS)/scan/chains.json --plusargs $(CHECKS)/scan/chains.args \
+		> $(CHECKS)/scan/structure.log; structure=$$?; \
+	tools/scan_shift.sh $(NETLIST) $(CELL_LIST) $(CHECKS)/scan/chains.args $(CHECKS)/scan/shift.log; shift=$$?; \
+	cat $(CHECKS)/scan/structure.log; \
+	[ $$structure -eq 0 ] && [ $$shift -eq 0 ]
+
+own-power: $(CELL_LIST)
+	@mkdir -p $(CHECKS)/power
+	tools/power_activity.sh $(NETLIST) $(DEF) $(CELL_LIST) $(CHECKS)/power $(SPEF)
+	python3 scripts/power_ratios.py $(CHECKS)/power --report $(CHECKS)/power/power.json
+
+# ============================================================================
+# Checks seen to fail
+# ============================================================================
+
+# Each check is run once on a broken copy of its input and must fail with
+# the finding that the break causes.
+WRONG := $(CHECKS)/wrong
+
+own-checks-fails: $(CELL_LIST)
+	@mkdir -p $(WRONG)
+	python3 scripts/break_scan_chain.py $(NETLIST) --out $(WRONG)/scan.v
+	! python3 scripts/scan_chains.py $(WRONG)/scan.v --stitch-log $(STITCH_LOG) \
+		--report $(WRONG)/chains.json --plusargs $(WRONG)/chains.args > $(WRONG)/structure.log
+	grep -q "FAIL chain 0: ends at scan_out\[1\]" $(WRONG)/structure.log
+	! tools/scan_shift.sh $(WRONG)/scan.v $(CELL_LIST) $(WRONG)/chains.args $(WRONG)/shift.log > /dev/null
+	grep -q "SCAN FAIL scan_out\[0\] follows scan_in\[1\]" $(WRONG)/shift.log
+	@echo "scan check failed on two swapped scan inputs, as it must"
+
+	sed 's/(rst_n)/(rst_n_cut)/' $(NETLIST) > $(WRONG)/reset.v
+	! tools/fourstate.sh $(WRONG)/reset.v $(CELL_LIST) $(WRONG)/fourstate.log > /dev/null
+	grep -q "FOURSTATE FAIL s_axis_tready unknown" $(WRONG)/fourstate.log
+	@echo "four-state check failed with the reset port cut, as it must"
+
+	sed 's/\.CLK([^)]*)/.CLK(clk)/' $(NETLIST) > $(WRONG)/ungated.v
+	! python3 scripts/gated_share.py $(WRONG)/ungated.v --report $(WRONG)/gated_share.json > $(WRONG)/gated.log
+	grep -q "FAIL gated share 0.0%" $(WRONG)/gated.log
+	@echo "gated-flop check failed with every flop on the root clock, as it must"
+
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(NETLIST) > $(WRONG)/slvt.v
+	! python3 scripts/vt_share.py $(WRONG)/slvt.v --report $(WRONG)/vt_share.json > $(WRONG)/slvt.log
+	grep -q "accumulator entry flops are SLVT" $(WRONG)/slvt.log
+	@echo "SLVT check failed with RVT cells turned SLVT, as it must"
+
+	awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(DEF) > $(WRONG)/tall.def
+	! python3 scripts/utilization.py $(WRONG)/tall.def --report $(WRONG)/utilization.json > $(WRONG)/utilization.log
+	grep -q "FAIL die aspect" $(WRONG)/utilization.log
+	@echo "utilization check failed on a die of twice the height, as it must"
+
+	@mkdir -p $(WRONG)/power
+	cp $(CHECKS)/power/onelane.power.log $(CHECKS)/power/workload.power.log $(WRONG)/power/
+	cp $(CHECKS)/power/workload.power.log $(WRONG)/power/idle.power.log
+	! python3 scripts/power_ratios.py $(WRONG)/power --report $(WRONG)/power/power.json > $(WRONG)/power.log
+	grep -q "FAIL idle at 100.0% of full load" $(WRONG)/power.log
+	@echo "power check failed with full-load activity as idle, as it must"
