@@ -55,8 +55,7 @@ module fourstate_tb;
   // Output watch
   // ==========================================================================
 
-  // Control outputs first, then data outputs; scan_out follows the chains
-  // and is not judged.
+  // Control and data outputs. scan_out follows the chains and is not judged.
   wire [8:0] control = {s_axis_tready, m_axis_tvalid, m_axis_tlast, s_axil_awready, s_axil_wready,
                         s_axil_bvalid, s_axil_arready, s_axil_rvalid, reg_clk_phase};
   wire [99:0] data   = {m_axis_tdata, s_axil_bresp, s_axil_rdata, s_axil_rresp};

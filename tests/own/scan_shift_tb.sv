@@ -63,7 +63,7 @@ module scan_shift_tb;
   bit [30:0] sequence_state [CHAINS];
   int    failed_chains;
 
-  // Bit driven before edge k of chain c, from a 31-bit LFSR per chain
+  // Next input bit of a chain, from a 31-bit LFSR
   function automatic bit next_bit(int chain);
     bit feedback;
     feedback = sequence_state[chain][30] ^ sequence_state[chain][27];
