@@ -100,23 +100,35 @@ and no lockup latch is needed.
 4 Units
 =======
 
-The block contains the units below. The cell figures in the second to last
-column are the requirements' estimates.
+The block contains the units below. The estimates are the requirements'
+figures, and the measured cells come from the first synthesis of the whole
+block at SS and 941 ps (run 3 of the flow records), before scan, the clock tree
+and repair.
 
-========================  ===========================================================  ======================  ===========  =========
-Unit (module)             Function                                                     Memories                Cells (est.) Cells
-========================  ===========================================================  ======================  ===========  =========
-``slice_ingest``          Receiver with skid buffer, header and length checks,         two ``sram_sp_256x64``  block level  --
-                          four slot descriptors, staging writes, dispatch
-``region_lane`` (x 4)     Sequencer, lane SRAM, three accumulator files, three weight  one ``sram_1r1w_128x64`` 12,000 each  --
-                          multipliers, update datapath, output pass
-``output_packer``         Order queue, trailers for empty slices, lane result          none                    block level  --
-                          collection, result formatting, transmitter
-``register_file``         AXI4-Lite slave on ``reg_clk``, configuration, status,       none                    block level  --
-                          counters, distribution pipeline
-``clock_divider``,        Register clock gate and phase, reset pipeline                none                    block level  --
-``reset_tree``
-========================  ===========================================================  ======================  ===========  =========
+========================  =================================================  ========================  ============  =========
+Unit (module)             Function                                           Memories                  Cells (est.)  Cells
+========================  =================================================  ========================  ============  =========
+``region_lane`` (x 4)     Sequencer, lane SRAM, three accumulator files,     one ``sram_1r1w_128x64``  12,000 each   7,229 each
+                          three weight multipliers, update datapath,
+                          output pass
+``output_packer``         Order queue, trailers for empty slices, lane       none                      block level   3,145
+                          result collection, formatting, transmitter
+``slice_ingest``          Receiver with skid buffer, header and length       two ``sram_sp_256x64``    block level   1,255
+                          checks, four slot descriptors, staging, dispatch
+``register_file``         AXI4-Lite slave on ``reg_clk``, configuration,     none                      block level   1,224
+                          status, counters, distribution pipeline
+Lane-pair stages          Dispatch and result registers at each lane pair    none                      block level   236
+Other block level         Divider, reset tree, configuration stage, glue     none                      block level   1,033
+Total                                                                                                  54,000        35,809
+========================  =================================================  ========================  ============  =========
+
+The block level comes to 6,893 cells against the estimate of 6,000, and each
+lane to 7,229 against 12,000, of which 2,941 are flops. The lane estimate
+assumed more logic around the accumulator files than the datapath needs, and
+no cell has been added to reach it. ``LANES`` stays at 4, because it is nearest
+the planned size (three lanes would give about 28,600 cells) and because the
+one-lane power target needs an idle ratio within 20% at four lanes but within
+10% at three. After scan, repair and taps the placed block has 38,244 cells.
 
 SRAMs and clock gates are instantiated only through the wrappers
 ``sram_sp_256x64``, ``sram_1r1w_128x64`` and ``clock_gate``.
@@ -168,14 +180,21 @@ which leaves at most three idle cycles between passes. Staging slots alternate
 between the two staging SRAMs, and a dispatch read has priority over an ingest
 write, so a load is never stretched. The budget is derived below.
 
-=======================================================================  ==========================
-Phase                                                                    Cycles
-=======================================================================  ==========================
-Load from staging (32 group and 96 crossing words, 4 of latency)         132
-16 iterations of forward (96), residual (32) and update (96), 3 turnaround cycles each   16 x 233 = 3,728
-Output pass (96 crossings and the done beat, 4 of latency)               101
-Total, against 4,100                                                     3,961 (3.4% margin)
-=======================================================================  ==========================
+====================================================  ===================  ===================
+Phase                                                 Budget (cycles)      Lane RTL (cycles)
+====================================================  ===================  ===================
+Load from staging (32 group and 96 crossing words)    128 + 4              130
+16 iterations of forward, residual and update         16 x 233 = 3,728     16 x 226 = 3,616
+Output pass (96 crossings and the done beat)          97 + 4               100
+Total, against 4,100                                  3,961                3,846
+====================================================  ===================  ===================
+
+The lane spends 96 + 1 + 32 + 1 + 96 cycles on an iteration of a full slice,
+with one idle cycle after the forward pass and one after the residual pass. The
+pass after an update starts at once for N of 8 or more and waits 8 - N cycles
+for smaller slices. The testbench measures 3,854 cycles from the last input
+word of a full slice to its trailer, and a mean of 963 cycles between retired
+slices with four lanes busy, so one lane's share is 3,852 cycles against 4,100.
 
 The order queue holds 32 slices, so a stream of one full slice and four empty
 ones (129 + 4 x 33 = 261 input cycles a group) keeps four lanes and a waiting
@@ -205,7 +224,27 @@ charges about 2.9 mW for each clock pin toggling at 1.0625 GHz.
 ===========
 
 The outline is 5:1, with the long edges against the cell builder (south) and
-the clustering block (north). Rows run along the long edge.
+the clustering block (north). Rows run along the long edge. The die is sized
+from the first synthesis at 52% starting utilization. The cells with their scan
+flops take 7,624 um2, the six macros 2,528 um2, and the taps about 80 um2, so the
+core needs about 19,700 um2. Split 5:1, with the height rounded to a multiple of
+2.16 um (eight rows, which keeps the pins of the north-flush lane SRAMs on the
+M4 track grid), this gives a die of 314.928 x 62.640 um. The measured starting
+utilization is 51.9%.
+
+The columns are sized by unit area. They are listed below from west to east.
+
+=================================  ==============
+Column                             x range (um)
+=================================  ==============
+Register file                      0 to 6.5
+Lane 0                             6.5 to 63.1
+Lane 1                             63.1 to 119.7
+Ingest, packer and staging SRAMs   119.7 to 201.7
+Lane 2                             201.7 to 258.3
+Lane 3                             258.3 to 314.9
+=================================  ==============
+
 
 ::
 
