@@ -53,3 +53,12 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 what   = "constant_output"
 names  = ["s_axil_bresp*", "s_axil_rresp*"]
 reason = "every register access is answered OKAY, as the interface datasheet states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+          "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+          "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+          "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no writable register field lies above bit 15, so the upper two data bytes and their strobes are read by nothing"
