@@ -21,6 +21,9 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUTPUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
 # laypnr takes OpenROAD's command line and Tcl.
 LAYOUT_TOOL   := laypnr
 
+# Options and steps of laypnr's own, sourced by flow/common.tcl
+export FLOW_HOOKS := tools/layout_hooks.tcl
+
 # $(call layout,script,log)
 layout = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -n 40 $(2); exit 1; }
