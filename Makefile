@@ -87,7 +87,7 @@ $(FLOW)/4_3_placed.odb: flow/repair.tcl $(SETTINGS) $(FLOW)/4_2_stitched.odb
 cts:   $(FLOW)/5_1_cts.odb
 grt:   $(FLOW)/6_1_grt.odb
 route: $(FLOW)/6_2_route.odb
-eco:   $(FLOW)/7_1_eco.odb
+eco:   $(FLOW)/7_2_eco.odb
 final: $(FINAL)/$(DESIGN).gds
 
 $(FLOW)/5_1_cts.odb: flow/cts.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/4_3_placed.odb
@@ -99,11 +99,15 @@ $(FLOW)/6_1_grt.odb: flow/global_route.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/5_1
 $(FLOW)/6_2_route.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/6_1_grt.odb
 	$(call layout,flow/detail_route.tcl,$(LOGS)/6_2_route.log)
 
-$(FLOW)/7_1_eco.odb: flow/eco.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/6_2_route.odb
-	$(call layout,flow/eco.tcl,$(LOGS)/7_1_eco.log)
+# ECO rounds on the routed database: hold in shift mode, then functional
+$(FLOW)/7_1_shift.odb: flow/eco.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/6_2_route.odb
+	FLOW_SDC=constraints/shift.sdc $(call layout,flow/eco.tcl,$(LOGS)/7_1_shift.log)
 
-# The final database, DEF and netlist, and the GDS merged by KLayout
-$(FINAL)/$(DESIGN).gds: flow/finish.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/7_1_eco.odb
+$(FLOW)/7_2_eco.odb: flow/eco.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/7_1_shift.odb
+	$(call layout,flow/eco.tcl,$(LOGS)/7_2_eco.log)
+
+# The final database, DEF, netlist, SPEF and GDS
+$(FINAL)/$(DESIGN).gds: flow/finish.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/7_2_eco.odb
 	@mkdir -p $(FINAL)
 	$(call layout,flow/finish.tcl,$(LOGS)/8_1_final.log)
 
@@ -161,10 +165,11 @@ doc/img/routed.png: flow/picture.tcl scripts/ppm_to_png.py $(FINAL)/$(DESIGN).de
 
 -include tools/checks.mk
 
-# The whole sign-off of the final layout, then the project's own checks
+# The whole sign-off of the final layout, then the project's own checks,
+# which run even when sign-off fails; either failure fails the target.
 signoff: $(FINAL)/$(DESIGN).gds views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
-	$(MAKE) own-checks
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS); \
+		status=$$?; $(MAKE) own-checks && exit $$status
 
 # Slack, limits and clocks alone, between layouts
 signoff-timing: $(FINAL)/$(DESIGN).def

@@ -33,10 +33,64 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Start in the unit columns
+# ============================================================================
+
+# A placement from the middle can put the logic of two alike lanes in each
+# other's columns, so that both cross an SRAM on M6 to reach their own. Every
+# cell therefore starts at a random place in its unit's column. The column edges are the SRAMs' outer edges: a column belongs to the
+# unit of the SRAM whose outer edge bounds it, and the west column without one
+# to the register file. Slivers left by snapping the SRAMs to the sites are
+# no column.
+set core   [$block getCoreArea]
+set bounds [list [$core xMin] [$core xMax]]
+set starts {}
+set ends   {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        dict set starts [$box xMin] [unit_of [$inst getName]]
+        lappend bounds [$box xMin]
+    } else {
+        dict set ends [$box xMax] [unit_of [$inst getName]]
+        lappend bounds [$box xMax]
+    }
+}
+set bounds [lsort -integer -unique $bounds]
+
+set columns {}
+foreach x0 [lrange $bounds 0 end-1] x1 [lrange $bounds 1 end] {
+    if {[dict exists $starts $x0]} {
+        set unit [dict get $starts $x0]
+    } elseif {[dict exists $ends $x1]} {
+        set unit [dict get $ends $x1]
+    } elseif {$x0 == [$core xMin]} {
+        set unit registers
+    } else {
+        continue
+    }
+    dict set columns $unit [list $x0 $x1]
+    puts [format "place: column %-10s %8.3f to %8.3f um" $unit [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+}
+
+expr {srand($place_seed)}
+set height [expr {[$core yMax] - [$core yMin]}]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} continue
+    lassign [dict get $columns [unit_of [$inst getName]]] x0 x1
+    set master [$inst getMaster]
+    set x [expr {$x0 + int(rand() * ($x1 - $x0 - [$master getWidth]))}]
+    set y [expr {[$core yMin] + int(rand() * ($height - [$master getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -skip_initial_place -timing_driven -density $place_density -random_seed $place_seed
 
 foreach band $bands {
     odb::dbBlockage_destroy $band

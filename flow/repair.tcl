@@ -13,6 +13,11 @@ estimate_parasitics -placement
 # ============================================================================
 
 buffer_ports -inputs -outputs
+
+# buffer_ports skips inputs under case analysis, which scan_en is in
+# functional mode, so its port buffer is put in by hand.
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
+
 repair_design
 
 # ============================================================================

@@ -35,6 +35,23 @@ foreach name $macro_names {
     lappend liberty_slow $library_dir/$name.lib
 }
 
+# Fast corner views for hold, with the same typical SRAM views
+set liberty_fast {}
+foreach flavour $flavours {
+    set tag ${flavour}VT
+    lappend liberty_fast \
+        $library_dir/asap7sc7p5t_AO_${tag}_FF_nldm_211120.lib.gz \
+        $library_dir/asap7sc7p5t_INVBUF_${tag}_FF_nldm_220122.lib.gz \
+        $library_dir/asap7sc7p5t_OA_${tag}_FF_nldm_211120.lib.gz \
+        $library_dir/asap7sc7p5t_SEQ_${tag}_FF_nldm_220123.lib \
+        $library_dir/asap7sc7p5t_SIMPLE_${tag}_FF_nldm_211120.lib.gz
+}
+foreach name $macro_names {
+    lappend liberty_fast $library_dir/$name.lib
+}
+
+set extraction_rules       $platform/rcx_patterns.rules
+
 # Units kept apart in synthesis and counted against their estimates
 set synthesis_units        {slice_ingest region_lane output_packer register_file reset_tree}
 
@@ -96,7 +113,12 @@ set pin_layer_vertical     M5
 set grid_rail_width        0.018
 set grid_m5                {width 0.120 spacing 0.072 pitch 5.400  offset 0.300}
 set grid_m6                {width 0.288 spacing 0.096 pitch 5.400  offset 0.513}
-set grid_m7                {width 0.544 spacing 0.320 pitch 10.800 offset 2.000}
+# The SRAM grids reach the core grid only where M7 straps cross them, so a
+# lane SRAM (8.36 um wide) needs a VDD and a VSS strap over it: at a 10.8 um
+# pitch lane 3's SRAM had no VDD strap and dropped 7.7%. The offset keeps
+# every strap at least 0.3 um clear of an SRAM grid's edge, where via arrays
+# of both grids on one M6 strap broke the V6 spacing rule.
+set grid_m7                {width 0.544 spacing 0.320 pitch 5.400  offset 3.660}
 set grid_m8                {width 1.600 spacing 1.000 pitch 21.600 offset 4.000}
 set grid_m9                {width 1.600 spacing 1.000 pitch 21.600 offset 4.000}
 set grid_macro_m5          {width 0.120 spacing 0.072 pitch 1.080  offset 0.300}
@@ -114,6 +136,56 @@ set signal_layers          M2-M7
 set clock_layers           M4-M7
 set place_density          0.62
 set place_seed             1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# RVT clock cells. The trunk runs the length of the strip, so its wires are
+# estimated on M5 and keep to M5 and M6.
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer      BUFx16f_ASAP7_75t_R
+set clock_wire_layer       M5
+set trunk_layers           M5-M6
+
+# The trunk gets double spacing at the default width. The kit's width tables
+# have no double width on M5 and M6: the router wrote such wires at the least
+# width, and the next legal widths (0.120 and 0.160 um) moved port flops to
+# 28.7 ps from the mean arrival, against 7.4 ps.
+set trunk_rule             {width {M5 *1 M6 *1} spacing {M5 *2 M6 *2}}
+
+# Skew bound of the tree in ps. Registers on port paths must arrive within
+# 30 ps of the mean at every corner.
+set clock_skew_limit       25
+set port_skew_limit        30
+
+# Repair margins in ps. Sign-off read FF hold within 1 ps of the flow's own
+# extraction, so 5 ps is held in hand for hold before and after routing.
+set setup_margin           5
+set hold_margin            5
+set eco_hold_margin        5
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# A quarter of every track is held back for pin access, as in the kit's own
+# flow. Over the SRAMs there are no pins to reach, so less is held back there.
+set route_adjustment       0.25
+set macro_route_adjustment 0.10
+
+set route_seed             1
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Fillers of each flavour, so that a gap takes the implant of its neighbours
+set filler_cells           [concat {*}[lmap flavour $flavours {
+    list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}]]
+set cell_gds               [lmap flavour $flavours { string cat $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
+set layout_technology      $platform/KLayout/asap7.lyt
 
 # ============================================================================
 # Scan

@@ -20,6 +20,10 @@ and macros.
 The table lists the runs on the full RTL, with the record of each run that
 decided something. Run 3 took the lane RTL as revised after run 2, with
 ``rst_n`` named as the reset in synthesis, and changed no layout setting.
+From run 4 on, the layout is routed: WNS, TNS and hold are then those of
+sign-off where a sign-off ran, else the flow's own on extracted wires, hold
+being the worst over both modes and the SS and FF corners. Overflow is that
+of the global route, and DRC counts the detailed router's markers.
 
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
@@ -27,6 +31,10 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 1    Placement, trial route      +39.0     0         +25.3      30        --     10,443      ``01_first_placement.rst``
 2    Placement, trial route      +38.5     0         +25.0      19        --     10,443      ``01_first_placement.rst``
 3    Placement, trial route      +74.9     0         +35.8      16        --     10,484      --
+4    GDS, whole sign-off         +31.1     0         -52.8      0         0      11,213      ``02_first_route.rst``
+5    GDS, partial sign-off       +36.3     0         +10.2      0         0      11,246      ``02_first_route.rst``
+6    GDS, partial sign-off       +28.5     0         +8.4       0         0      11,142      ``03_trunk_and_hold.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
-DRC is not run before detailed routing.
+DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
+partial sign-off, which its record lists.

@@ -1,0 +1,129 @@
+# ============================================================================
+# cts.tcl : clock tree, post-tree repair and port skew
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 4_3_placed {slow fast}
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ============================================================================
+# Lane gates
+# ============================================================================
+
+# Each lane gate goes to the mean place of its lane's flops, so that the
+# trunk ends at the lane's centre and the lane's own tree is shallow.
+set flop_x {}
+set flop_y {}
+set lane_gates {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp $lane_pattern $name -> lane]} continue
+    if {[string match *u_lane_gate.u_cell $name]} {
+        dict set lane_gates $lane $inst
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        dict lappend flop_x $lane $x
+        dict lappend flop_y $lane $y
+    }
+}
+
+if {![dict size $lane_gates]} {
+    error "cts: no lane gates found"
+}
+dict for {lane gate} $lane_gates {
+    set xs [dict get $flop_x $lane]
+    set ys [dict get $flop_y $lane]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: lane %d gate at %.2f %.2f um" $lane [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+detailed_placement
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The tree's own rules are left off: the trunk gets the rule below, and the
+# leaf nets keep the default width.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -balance_levels -apply_ndr none {*}[tool_options clock_tree_synthesis]
+
+# ============================================================================
+# Trunk rule
+# ============================================================================
+
+# Trunk nets are those of the free-running tree that drive only buffers,
+# inverters and clock gates, from the clock port to the lane gates.
+proc trunk_nets {} {
+    set found {}
+    set queue [list [[[ord::get_db_block] findBTerm clk] getNet]]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set next  {}
+        set leaf  0
+        foreach term [$net getITerms] {
+            if {[$term getIoType] ne "INPUT"} continue
+            set inst   [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            } elseif {![string match ICG* $master]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf} {
+            lappend found $net
+            lappend queue {*}$next
+        }
+    }
+    return $found
+}
+
+create_ndr -name clock_trunk \
+    -width   [dict get $trunk_rule width] \
+    -spacing [dict get $trunk_rule spacing]
+
+set trunk [trunk_nets]
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+hook trunk_layers [lmap net $trunk { $net getName }] $trunk_layers
+puts "cts: [llength $trunk] trunk nets"
+
+# ============================================================================
+# Post-tree repair
+# ============================================================================
+
+# The constraints are read again with the tree built, so that every port
+# delay counts from the register nearest the mean clock arrival.
+set clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_stage 5_1_cts {slow fast}
+
+save_stage 5_1_cts

@@ -1,0 +1,52 @@
+# ============================================================================
+# finish.tcl : fill, final database, DEF, SPEF and GDS
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set clock_tree_built 1
+open_stage 7_2_eco {slow fast} routed
+
+set final   $build/final
+set reports $build/reports
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Plain fillers only: the taps stay where the floorplan put them, and every
+# gap in the rows is filled, as the kit's layout check expects.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Final database, DEF and netlist
+# ============================================================================
+
+save_stage 8_1_final
+write_def     $final/$design.def
+write_verilog $final/$design.v
+write_sdc     $final/$design.sdc
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+extract_stage 8_1_final
+file copy -force $build/8_1_final.spef $final/$design.spef
+report_stage 8_1_final {slow fast}
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The layout tool streams the cells' layouts into the final layout. The SRAM
+# abstracts have no layout and stay empty cells.
+if {[info commands ::hook::write_gds] eq ""} {
+    error "finish: the layout tool gives no GDS writer"
+}
+hook write_gds $layout_technology $cell_gds {fake.*} $final/$design.gds
+if {![file exists $final/$design.gds]} {
+    error "finish: no GDS written"
+}
