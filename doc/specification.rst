@@ -387,3 +387,25 @@ swap, placement with scan stitching, clock tree, routing, ECO, and finishing
 (fill, GDS, views). Make drives it and Python does the analysis. The tools that
 run each step, with their versions, are listed in the tool notes of the
 repository.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit ffa8644, the last commit that changed ``rtl/``. The
+first whole sign-off of the routed block (run 4 of the flow records) found no
+fault whose cause lies in the RTL, so the freeze follows it without further
+RTL change. The frozen outline and size are given below.
+
+==========================================  =================================
+Item                                        Value
+==========================================  =================================
+Lane count (``LANES``)                      4
+Die and core                                314.928 x 62.640 um (5.03:1)
+Die area                                    19,727 um2
+Starting utilization                        51.9% (planned 52%)
+Cells at synthesis                          35,809
+Cells at placement, taps excluded           38,244
+==========================================  =================================
+
+From here on, an RTL change needs a reason from a report, a review or a
+failing test, and that reason is recorded in the flow records.
