@@ -178,11 +178,11 @@ def is_clock_gate(cell):
 
 
 def is_repeater(cell):
-    return cell.startswith(("BUF", "INV", "HB")) and flavour(cell) is not None
+    return cell.startswith(("BUF", "INV", "HB", "CKINV")) and flavour(cell) is not None
 
 
 def is_inverter(cell):
-    return cell.startswith("INV")
+    return cell.startswith(("INV", "CKINV"))
 
 
 def kit_outputs(cell, pin):
