@@ -34,13 +34,12 @@ legalization the block holds 37,955 cells, 53% of the core.
 2 Timing
 ========
 
-Placed timing met the clock with ideal clocks. The worst paths are the weight
-multipliers of plane W in every lane::
-
-   Startpoint: g_lane[3].u_lane.g_plane[2].u_multiplier.weight_held[1]
-   Endpoint:   g_lane[3].u_lane.g_plane[2].u_multiplier.scaled[20]
-   17  10.2  126.8  68.3  145.8 ^ rebuffer1188/Y (INVx1_ASAP7_75t_L)
-   worst slack max 38.47
+Placed timing met the clock with ideal clocks, with a worst slack of
++38.5 ps. The worst paths are the weight multipliers of plane W in every lane,
+from ``g_lane[3].u_lane.g_plane[2].u_multiplier.weight_held[1]`` to
+``scaled[20]`` of the same multiplier, where a repair inverter drives a
+fan-out of 17 with a slew of 127 ps. The report lines are kept in the log
+excerpts of the team tool notes, section 6.
 
 Each weight bit selects a row of 20 partial products, so the held weight has
 a fan-out of 17 to 20 before the carry-save adders. The multiplier and the
@@ -53,11 +52,10 @@ Repair made 5,500 cells LVT (13%), 620 of them flops, and no SLVT is loaded.
 ============
 
 Run 1's trial global route left 30 gcell edges over capacity, all on M6 and
-all at the lane SRAMs::
-
-   M6   298057   91480   30.69%   1 / 0 / 30
-   violation type: Horizontal congestion
-   bbox = (62.7000, 32.4900) - (63.2700, 33.0600)
+all at the lane SRAMs, the first of them at (62.70, 32.49) um on the east edge
+of lane 1's SRAM. M6 used 30.7% of its 298,057 tracks in all, so the overflow
+is local. The router's lines are kept in the log excerpts of the team tool
+notes, section 6.
 
 Over a lane SRAM only M6 runs east and west, since the macro blocks M1 to M4,
 and the SRAM grid's M6 straps at a 2.16 um pitch took a third of its tracks.
