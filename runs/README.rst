@@ -34,7 +34,10 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 4    GDS, whole sign-off         +31.1     0         -52.8      0         0      11,213      ``02_first_route.rst``
 5    GDS, partial sign-off       +36.3     0         +10.2      0         0      11,246      ``02_first_route.rst``
 6    GDS, partial sign-off       +28.5     0         +8.4       0         0      11,142      ``03_trunk_and_hold.rst``
+6    GDS, whole sign-off         +28.5     0         +8.4       0         0      11,060      ``04_whole_signoff.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
-partial sign-off, which its record lists.
+partial sign-off, which its record lists. The last row is the whole sign-off of
+run 6's layout, whose figures are kept in ``signoff.csv``. Its area is the sum
+of the cell and macro areas that sign-off reports.

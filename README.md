@@ -11,34 +11,42 @@ north edge, and an AXI4-Lite port on the west edge holds the configuration.
 The block is hardened flat in ASAP7 at 1.0625 GHz (941 ps) with six SRAM
 macros, and the ASIC carries eight copies.
 
-![Placed layout](doc/img/placed.png)
+![Routed layout](doc/img/routed.png)
 
-The picture shows the placed block (314.9 x 62.6 um): lane SRAMs along the
+The picture shows the routed block (314.9 x 62.6 um): lane SRAMs along the
 north edge, the two staging SRAMs on the south edge either side of the slice
 input pins, and the four lanes, two on each side of the ingest and packer.
 
-**The block is not signed off.** The open items are listed in
-`signoff/pending` and in the table below.
+**The block is not signed off.** The whole sign-off of the routed layout ends
+`SIGNOFF OPEN`: 27 checks pass and the mutant check stays open at 25 of 30
+caught (26 needed), as `signoff/pending` explains. The RTL is frozen at commit
+ffa8644 (outline 314.928 x 62.640 um, 35,809 cells at synthesis).
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. The commit is
-the one whose sources produced the figure.
+The figures below come from the whole sign-off of flow run 6 and the project's
+own checks on the same layout, both from the sources of commit 4357bf5
+(`runs/04_whole_signoff.rst`). Figures that rest on the SRAMs' typical-only
+views are estimates.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Core clock, setup at SS with OCV | 941 ps | +74.9 ps worst slack, placed, ideal clocks | flow run 3, commit 1cdde27 |
-| Full slice in one lane (`bench_slice_cycles`) | at most 4,100 cycles | 3,854 | testbench `workload`, commit 5488c24 |
-| Slice interval times lanes | at most 4,100 cycles | 963 x 4 = 3,852 | testbench `workload`, commit 5488c24 |
-| Outline | 5:1, 52% start utilization | 314.928 x 62.640 um (5.03:1), 51.9% | flow run 3, commit 1cdde27 |
-| Cells (estimate) | about 54,000 | 35,809 synthesized, 38,244 placed | flow run 3, commit 1cdde27 |
-| SLVT share | at most 35% | 0% | own check on the placed netlist, commit ff4b302 |
-| Flops behind clock gates | at least 90% | 99.5% | own check on the placed netlist, commit ff4b302 |
-| Idle power, typical corner | at most 15% of full load | 9.0% (estimate: placement parasitics) | own check after the clock tree, commit ff4b302 |
-| One lane of four busy | at most 40% of full load | 37.5% (estimate: placement parasitics) | own check after the clock tree, commit ff4b302 |
-| Signal routing | M1 to M7 | not yet routed | |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| Sign-off | SIGNOFF PASS | not yet run in full | |
+| Target | Limit | Result |
+|---|---|---|
+| Setup at SS with 5% OCV, 28 ps uncertainty | 941 ps | +28.5 ps worst slack |
+| Hold at SS and FF, both modes, 8 ps uncertainty | 0 ps | +8.4 ps worst slack (FF) |
+| Port budgets, skew at port registers | 30 ps of the mean arrival | 11.5 ps (clock skew 20.6 ps) |
+| Full slice in one lane (`bench_slice_cycles`) | at most 4,100 cycles | 3,854 |
+| Slice interval times lanes | at most 4,100 cycles | 963 x 4 = 3,852 |
+| Outline | 5:1, 52% start utilization | 314.928 x 62.640 um (5.03:1), 51.9% at start, 56.5% final |
+| Signal routing | M1 to M7, M8 and M9 for power | M2 to M7 used, 0 router violations, 0 DRC markers |
+| Static IR drop (macros at 1.5 and 2.5 mW added) | at most 3% per rail | 1.36% (9.5 mV) |
+| SLVT share | at most 35% | 0% |
+| Idle power, typical corner (estimate) | at most 15% of full load | 8.6% |
+| One lane of four busy (estimate) | at most 40% of full load | 38.1% |
+| Flops behind clock gates | at least 90% | 99.5% |
+| Cells (planned estimate about 54,000) | no bar | 35,809 synthesized, 44,008 placed |
+| Coverage | 90% of lines and branches | 98.9% and 98.6% |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants) |
 
 ## Layout of the repository
 
@@ -68,7 +76,9 @@ match nothing, unconstrained endpoints, illegal macros and unconnected supplies,
 equivalence of the stitched netlist to the RTL, the floorplan and scan targets,
 and the sign-off command's early run. `make place` builds the placed design,
 `make final` the routed GDS, and `make signoff` rebuilds everything from a clean
-checkout and runs the whole sign-off and the project's own checks.
+checkout and runs the whole sign-off and the project's own checks. `make views`
+writes the hand-off views: a LEF abstract and Liberty models at SS and FF,
+next to the final GDS, netlist, SPEF and constraints in `build/flow/final/`.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator,
