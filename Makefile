@@ -22,10 +22,27 @@ export FLOW_NETLIST := $(FLOW)/synth/$(DESIGN).v
 
 .DEFAULT_GOAL := place
 
-.PHONY: test model-test bench synth floorplan pdn scan_swap global stitch place congestion picture \
+.PHONY: FORCE test model-test bench synth floorplan pdn scan_swap global stitch place congestion picture \
 	cts grt route eco final views routed-picture signoff signoff-timing \
 	check-place equivalence check-floorplan check-floorplan-placed check-floorplan-fails \
 	signoff-early ci-flow clean-flow
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# Stages depend on stamps of the committed files, not on the files. A stamp is
+# rewritten only when the content of its file changes, so that a fresh
+# checkout, whose files all carry new dates, redoes no stage of a kept build.
+STAMPS := build/stamps
+stamp   = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # ============================================================================
 # Verification
@@ -46,7 +63,7 @@ bench:
 
 synth: $(FLOW)/synth/$(DESIGN).v
 
-$(FLOW)/synth/$(DESIGN).v: $(RTL) constraints/func.sdc $(SYNTH_SCRIPT) flow/settings.tcl
+$(FLOW)/synth/$(DESIGN).v: $(call stamp,$(RTL)) $(call stamp,constraints/func.sdc) $(call stamp,$(SYNTH_SCRIPT)) $(call stamp,flow/settings.tcl)
 	@mkdir -p $(LOGS)
 	$(call synthesize,$(DESIGN),$(FLOW)/synth,constraints/func.sdc,$(RTL)) > $(LOGS)/0_synth.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/0_synth.log; exit 1; }
@@ -65,23 +82,23 @@ global:    $(FLOW)/4_1_global.odb
 stitch:    $(FLOW)/4_2_stitched.odb
 place:     $(FLOW)/4_3_placed.odb
 
-$(FLOW)/1_floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(FLOW_NETLIST) $(FLOW_SDC)
+$(FLOW)/1_floorplan.odb: $(call stamp,flow/floorplan.tcl) $(call stamp,$(SETTINGS)) $(FLOW_NETLIST) $(call stamp,$(FLOW_SDC))
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(call layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
 
-$(FLOW)/2_pdn.odb: flow/pdn.tcl $(SETTINGS) $(FLOW)/1_floorplan.odb
+$(FLOW)/2_pdn.odb: $(call stamp,flow/pdn.tcl) $(call stamp,$(SETTINGS)) $(FLOW)/1_floorplan.odb
 	$(call layout,flow/pdn.tcl,$(LOGS)/2_pdn.log)
 
-$(FLOW)/3_scan_swap.odb: flow/scan_swap.tcl $(SETTINGS) $(FLOW)/2_pdn.odb
+$(FLOW)/3_scan_swap.odb: $(call stamp,flow/scan_swap.tcl) $(call stamp,$(SETTINGS)) $(FLOW)/2_pdn.odb
 	$(call layout,flow/scan_swap.tcl,$(LOGS)/3_scan_swap.log)
 
-$(FLOW)/4_1_global.odb: flow/place.tcl $(SETTINGS) $(FLOW)/3_scan_swap.odb
+$(FLOW)/4_1_global.odb: $(call stamp,flow/place.tcl) $(call stamp,$(SETTINGS)) $(FLOW)/3_scan_swap.odb
 	$(call layout,flow/place.tcl,$(LOGS)/4_1_global.log)
 
-$(FLOW)/4_2_stitched.odb: flow/scan_stitch.tcl $(SETTINGS) $(FLOW)/4_1_global.odb
+$(FLOW)/4_2_stitched.odb: $(call stamp,flow/scan_stitch.tcl) $(call stamp,$(SETTINGS)) $(FLOW)/4_1_global.odb
 	$(call layout,flow/scan_stitch.tcl,$(LOGS)/4_2_stitched.log)
 
-$(FLOW)/4_3_placed.odb: flow/repair.tcl $(SETTINGS) $(FLOW)/4_2_stitched.odb
+$(FLOW)/4_3_placed.odb: $(call stamp,flow/repair.tcl) $(call stamp,$(SETTINGS)) $(FLOW)/4_2_stitched.odb
 	$(call layout,flow/repair.tcl,$(LOGS)/4_3_placed.log)
 
 cts:   $(FLOW)/5_1_cts.odb
@@ -90,24 +107,24 @@ route: $(FLOW)/6_2_route.odb
 eco:   $(FLOW)/7_2_eco.odb
 final: $(FINAL)/$(DESIGN).gds
 
-$(FLOW)/5_1_cts.odb: flow/cts.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/4_3_placed.odb
+$(FLOW)/5_1_cts.odb: $(call stamp,flow/cts.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/4_3_placed.odb
 	$(call layout,flow/cts.tcl,$(LOGS)/5_1_cts.log)
 
-$(FLOW)/6_1_grt.odb: flow/global_route.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/5_1_cts.odb
+$(FLOW)/6_1_grt.odb: $(call stamp,flow/global_route.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/5_1_cts.odb
 	$(call layout,flow/global_route.tcl,$(LOGS)/6_1_grt.log)
 
-$(FLOW)/6_2_route.odb: flow/detail_route.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/6_1_grt.odb
+$(FLOW)/6_2_route.odb: $(call stamp,flow/detail_route.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/6_1_grt.odb
 	$(call layout,flow/detail_route.tcl,$(LOGS)/6_2_route.log)
 
 # ECO rounds on the routed database: hold in shift mode, then functional
-$(FLOW)/7_1_shift.odb: flow/eco.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/6_2_route.odb
+$(FLOW)/7_1_shift.odb: $(call stamp,flow/eco.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/6_2_route.odb
 	FLOW_SDC=constraints/shift.sdc $(call layout,flow/eco.tcl,$(LOGS)/7_1_shift.log)
 
-$(FLOW)/7_2_eco.odb: flow/eco.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/7_1_shift.odb
+$(FLOW)/7_2_eco.odb: $(call stamp,flow/eco.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/7_1_shift.odb
 	$(call layout,flow/eco.tcl,$(LOGS)/7_2_eco.log)
 
 # The final database, DEF, netlist, SPEF and GDS
-$(FINAL)/$(DESIGN).gds: flow/finish.tcl $(SETTINGS) $(FLOW_HOOKS) $(FLOW)/7_2_eco.odb
+$(FINAL)/$(DESIGN).gds: $(call stamp,flow/finish.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/7_2_eco.odb
 	@mkdir -p $(FINAL)
 	$(call layout,flow/finish.tcl,$(LOGS)/8_1_final.log)
 
@@ -125,17 +142,17 @@ congestion: $(FLOW)/4_3_placed.odb flow/congestion.tcl
 # without the driving cells, which would count into every arc of the model.
 views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
 
-$(VIEWS)/$(DESIGN).sdc: constraints/func.sdc
+$(VIEWS)/$(DESIGN).sdc: $(call stamp,constraints/func.sdc)
 	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/func.sdc > $@
 
-$(VIEWS)/$(DESIGN).lef: flow/views.tcl $(SETTINGS) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
+$(VIEWS)/$(DESIGN).lef: $(call stamp,flow/views.tcl) $(call stamp,$(SETTINGS)) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
 	VIEW_KIND=abstract FLOW_SDC=$(VIEWS)/$(DESIGN).sdc $(call layout,flow/views.tcl,$(LOGS)/9_abstract.log)
 
-$(VIEWS)/$(DESIGN)_SS.lib: flow/views.tcl $(SETTINGS) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
+$(VIEWS)/$(DESIGN)_SS.lib: $(call stamp,flow/views.tcl) $(call stamp,$(SETTINGS)) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
 	VIEW_KIND=slow FLOW_SDC=$(VIEWS)/$(DESIGN).sdc $(call layout,flow/views.tcl,$(LOGS)/9_slow.log)
 
-$(VIEWS)/$(DESIGN)_FF.lib: flow/views.tcl $(SETTINGS) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
+$(VIEWS)/$(DESIGN)_FF.lib: $(call stamp,flow/views.tcl) $(call stamp,$(SETTINGS)) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
 	VIEW_KIND=fast FLOW_SDC=$(VIEWS)/$(DESIGN).sdc $(call layout,flow/views.tcl,$(LOGS)/9_fast.log)
 
 # ============================================================================
@@ -147,13 +164,13 @@ routed-picture: doc/img/routed.png
 
 # The screenshot is taken as PPM and packed into a palette PNG, which keeps
 # the committed picture small.
-doc/img/placed.png: flow/picture.tcl scripts/ppm_to_png.py $(FLOW)/4_3_placed.odb
+doc/img/placed.png: $(call stamp,flow/picture.tcl) $(call stamp,scripts/ppm_to_png.py) $(FLOW)/4_3_placed.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/4_3_placed.def PICTURE_IMAGE=$(FLOW)/placed.ppm \
 		PICTURE_WIDTH=1600 openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/picture.log; exit 1; }
 	python3 scripts/ppm_to_png.py $(FLOW)/placed.ppm $@
 
-doc/img/routed.png: flow/picture.tcl scripts/ppm_to_png.py $(FINAL)/$(DESIGN).def
+doc/img/routed.png: $(call stamp,flow/picture.tcl) $(call stamp,scripts/ppm_to_png.py) $(FINAL)/$(DESIGN).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_IMAGE=$(FLOW)/routed.ppm \
 		PICTURE_WIDTH=1600 openroad -exit -no_init flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/routed_picture.log; exit 1; }
