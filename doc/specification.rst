@@ -164,6 +164,33 @@ datasheet.
 After the last iteration an output pass reads the crossings and offers those
 above the lane's copy of the threshold to the packer.
 
+5.3 Pipeline
+------------
+
+Every pass sends one SRAM read a cycle. The read data is registered two cycles
+after the read is sent (cycle k + 2), before any logic, because the SRAM's
+clock-to-output of about 240 ps with its derate leaves no room for logic in
+the same cycle. The stages of each pass are listed below, counted from the
+cycle k in which the read is sent.
+
+==========  ==============================================================================
+Pass        Stages after the read data register (k + 2)
+==========  ==============================================================================
+Forward     One-hot entry selects registered at k + 2, one-cycle accumulate loop at k + 3
+Residual    d = sat(m - acc) and the weight registered at k + 2 (zero outside the pass),
+            rounded product at k + 3, saturated write-back at k + 4
+Update      U plus V at k + 3, plus W at k + 4, rounding shift at k + 5, constant and clamp
+            at k + 6, write port at k + 7
+Output      Threshold compare at k + 2, four-entry queue, then the result register, which
+            holds under back-pressure
+==========  ==============================================================================
+
+The accumulator clear travels with the first read of the forward pass and
+takes effect at its k + 2, after the last update read of the accumulators and
+before the first accumulate, so it costs no cycle. One idle cycle follows the
+forward pass, so that the residual reads come after the last accumulate, and
+one follows the residual pass for the same reason.
+
 A pass that reads crossings after an update pass waits until the update's
 write of each crossing has been issued, so a small slice (N = 1 or 2) never
 reads a stale charge. The gap is the larger of the turnaround and the update
