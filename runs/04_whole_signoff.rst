@@ -82,3 +82,13 @@ check passed.
 Full-load standard-cell power is 12.06 mW, idle 1.04 mW and one lane 4.59 mW,
 with the SRAMs counted apart. These figures rest on the SRAMs' typical-only
 views, so they are estimates.
+
+4 Rebuild from a clean checkout
+===============================
+
+``make signoff`` was then run in a fresh clone of commit 1d2c2e5, with an
+empty build folder. It rebuilt the block from the RTL to GDS, ran the whole
+sign-off and the own checks in 19 minutes at 8 threads, and ended with the
+same verdict (``SIGNOFF OPEN``, 27 passed, mutants open). The ``record`` check
+passed with all 20 figures within 2% of ``signoff.csv``, and every own check
+passed with the figures above.

@@ -26,8 +26,9 @@ ffa8644 (outline 314.928 x 62.640 um, 35,809 cells at synthesis).
 
 The figures below come from the whole sign-off of flow run 6 and the project's
 own checks on the same layout, both from the sources of commit 4357bf5
-(`runs/04_whole_signoff.rst`). Figures that rest on the SRAMs' typical-only
-views are estimates.
+(`runs/04_whole_signoff.rst`). `make signoff` in a clean clone of commit
+1d2c2e5 rebuilt the layout and gave the same verdict and figures. Figures that
+rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Result |
 |---|---|---|
