@@ -64,10 +64,3 @@ proc hook::clock_arrivals {pin corner} {
 # ============================================================================
 # GDS
 # ============================================================================
-
-# laypnr streams the cells' layouts into the layout. Its GDS was compared
-# with KLayout's merge by the flow's own script: the two XOR empty on every
-# layer and carry the same labels.
-proc hook::write_gds {technology cells allow_empty file} {
-    ::write_gds -tech $technology -cells $cells -allow_empty $allow_empty $file
-}
