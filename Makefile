@@ -123,12 +123,29 @@ $(FLOW)/7_1_shift.odb: $(call stamp,flow/eco.tcl) $(call stamp,$(SETTINGS)) $(ca
 $(FLOW)/7_2_eco.odb: $(call stamp,flow/eco.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/7_1_shift.odb
 	$(call layout,flow/eco.tcl,$(LOGS)/7_2_eco.log)
 
-# The final database, DEF, netlist, SPEF and GDS
-$(FINAL)/$(DESIGN).gds: $(call stamp,flow/finish.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/7_2_eco.odb
+# The final database, DEF, netlist and SPEF
+$(FINAL)/$(DESIGN).def: $(call stamp,flow/finish.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/7_2_eco.odb
 	@mkdir -p $(FINAL)
 	$(call layout,flow/finish.tcl,$(LOGS)/8_1_final.log)
 
-$(FINAL)/$(DESIGN).def: $(FINAL)/$(DESIGN).gds
+# The GDS, merged by KLayout from the final DEF and the cells' layouts with the
+# flow scripts' own merge. The SRAM abstracts have no layout and stay empty
+# cells.
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+FLAVOURS   := R L
+CELL_GDS   := $(foreach flavour,$(FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+STREAM_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,$(FLAVOURS),$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def $(call stamp,scripts/klayout_tech.py)
+	python3 scripts/klayout_tech.py --technology $(PLATFORM)/KLayout/asap7.lyt \
+		--def-dir $(FINAL) --out $(FINAL)/$(DESIGN).lyt $(STREAM_LEF)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL)/$(DESIGN).def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(FINAL)/$(DESIGN).lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/8_2_stream.log 2>&1 \
+		|| { tail -n 40 $(LOGS)/8_2_stream.log; exit 1; }
 
 # Overflow and wire timing of a trial global route, for the run records
 congestion: $(FLOW)/4_3_placed.odb flow/congestion.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : fill, final database, DEF, SPEF and GDS
+# finish.tcl : fill, final database, DEF and SPEF
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -36,17 +36,3 @@ write_sdc     $final/$design.sdc
 extract_stage 8_1_final
 file copy -force $build/8_1_final.spef $final/$design.spef
 report_stage 8_1_final {slow fast}
-
-# ============================================================================
-# GDS
-# ============================================================================
-
-# The layout tool streams the cells' layouts into the final layout. The SRAM
-# abstracts have no layout and stay empty cells.
-if {[info commands ::hook::write_gds] eq ""} {
-    error "finish: the layout tool gives no GDS writer"
-}
-hook write_gds $layout_technology $cell_gds {fake.*} $final/$design.gds
-if {![file exists $final/$design.gds]} {
-    error "finish: no GDS written"
-}
