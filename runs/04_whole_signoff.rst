@@ -92,3 +92,19 @@ sign-off and the own checks in 19 minutes at 8 threads, and ended with the
 same verdict (``SIGNOFF OPEN``, 27 passed, mutants open). The ``record`` check
 passed with all 20 figures within 2% of ``signoff.csv``, and every own check
 passed with the figures above.
+
+5 GDS merged by KLayout
+=======================
+
+The final GDS was first written by the layout tool. Since the GDS merge is a
+step of the open tools, the finishing stage was changed to end at the DEF and
+SPEF, and KLayout now merges the GDS with the flow scripts' own merge. The
+first merge lost 976,839 wires and vias and misplaced every cell, because the
+technology gave the LEF paths relative to the written DEF folder while KLayout
+resolves them from its real folder, behind the build link. With the paths
+relative to the real folder, DRC and LVS passed, and a whole sign-off from the
+sources of commit 24d4aee ended as below, with the record check passing on all
+20 figures::
+
+   SIGNOFF OPEN griselinia_cs (not signed off): 28 passed; open: mutants;
+   not applicable: frozen, antenna, rebuilt, levels, faults

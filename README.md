@@ -18,14 +18,14 @@ north edge, the two staging SRAMs on the south edge either side of the slice
 input pins, and the four lanes, two on each side of the ingest and packer.
 
 **The block is not signed off.** The whole sign-off of the routed layout ends
-`SIGNOFF OPEN`: 27 checks pass and the mutant check stays open at 25 of 30
+`SIGNOFF OPEN`: 28 checks pass and the mutant check stays open at 25 of 30
 caught (26 needed), as `signoff/pending` explains. The RTL is frozen at commit
 ffa8644 (outline 314.928 x 62.640 um, 35,809 cells at synthesis).
 
 ## Targets and results
 
 The figures below come from the whole sign-off of flow run 6 and the project's
-own checks on the same layout, both from the sources of commit 4357bf5
+own checks on the same layout, both from the sources of commit 4357bf5, repeated with the KLayout-merged GDS at commit 24d4aee
 (`runs/04_whole_signoff.rst`). `make signoff` in a clean clone of commit
 1d2c2e5 rebuilt the layout and gave the same verdict and figures. Figures that
 rest on the SRAMs' typical-only views are estimates.
@@ -47,7 +47,7 @@ rest on the SRAMs' typical-only views are estimates.
 | Cells (planned estimate about 54,000) | no bar | 35,809 synthesized, 44,008 placed |
 | Coverage | 90% of lines and branches | 98.9% and 98.6% |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, mutants open) |
 
 ## Layout of the repository
 
