@@ -117,3 +117,12 @@ max    = 4100
 figure = "lane_slice_interval_cycles"
 value  = "bench_slice_interval_cycles * bench_lanes"
 max    = 4100
+
+# ------------------------------------------------------------------------------
+# Frozen outline
+# ------------------------------------------------------------------------------
+
+# 314.928 x 62.640 um, from 52% starting utilization at four lanes
+[[goal]]
+figure = "die_area_um2"
+max    = 19727.1
