@@ -23,7 +23,7 @@ export FLOW_NETLIST := $(FLOW)/synth/$(DESIGN).v
 .DEFAULT_GOAL := place
 
 .PHONY: FORCE test model-test bench synth floorplan pdn scan_swap global stitch place congestion picture \
-	cts grt route eco final views routed-picture signoff signoff-timing \
+	cts grt route eco final hold-causes views routed-picture signoff signoff-timing \
 	check-place equivalence check-floorplan check-floorplan-placed check-floorplan-fails \
 	signoff-early ci-flow clean-flow
 
@@ -146,6 +146,18 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def $(call stamp,scripts/klayout_tech
 		-rd tech_file=$(FINAL)/$(DESIGN).lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/8_2_stream.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/8_2_stream.log; exit 1; }
+
+# Hold misses by kind of endpoint, and the hold buffers that serve each kind:
+# the tree before repair in both modes, then each stage that repairs hold
+HOLD_STAGES := 5_0_tree:func 5_0_tree:shift 5_1_cts:func 6_1_grt:func 7_1_shift:shift
+
+hold-causes: $(FLOW)/7_2_eco.odb $(call stamp,flow/hold_causes.tcl)
+	@for entry in $(HOLD_STAGES); do \
+		stage=$${entry%%:*}; mode=$${entry##*:}; \
+		HOLD_STAGE=$$stage FLOW_SDC=constraints/$$mode.sdc \
+			$(call layout,flow/hold_causes.tcl,$(LOGS)/hold_causes.$$stage.$$mode.log); \
+		cat $(REPORTS)/$$stage.$$mode.hold_causes; \
+	done
 
 # Overflow and wire timing of a trial global route, for the run records
 congestion: $(FLOW)/4_3_placed.odb flow/congestion.tcl

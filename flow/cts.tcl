@@ -102,6 +102,9 @@ foreach net $trunk {
 hook trunk_layers [lmap net $trunk { $net getName }] $trunk_layers
 puts "cts: [llength $trunk] trunk nets"
 
+# The tree before repair, for the record of hold causes
+save_stage 5_0_tree
+
 # ============================================================================
 # Post-tree repair
 # ============================================================================

@@ -9,44 +9,96 @@ open_stage 4_1_global
 set block [ord::get_db_block]
 
 # ============================================================================
-# Scan flops by place
+# Scan flops by clock gate
 # ============================================================================
 
-set flops {}
+# The clock gate that drives a flop's clock pin, or the clock port. Before
+# the tree every gated flop hangs on its gate's output net.
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach term [$net getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            return [[$term getInst] getName]
+        }
+    }
+    return port
+}
+
+set groups {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        lappend flops [list $x $y $inst]
+        dict lappend groups [clock_root $inst] [list $x $y $inst]
     }
 }
-set count [llength $flops]
+set count [tcl::mathop::+ {*}[lmap {root members} $groups { llength $members }]]
 if {$count < $scan_chains} {
     error "scan_stitch: only $count scan flops"
 }
 
-# Chains take columns of the die from west to east with equal flop counts,
-# differing by one at most. Inside a column the chain runs in horizontal
-# bands of four rows, east in one band and west in the next, so that each
-# link is short.
-set flops [lsort -integer -index 0 $flops]
-set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# A link between flops of two clock gates has an uncommon clock path, which
+# the derate and the hold uncertainty charge: such links took most of the
+# hold buffers when chains followed the place alone. Each gate's flops are
+# therefore linked in one run, and only the runs meet across gates. Gates are
+# visited by their centre in vertical stripes, north and south in turn.
+set stripe [expr {$scan_stripe_width * [$block getDefUnits]}]
+set centres {}
+dict for {root members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 0 }]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 1 }]] / [llength $members]}]
+    set column [expr {$x / $stripe}]
+    lappend centres [list $column [expr {$column % 2 ? -$y : $y}] $root]
+}
+set centres [lsort -integer -index 1 $centres]
+set centres [lsort -integer -index 0 $centres]
 
+# Inside a gate's run, each next flop is the nearest one left
+set order {}
+set last_x 0
+set last_y 0
+foreach centre $centres {
+    set left [dict get $groups [lindex $centre 2]]
+    while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach entry $left {
+            set distance [expr {abs([lindex $entry 0] - $last_x) + abs([lindex $entry 1] - $last_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $left $best] last_x last_y inst
+        lappend order $inst
+        set left [lreplace $left $best $best]
+    }
+}
+
+# Consecutive pieces of equal length, differing by one at most
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set size [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
-    set column [lrange $flops $start [expr {$start + $size - 1}]]
+    lappend chains [lrange $order $start [expr {$start + $size - 1}]]
     incr start $size
-
-    set ordered [lsort -command [list apply {{band a b} {
-        set row_a [expr {[lindex $a 1] / $band}]
-        set row_b [expr {[lindex $b 1] / $band}]
-        if {$row_a != $row_b} { return [expr {$row_a - $row_b}] }
-        set direction [expr {$row_a % 2 ? -1 : 1}]
-        return [expr {$direction * ([lindex $a 0] - [lindex $b 0])}]
-    }} $band] $column]
-    lappend chains [lmap entry $ordered { lindex $entry 2 }]
 }
+
+# Links by kind, for the record
+set across 0
+set previous_root ""
+foreach chain $chains {
+    set previous_root ""
+    foreach inst $chain {
+        set root [clock_root $inst]
+        if {$previous_root ne "" && $root ne $previous_root} {
+            incr across
+        }
+        set previous_root $root
+    }
+}
+puts "scan_stitch: [dict size $groups] clock roots, $across links between two roots"
 
 # ============================================================================
 # Stitch

@@ -192,4 +192,8 @@ set layout_technology      $platform/KLayout/asap7.lyt
 # ============================================================================
 
 set scan_chains            8
+
+# Clock gates are visited in stripes of this width (um), so that the runs of
+# neighbouring gates meet with short links
+set scan_stripe_width      20
 set scan_map               {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
