@@ -9,12 +9,12 @@ STITCH_LOG ?= build/flow/logs/4_2_stitched.log
 
 CHECKS     := build/checks
 CELL_LIST  := $(CHECKS)/models/cells.f
-OWN_CHECKS := own-power own-gated own-slvt own-utilization own-fourstate own-scan
+OWN_CHECKS := own-power own-gated own-slvt own-utilization own-fourstate own-scan views-check
 
 # Sub-makes read the same makefiles as this one
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST)))
 
-.PHONY: own-checks own-checks-fails $(OWN_CHECKS)
+.PHONY: own-checks own-checks-fails power-record $(OWN_CHECKS)
 
 # ============================================================================
 # All checks
@@ -75,6 +75,19 @@ own-power: $(CELL_LIST)
 	python3 scripts/power_ratios.py $(CHECKS)/power --report $(CHECKS)/power/power.json
 
 # ============================================================================
+# Power by unit
+# ============================================================================
+
+# The tables are built from the own-power runs even when a ratio misses its
+# target, and either failure fails the target.
+power-record: $(CELL_LIST)
+	@$(CHECKS_MAKE) own-power; ratios=$$?; \
+	python3 scripts/power_breakdown.py $(CHECKS)/power --report $(CHECKS)/power/breakdown.json \
+		> $(CHECKS)/power/breakdown.log; breakdown=$$?; \
+	cat $(CHECKS)/power/breakdown.log; \
+	[ $$ratios -eq 0 ] && [ $$breakdown -eq 0 ]
+
+# ============================================================================
 # Checks seen to fail
 # ============================================================================
 
@@ -118,3 +131,13 @@ own-checks-fails: $(CELL_LIST)
 	! python3 scripts/power_ratios.py $(WRONG)/power --report $(WRONG)/power/power.json > $(WRONG)/power.log
 	grep -q "FAIL idle at 100.0% of full load" $(WRONG)/power.log
 	@echo "power check failed with full-load activity as idle, as it must"
+
+	cp $(CHECKS)/power/*.power.log $(CHECKS)/power/*.instances.txt $(WRONG)/power/
+	awk '$$5 == "g_lane\\[0\\].u_lane.u_sram.u_macro" { $$4 = "0.0" } { print }' \
+		$(CHECKS)/power/workload.instances.txt > $(WRONG)/power/workload.instances.txt
+	! python3 scripts/power_breakdown.py $(WRONG)/power --report $(WRONG)/power/breakdown.json \
+		> $(WRONG)/breakdown.log
+	grep -q "FAIL power breakdown: workload: SRAM total power adds up to" $(WRONG)/breakdown.log
+	@echo "power breakdown failed with one SRAM's power taken out, as it must"
+
+	$(CHECKS_MAKE) views-check-fails

@@ -19,7 +19,7 @@ for file in "$netlist" "$def" "$cells" constraints/func.sdc; do
     fi
 done
 mkdir -p "$folder"
-rm -f "$folder"/*.power.log
+rm -f "$folder"/*.power.log "$folder"/*.instances.txt
 
 simulate() {
     timeout 600 poppy sim --threads 2 -f "$cells" rtl/macros/*.sv "$netlist" tb/griselinia_cs_tb.sv \
@@ -51,6 +51,7 @@ run() {
     rm -f $base.nets.vcd
 
     POWER_DEF=$def POWER_SDC=constraints/func.sdc POWER_VCD=$base.vcd POWER_SCOPE=$scope POWER_SPEF=$spef \
+        POWER_INSTANCES=$base.instances.txt \
         timeout 600 laypnr -exit -no_init -threads 2 scripts/power_report.tcl > $base.power.log 2>&1 \
         || { echo "POWER FAIL $test: power report failed"; tail -n 20 $base.power.log; return 1; }
     rm -f $base.vcd
