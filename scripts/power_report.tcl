@@ -54,3 +54,23 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 report_power -digits 6
+
+# ============================================================================
+# Lane occupancy
+# ============================================================================
+
+# A lane gate is enabled while its lane holds a slice, so the duty of the
+# enable is the lane's busy share of the window.
+foreach cell [get_cells *u_lane_gate.u_cell] {
+    set enable [get_pins -of_objects $cell -filter "name == ENA"]
+    puts "POWER lane gate [get_full_name $cell] [get_property $enable activity]"
+}
+
+# ============================================================================
+# Power by instance
+# ============================================================================
+
+# Fill and taps are listed too, so that the instances add up to the total
+set instances [get_cells *]
+report_power -instances $instances -digits 6 > $::env(POWER_INSTANCES)
+puts "POWER instances [llength $instances] in $::env(POWER_INSTANCES)"
