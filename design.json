@@ -55,7 +55,8 @@
       "+test=reset",
       "+test=hazard",
       "+test=idle",
-      "+test=onelane"
+      "+test=onelane",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,6 +24,16 @@ module griselinia_cs_tb;
   localparam int FULL_COUNT    = 96;
   localparam int SKIP_SLICES   = 4;
   localparam int MIN_INTERVALS = 8;
+  localparam int FLOOD_CHUNK   = 16384;
+  localparam int COUNTER_LOW   = 65534;
+  localparam int COUNTER_STEPS = 4;
+
+  // register addresses that the counters run reads
+  localparam logic [7:0] CONTROL_ADDRESS   = 8'h00;
+  localparam logic [7:0] STATUS_ADDRESS    = 8'h14;
+  localparam logic [7:0] ACCEPTED_ADDRESS  = 8'h18;
+  localparam logic [7:0] RETIRED_ADDRESS   = 8'h1C;
+  localparam logic [7:0] MALFORMED_ADDRESS = 8'h20;
 
   // stimulus operations
   localparam logic [7:0] OP_END         = 8'h00;
@@ -42,6 +52,7 @@ module griselinia_cs_tb;
   localparam logic [7:0] OP_CHECK_STALL = 8'h0D;
   localparam logic [7:0] OP_REPORT      = 8'h0E;
   localparam logic [7:0] OP_READ_ID     = 8'h0F;
+  localparam logic [7:0] OP_FLOOD       = 8'h10;
 
   // report modes
   localparam int REPORT_WORKLOAD     = 1;
@@ -240,6 +251,7 @@ module griselinia_cs_tb;
   int           op_start_edge;
   int           op_count;
   bit           booting;
+  int           flood_count;
 
   // throughput
   int           full_last_edges    [$];
@@ -594,6 +606,71 @@ module griselinia_cs_tb;
   endfunction
 
   // ==========================================================================
+  // Counter carry run
+  // ==========================================================================
+
+  // The counters run is built here rather than by the model, because its
+  // 65,539 slices do not fit the vector files. Each slice is one header word
+  // with tlast, so it is malformed and takes one cycle.
+  function automatic void build_counters();
+    int          entry;
+    int          remaining;
+    int          total;
+    logic [31:0] slice_id;
+
+    entry = 0;
+    stim[entry++] = {OP_READ_ID, 8'h00, 16'h0, 32'h0, 64'h0};
+
+    // up to just below the carry
+    remaining = COUNTER_LOW;
+    while (remaining > 0) begin
+      stim[entry++] = {OP_FLOOD, 8'h00, 16'h0,
+                       32'(remaining < FLOOD_CHUNK ? remaining : FLOOD_CHUNK), 64'h0};
+      remaining -= FLOOD_CHUNK;
+    end
+    stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
+    stim[entry++] = {OP_READ, ACCEPTED_ADDRESS, 16'h0, 32'd0, 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, STATUS_ADDRESS, 16'h0, 32'h100, 64'h1FF};
+
+    // one slice at a time across the carry
+    total = COUNTER_LOW;
+    stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'(total), 64'hFFFF_FFFF};
+    for (int step = 0; step < COUNTER_STEPS; step++) begin
+      total++;
+      stim[entry++] = {OP_FLOOD, 8'h00, 16'h0, 32'd1, 64'h0};
+      stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
+      stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'(total), 64'hFFFF_FFFF};
+    end
+
+    // a good empty slice after the flood
+    slice_id = 32'h0001_0000 + 32'(total);
+    stim[entry++] = {OP_SEND, 8'h00, 16'h0, 32'h0, {16'h0, 8'd0, 8'h2A, slice_id}};
+    for (int group = 0; group < 32; group++)
+      stim[entry++] = {OP_SEND, 8'h00, 16'(group == 31), 32'h0, 64'(group)};
+    stim[entry++] = {OP_WAIT_EXPECT, 8'h00, 16'h0, 32'd2, 64'h0};
+    stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
+    stim[entry++] = {OP_READ, ACCEPTED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, RETIRED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'(total), 64'hFFFF_FFFF};
+
+    // clear, which leaves the sticky status bit alone
+    stim[entry++] = {OP_WRITE, CONTROL_ADDRESS, 16'h1, 32'h3, 64'h0};
+    stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
+    stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'd0, 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, ACCEPTED_ADDRESS, 16'h0, 32'd0, 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, RETIRED_ADDRESS, 16'h0, 32'd0, 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, STATUS_ADDRESS, 16'h0, 32'h100, 64'h100};
+    stim[entry++] = {OP_FLOOD, 8'h00, 16'h0, 32'd1, 64'h0};
+    stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
+    stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
+    stim[entry++] = {OP_END, 8'h00, 16'h0, 32'h0, 64'h0};
+
+    expected[0] = {EXPECT_SEGMENT, 3'b0, 1'b0, 64'h0};
+    expected[1] = {EXPECT_WORD, 3'b0, 1'b1, slice_id, 8'h2A, 24'h0};
+    expected[2] = {EXPECT_END, 3'b0, 1'b0, 64'h0};
+  endfunction
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
@@ -697,6 +774,21 @@ module griselinia_cs_tb;
           op_count          = 1;
         end
         return write_state == CHANNEL_IDLE && read_state == CHANNEL_IDLE;
+      end
+
+      OP_FLOOD: begin
+        if (op_count == 0) begin
+          for (int index = 0; index < int'(x); index++)
+            send_queue.push_back({1'b1, 16'd0, 8'(index), 8'(flood_count + index),
+                                  32'(flood_count + index)});
+          flood_count += int'(x);
+          op_count = 1;
+        end
+        if (send_queue.size() != 0)
+          return 1'b0;
+        if (edge_count - op_start_edge > int'(x))
+          fail($sformatf("%0d one-word slices took %0d cycles", x, edge_count - op_start_edge));
+        return 1'b1;
       end
 
       OP_WAIT_AXI:
@@ -917,7 +1009,9 @@ module griselinia_cs_tb;
       stim[index] = '0;
     for (int index = 0; index < EXPECT_DEPTH; index++)
       expected[index] = '0;
-    if (test_name == "random") begin
+    if (test_name == "counters")
+      build_counters();
+    else if (test_name == "random") begin
       $readmemh($sformatf("tests/cases/random_%0d.stim.hex", seed), stim);
       $readmemh($sformatf("tests/cases/random_%0d.expect.hex", seed), expected);
     end
@@ -972,6 +1066,7 @@ module griselinia_cs_tb;
     op_start_edge     = 0;
     op_count          = 0;
     booting           = 1'b1;
+    flood_count       = 0;
     window_start_ns   = 0.0;
     full_last_edges.delete();
     full_trailer_edges.delete();
