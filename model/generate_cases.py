@@ -298,11 +298,15 @@ def body_words(rng, slice_id, count, length):
 
 THROUGHPUT_SLICES = 17
 
+# The workload's window runs from the fifth to the seventeenth trailer. Three
+# slices more keep every lane busy to its end, so that the window is full load.
+WORKLOAD_SLICES = 20
+
 
 def workload():
     scenario = Scenario("workload", 11)
     scenario.start()
-    for _ in range(THROUGHPUT_SLICES):
+    for _ in range(WORKLOAD_SLICES):
         scenario.send(physical_slice(scenario.rng, scenario.new_slice_id(), gm.MAX_CROSSINGS))
     scenario.drain()
     scenario.report(REPORT_WORKLOAD)
