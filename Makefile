@@ -167,22 +167,90 @@ congestion: $(FLOW)/4_3_placed.odb flow/congestion.tcl
 # Views
 # ============================================================================
 
-# The timing views are written from a copy of the functional constraints
-# without the driving cells, which would count into every arc of the model.
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
+# The hand-off set for the chip top, from the final database. Each timing
+# model and each corner's constraints come from a session with that corner
+# alone, reading the mode's constraints without driving cells, which would
+# count into every arc of the model and into the clock arrival. ASAP7 has one
+# RC set, so one extraction serves the SPEF of every corner.
+VIEW_TAGS   := SS FF
+VIEW_MODES  := func shift
+VIEW_INPUTS := $(FLOW)/view_inputs
+VIEW_CHECKS := $(FLOW)/view_checks
+VIEW_DEPS   := $(call stamp,flow/views.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FINAL)/$(DESIGN).def
+VIEW_FILES  := $(addprefix $(VIEWS)/$(DESIGN), .gds .v .lef \
+	$(foreach tag,$(VIEW_TAGS),_$(tag).lib) $(foreach tag,SS TT FF,_$(tag).spef) \
+	$(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),_$(mode)_$(tag).sdc)))
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach tag,$(VIEW_TAGS),$(DESIGN)_$(tag).lib)
 
-$(VIEWS)/$(DESIGN).sdc: $(call stamp,constraints/func.sdc)
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/func.sdc > $@
+view_corner_SS := slow
+view_corner_FF := fast
 
-$(VIEWS)/$(DESIGN).lef: $(call stamp,flow/views.tcl) $(call stamp,$(SETTINGS)) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
-	VIEW_KIND=abstract FLOW_SDC=$(VIEWS)/$(DESIGN).sdc $(call layout,flow/views.tcl,$(LOGS)/9_abstract.log)
+# $(call view,kind,tag,sdc,output,log)
+view = VIEW_KIND=$(1) VIEW_CORNER=$(view_corner_$(2)) FLOW_SDC=$(3) VIEW_OUTPUT=$(4) \
+	$(call layout,flow/views.tcl,$(5))
 
-$(VIEWS)/$(DESIGN)_SS.lib: $(call stamp,flow/views.tcl) $(call stamp,$(SETTINGS)) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
-	VIEW_KIND=slow FLOW_SDC=$(VIEWS)/$(DESIGN).sdc $(call layout,flow/views.tcl,$(LOGS)/9_slow.log)
+.PHONY: views committed-views views-check views-check-fails
 
-$(VIEWS)/$(DESIGN)_FF.lib: $(call stamp,flow/views.tcl) $(call stamp,$(SETTINGS)) $(VIEWS)/$(DESIGN).sdc $(FINAL)/$(DESIGN).def
-	VIEW_KIND=fast FLOW_SDC=$(VIEWS)/$(DESIGN).sdc $(call layout,flow/views.tcl,$(LOGS)/9_fast.log)
+views: $(VIEW_FILES)
+
+$(addprefix $(VIEW_INPUTS)/,$(addsuffix .sdc,$(VIEW_MODES))): $(VIEW_INPUTS)/%.sdc: $(call stamp,constraints/%.sdc)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/$*.sdc > $@
+
+$(VIEWS)/$(DESIGN).lef: $(VIEW_DEPS) $(VIEW_INPUTS)/func.sdc
+	@mkdir -p $(@D) $(LOGS)
+	$(call view,abstract,SS,$(VIEW_INPUTS)/func.sdc,$@,$(LOGS)/9_abstract.log)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_DEPS) $(VIEW_INPUTS)/func.sdc
+	@mkdir -p $(@D) $(LOGS)
+	$(call view,timing,$*,$(VIEW_INPUTS)/func.sdc,$@,$(LOGS)/9_timing_$*.log)
+
+$(VIEWS)/$(DESIGN)_func_%.sdc: $(VIEW_DEPS) $(VIEW_INPUTS)/func.sdc
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_MODE=func $(call view,constraints,$*,$(VIEW_INPUTS)/func.sdc,$@,$(LOGS)/9_func_$*.log)
+
+$(VIEWS)/$(DESIGN)_shift_%.sdc: $(VIEW_DEPS) $(VIEW_INPUTS)/shift.sdc
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_MODE=shift $(call view,constraints,$*,$(VIEW_INPUTS)/shift.sdc,$@,$(LOGS)/9_shift_$*.log)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(DESIGN).spef $@
+
+$(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).def
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(DESIGN).v $@
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The abstract and the timing models are committed, and sign-off compares
+# them with the ones just built.
+committed-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# The hand-off files read back: the abstract in the layout tool with the
+# kit's technology LEF, each mode's constraints on each corner's model
+views-check: $(VIEW_FILES)
+	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(FINAL)/$(DESIGN).def \
+		--out $(VIEW_CHECKS) --jobs $(THREADS)
+
+# The same read-back on an abstract with one pin moved off its edge and on
+# constraints with one port's delays removed, which must fail
+views-check-fails: $(VIEW_FILES)
+	@rm -rf $(VIEW_CHECKS)/wrong
+	@mkdir -p $(VIEW_CHECKS)/wrong
+	cp $(filter %.lef %.lib %.sdc,$(VIEW_FILES)) $(VIEW_CHECKS)/wrong/
+	awk '/^  PIN rst_n/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 5; $$4 += 5; moved = 0 } { print }' \
+		$(VIEWS)/$(DESIGN).lef > $(VIEW_CHECKS)/wrong/$(DESIGN).lef
+	sed -i '/m_axis_tready/d' $(VIEW_CHECKS)/wrong/$(DESIGN)_func_SS.sdc
+	! python3 scripts/check_views.py --views $(VIEW_CHECKS)/wrong --layout $(VIEWS) --design $(DESIGN) \
+		--def $(FINAL)/$(DESIGN).def --out $(VIEW_CHECKS)/wrong/check > $(VIEW_CHECKS)/wrong/check.log
+	grep -q "FAIL abstract: rst_n is not on the west edge" $(VIEW_CHECKS)/wrong/check.log
+	grep -q "FAIL func SS: m_axis_tready has no input delay" $(VIEW_CHECKS)/wrong/check.log
+	@echo "views check failed on a moved pin and a missing port delay, as it must"
 
 # ============================================================================
 # Pictures

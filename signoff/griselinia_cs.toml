@@ -62,3 +62,19 @@ names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wd
           "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
           "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no writable register field lies above bit 15, so the upper two data bytes and their strobes are read by nothing"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/griselinia_cs.lef"
+built     = "build/flow/views/griselinia_cs.lef"
+
+[[rebuilt]]
+committed = "views/griselinia_cs_SS.lib"
+built     = "build/flow/views/griselinia_cs_SS.lib"
+
+[[rebuilt]]
+committed = "views/griselinia_cs_FF.lib"
+built     = "build/flow/views/griselinia_cs_FF.lib"
