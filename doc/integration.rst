@@ -6,62 +6,177 @@
 Griselinia-CS integration
 ==========================
 
-1 Placement at the top
-======================
-
-The block is a flat hard macro with a 5:1 outline. It sits in the strip between
-the cell builder and the clustering block, with its long edges against them.
-The slice input pins and ``clk`` lie at the centre of the south edge, facing
-the cell builder. The result pins lie at the centre of the north edge, facing
-the clustering block. The register interface, ``rst_n`` and ``reg_clk_phase``
-lie on the west edge, and the scan pins on the east edge. Eight instances are
-placed, one for each anode-plane face, and each may be mirrored about its
-vertical axis if the strip runs the other way.
-
-2 Clocks and reset
+1 Outline and pins
 ==================
 
-The top supplies one clock, ``clk``, at 941 ps. The block derives its register
-clock internally, so the top provides no second clock. The register interface
-is timed against ``reg_clk``, which rises at every second core edge. A bus
-master on the core clock launches and samples the register interface on the
-core edges at which ``reg_clk_phase`` is sampled high. ``rst_n`` is synchronous
-to ``clk`` and must be held low for at least 16 core cycles.
+The block is a flat hard macro of 314.928 x 62.640 um. It sits in the strip
+between the cell builder and the clustering block, with its long edges
+against them. Eight instances are placed, one for each anode-plane face, and
+each may be mirrored about its vertical axis if the strip runs the other way.
+Every signal pin is 0.024 x 0.084 um. The pins lie on the edges below.
 
-The block's budgets at its ports count from the mean clock arrival at its
-registers. The top's clock tree must deliver ``clk`` to each instance so that
-the neighbours' port budgets in the table below hold.
+=======  ====  =====  ============================================  ========================
+Edge     Pins  Layer  Ports                                         Span
+=======  ====  =====  ============================================  ========================
+South    68    M5     ``s_axis_*``, ``clk``                         x 142.464 to 176.256 um
+North    67    M5     ``m_axis_*``                                  x 142.464 to 171.456 um
+West     100   M4     ``s_axil_*``, ``rst_n``, ``reg_clk_phase``    y 0.768 to 61.824 um
+East     17    M4     ``scan_en``, ``scan_in[*]``, ``scan_out[*]``  y 0.768 to 28.896 um
+=======  ====  =====  ============================================  ========================
 
-===============  =================  ==================  =======
-Ports            Input delay (max)  Output delay (max)  Load
-===============  =================  ==================  =======
-``s_axis_*``     360 ps             360 ps              5 fF
-``m_axis_*``     330 ps             330 ps              5 fF
-``s_axil_*``     850 ps             850 ps              10 fF
-others           470 ps             470 ps              10 fF
-===============  =================  ==================  =======
+The block uses M1 to M7 for signals and blocks them over its whole outline.
+The top may route over the block on M8 and M9, between the block's supply
+straps, which are all 1.6 um wide and are given below.
 
-3 Power
+=====  ====================  ===================================================
+Layer  Direction             Straps
+=====  ====================  ===================================================
+M9     vertical, 21.6 um     15 VDD (first at x 5.8 um), 15 VSS (first at x 3.2 um)
+M8     horizontal            VDD at y 5.8, 27.4 and 49.0 um; VSS at y 3.2, 24.8
+                             and 46.4 um (lower edges), across the whole width
+=====  ====================  ===================================================
+
+2 Clock
 =======
 
-VDD and VSS are brought in on M9 straps. Signals use M1 to M7 only, so the top
-may route over the block on M8 and M9 alone. The block keeps its static IR drop
-within 3% of the supply measured at its M9 pins. The chip's own budget must
-therefore share the drop between the top grid and the block, because the two
-add.
+The top supplies one clock, ``clk``, at 941 ps. The block derives its
+register clock ``reg_clk`` internally, so the top provides no second clock.
+The insertion delay from ``clk`` to the block's registers is given below as
+the mean arrival at the registers, midway between early and late, with 5%
+derate. The first column is from an ideal edge at ``clk``, as the hand-off
+constraints state it. The second has the BUFx4 driver of the specification on
+``clk``, as sign-off measures it.
 
-4 Views
+======  ===================  ======================
+Corner  Ideal edge at clk    BUFx4 driver on clk
+======  ===================  ======================
+SS      354.0 ps             381.1 ps
+TT      --                   268.4 ps
+FF      195.4 ps             205.6 ps
+======  ===================  ======================
+
+The block's port budgets count from that mean arrival, not from the edge at
+``clk``. The registers on port paths arrive within 17.8 ps of the mean at
+every corner, against a limit of 30 ps. The top's tree must therefore deliver
+``clk`` to each instance so that its neighbours meet the budgets below, with
+the block's insertion delay counted. Every minimum delay is 0.
+
+==========================================  =================  ==================  =====  ============
+Ports                                       Input delay (max)  Output delay (max)  Load   Clock
+==========================================  =================  ==================  =====  ============
+``s_axis_*``                                360 ps             360 ps              5 fF   ``core_clk``
+``m_axis_*``                                330 ps             330 ps              5 fF   ``core_clk``
+``s_axil_*``                                850 ps             850 ps              10 fF  ``reg_clk``
+``rst_n``, ``scan_*``, ``reg_clk_phase``    470.5 ps           470.5 ps            10 fF  ``core_clk``
+==========================================  =================  ==================  =====  ============
+
+The hand-off constraints give the same budgets with the mean arrival of each
+corner folded in (input delay plus the arrival, output delay less it), so
+that they read on the Liberty model as well as on the netlist.
+
+3 Register clock phase
+======================
+
+``reg_clk`` is ``core_clk`` passed by a clock gate in every second cycle. The
+register interface is timed against it with 850 ps budgets, so a bus master on
+the core clock launches and samples the register interface on the core edges
+at which ``reg_clk_phase`` is sampled high. ``reg_clk_phase`` is a registered
+copy of the divider state and is high throughout reset.
+
+4 Reset
 =======
 
-The hand-off set is built by the flow from a passing run: GDS, a LEF abstract,
-Liberty timing models at SS and FF (each written in a session with one corner
-loaded), the final netlist, SPEF at each corner, and the constraint files of
-both modes.
+``rst_n`` is synchronous to ``clk`` and must be held low for at least 16 core
+cycles. Let E0 be the first core edge at which ``rst_n`` is sampled high. The
+divider leaves reset first, and the register interface two core cycles later
+at a ``reg_clk`` edge. The release is listed below.
 
-5 Test
+==========  ================================================================
+Edge        Event
+==========  ================================================================
+E0          ``reg_clk`` rises at every core edge up to and including E0
+E0 + 1      ``reg_clk`` divides by two from here on
+E0 + 3      Register interface out of reset, its ready outputs may rise
+E0 + 5      Earliest ``reg_clk`` edge at which an access offered from E0 is taken
+E0 + 8      ``s_axis_tready`` high at the latest
+==========  ================================================================
+
+5 Power
+=======
+
+VDD and VSS enter on the M8 and M9 straps of section 1, which are the block's
+supply pins. Power at the typical corner over the testbench's windows on the
+final netlist is given below. The SRAM figures rest on the SRAMs'
+typical-only views and are estimates.
+
+====================================  ==========  ==========  ==========
+Power (mW)                            Idle        One lane    Full load
+====================================  ==========  ==========  ==========
+Standard cells                        1.097       4.515       15.326
+SRAMs (estimate)                      0.773       4.793       17.276
+Total (estimate)                      1.870       9.308       32.602
+====================================  ==========  ==========  ==========
+
+The grid was checked for static drop with the supplies ideal at the M9 pins
+and each SRAM counted at the power that the specification states for it
+(1.5 mW for a lane SRAM, 2.5 mW for a staging SRAM). The block's share of the
+drop is 3% on each rail, of which it uses the figure in the README's targets
+table. The top's grid must hold the drop at the M9 pins within the chip's
+budget less that 3%, since the two add.
+
+6 Test
 ======
 
-Scan is entered with ``scan_en`` high and ``clk`` at up to 100 MHz. The block
-has eight chains from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by
-at most one flop. The scan flops have only an inverted output, so each chain
-inverts at every flop, and the pattern generator must account for it.
+Scan is entered with ``scan_en`` high, and ``clk`` runs at up to 100 MHz in
+shift (10 ns, the shift-mode constraints). The block has eight chains from
+``scan_in[i]`` to ``scan_out[i]``, and ``scan_out[i]`` is driven by the last
+flop of chain i. Chains 0 to 3 hold 1,812 flops and chains 4 to 7 hold 1,811.
+The scan flops have only an inverted output, so each flop inverts, and the
+chain's inverters add to that. The parity of each chain is given below, as the
+scan check traced it on the final netlist. It follows the layout, so it must
+be taken again from any new layout.
+
+=======  =======  =========  =================================
+Chain    Flops    Inverters  ``scan_out`` after N shifts
+=======  =======  =========  =================================
+0        1,812    6          ``scan_in`` unchanged
+1 to 3   1,812    4          ``scan_in`` unchanged
+4        1,811    0          ``scan_in`` inverted
+5, 7     1,811    2          ``scan_in`` inverted
+6        1,811    4          ``scan_in`` inverted
+=======  =======  =========  =================================
+
+The clock gates' test enables are ``scan_en``, so every gated flop shifts.
+In functional mode ``scan_en`` must be held low.
+
+7 Views
+=======
+
+``make views`` builds the hand-off set below into ``build/flow/views/`` from
+the final database. Each timing model and each corner's constraints are
+written in a session with that corner alone. The layout of run 7 made the
+committed abstract and models in ``views/``, and sign-off compares them with
+the ones that ``make views`` builds.
+
+==============================================  ===============================================
+File                                            Contents
+==============================================  ===============================================
+``griselinia_cs.gds``                           Layout, SRAMs as empty abstracts
+``griselinia_cs.lef``                           Abstract: pins, M1 to M7 blocked, supply straps
+``griselinia_cs.v``                             Final netlist
+``griselinia_cs_SS.lib``, ``_FF.lib``           Timing models, functional mode
+``griselinia_cs_{SS,TT,FF}.spef``               Parasitics, one RC set for every corner
+``griselinia_cs_{func,shift}_{SS,FF}.sdc``      Constraints of each mode at each corner
+==============================================  ===============================================
+
+The timing models are written with ``scan_en`` at 0, so ``scan_en`` has no
+arc in them, and shift timing at the top needs the netlist. The models carry
+no derate, and the hand-off constraints apply 5% once at the top.
+
+8 Estimates
+===========
+
+The SRAM views are typical only. Timing through the SRAMs carries a 10%
+derate at every corner in place of slow and fast views, and every SRAM power
+figure, the full-load total and the static drop rest on the SRAMs' stated
+power. These figures are estimates.
