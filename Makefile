@@ -231,11 +231,11 @@ committed-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
 	cp $^ views/
 
-# The hand-off files read back: the abstract in the layout tool with the
+# The hand-off files read back in the layout tool: the abstract with the
 # kit's technology LEF, each mode's constraints on each corner's model
 views-check: $(VIEW_FILES)
 	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(FINAL)/$(DESIGN).def \
-		--out $(VIEW_CHECKS) --jobs $(THREADS)
+		--out $(VIEW_CHECKS) --jobs $(THREADS) --tool $(LAYOUT_TOOL)
 
 # The same read-back on an abstract with one pin moved off its edge and on
 # constraints with one port's delays removed, which must fail
@@ -247,7 +247,8 @@ views-check-fails: $(VIEW_FILES)
 		$(VIEWS)/$(DESIGN).lef > $(VIEW_CHECKS)/wrong/$(DESIGN).lef
 	sed -i '/m_axis_tready/d' $(VIEW_CHECKS)/wrong/$(DESIGN)_func_SS.sdc
 	! python3 scripts/check_views.py --views $(VIEW_CHECKS)/wrong --layout $(VIEWS) --design $(DESIGN) \
-		--def $(FINAL)/$(DESIGN).def --out $(VIEW_CHECKS)/wrong/check > $(VIEW_CHECKS)/wrong/check.log
+		--def $(FINAL)/$(DESIGN).def --out $(VIEW_CHECKS)/wrong/check --tool $(LAYOUT_TOOL) \
+		> $(VIEW_CHECKS)/wrong/check.log
 	grep -q "FAIL abstract: rst_n is not on the west edge" $(VIEW_CHECKS)/wrong/check.log
 	grep -q "FAIL func SS: m_axis_tready has no input delay" $(VIEW_CHECKS)/wrong/check.log
 	@echo "views check failed on a moved pin and a missing port delay, as it must"

@@ -145,7 +145,7 @@ def run_tool(command, environment, log):
 
 def check_abstract(checks, args, settings, bits, limits):
     log = os.path.join(args.out, "abstract.log")
-    lines, error = run_tool(["openroad", "-no_init", "-exit", os.path.join(SCRIPTS, "views_abstract.tcl")],
+    lines, error = run_tool([args.tool, "-no_init", "-exit", os.path.join(SCRIPTS, "views_abstract.tcl")],
                             {"VIEW_TECH_LEF": settings["tech_lef"], "VIEW_LEF": os.path.join(args.views, f"{args.design}.lef"),
                              "VIEW_DESIGN": args.design}, log)
     if not checks.expect(lines is not None, f"abstract: {error}"):
@@ -330,7 +330,7 @@ def check_timing(checks, args, exceptions):
             if not checks.expect(os.path.isfile(constraints), f"{label}: no constraints {constraints}"):
                 continue
             log = os.path.join(args.out, f"timing_{mode}_{tag}.log")
-            lines, error = run_tool(["sta", "-no_init", "-exit", os.path.join(SCRIPTS, "views_timing.tcl")],
+            lines, error = run_tool([args.tool, "-no_init", "-exit", os.path.join(SCRIPTS, "views_timing.tcl")],
                                     {"VIEW_LIB": liberty, "VIEW_WRAPPER": wrapper, "VIEW_TOP": TOP,
                                      "VIEW_SDC": constraints, "VIEW_INSTANCE": INSTANCE}, log)
             if not checks.expect(lines is not None, f"{label}: {error}"):
@@ -396,7 +396,7 @@ def check_netlist(checks, args, constant):
                 }
                 log = os.path.join(args.out, f"netlist_{mode}_{tag}.log")
                 sessions[(mode, tag)] = pool.submit(
-                    run_tool, ["sta", "-no_init", "-exit", os.path.join(SCRIPTS, "views_netlist.tcl")], environment, log)
+                    run_tool, [args.tool, "-no_init", "-exit", os.path.join(SCRIPTS, "views_netlist.tcl")], environment, log)
 
     for (mode, tag), session in sessions.items():
         label = f"{mode} {tag} netlist"
@@ -435,6 +435,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--layout", help="folder of the netlist and SPEF, by default that of the views")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--tool", required=True, help="layout tool, which reads LEF and runs the timer")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--config", default="signoff/griselinia_cs.toml")
     parser.add_argument("--limits", default="signoff/griselinia_cs.limits.toml")
