@@ -348,7 +348,10 @@ ready), and no valid flop sits behind its own stage gate.
 =======
 
 Scan uses eight chains of mux-D flops, swapped in after the floorplan and
-stitched by location after the first global placement. The ASAP7 scan flop has
+stitched after the first global placement. Each clock gate's flops are linked
+in one run, nearest first, and the gates are visited by place, so that a link
+joins flops of two gates only where one gate's run ends. A link across two
+gates has an uncommon clock path that hold repair must pad. The ASAP7 scan flop has
 only an inverted output, so the chains invert. Every clock gate's test enable
 is ``scan_en``, which gets its own buffer tree. Chains differ in length by at
 most one flop.
@@ -436,3 +439,20 @@ Cells at placement, taps excluded           38,244
 
 From here on, an RTL change needs a reason from a report, a review or a
 failing test, and that reason is recorded in the flow records.
+
+15 Closing layout
+=================
+
+The closing layout is that of flow run 7, from the sources of commit 343785a.
+Its whole sign-off ended with every check passed but the mutant check, which
+stands in the pending list. Its size is given below.
+
+==========================================  =================================
+Item                                        Value
+==========================================  =================================
+Cells at synthesis                          35,803
+Placed cells, fill and taps excluded        41,467
+Hold buffers among them                     2,078
+Cell area and macro area                    8,333.5 um2 and 2,528.1 um2
+Final utilization                           55.5%
+==========================================  =================================

@@ -191,4 +191,4 @@ cells' timing, so glitches are not counted. The SRAM figures rest on
 typical-only views and are estimates. The hold and repair buffers were not
 traced to the units that they serve.
 
-The figures come from the sources of commit TBD.
+The figures come from the sources of commit ed4cdc5.

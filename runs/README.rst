@@ -35,9 +35,13 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 5    GDS, partial sign-off       +36.3     0         +10.2      0         0      11,246      ``02_first_route.rst``
 6    GDS, partial sign-off       +28.5     0         +8.4       0         0      11,142      ``03_trunk_and_hold.rst``
 6    GDS, whole sign-off         +28.5     0         +8.4       0         0      11,060      ``04_whole_signoff.rst``
+7    GDS, whole sign-off         +28.2     0         +10.4      0         0      10,862      ``05_hold_buffers.rst``,
+                                                                                             ``06_power.rst``,
+                                                                                             ``07_closing_run.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
-partial sign-off, which its record lists. The last row is the whole sign-off of
-run 6's layout, whose figures are kept in ``signoff.csv``. Its area is the sum
-of the cell and macro areas that sign-off reports.
+partial sign-off, which its record lists. The last two rows are whole sign-offs
+of the layouts of runs 6 and 7, and their area is the sum of the cell and macro
+areas that sign-off reports. Run 7 stitches the scan chains one clock gate at a
+time and is the closing layout, whose figures are kept in ``signoff.csv``.

@@ -13,41 +13,75 @@ macros, and the ASIC carries eight copies.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture shows the routed block (314.9 x 62.6 um): lane SRAMs along the
-north edge, the two staging SRAMs on the south edge either side of the slice
-input pins, and the four lanes, two on each side of the ingest and packer.
+The picture shows the routed block of flow run 7 (314.9 x 62.6 um): lane SRAMs
+along the north edge, the two staging SRAMs on the south edge either side of
+the slice input pins, and the four lanes, two on each side of the ingest and
+packer.
 
 **The block is not signed off.** The whole sign-off of the routed layout ends
-`SIGNOFF OPEN`: 28 checks pass and the mutant check stays open at 25 of 30
-caught (26 needed), as `signoff/pending` explains. The RTL is frozen at commit
-ffa8644 (outline 314.928 x 62.640 um, 35,809 cells at synthesis).
+`SIGNOFF OPEN`: 28 checks pass in both modes at SS, TT and FF, and only the
+mutant check stays open at 25 of 30 caught (26 needed), as `signoff/pending`
+explains. Four of the survivors change no output in any cycle of any
+testbench run, and the fifth needs 65,536 accepted slices, a run that does
+not fit the testbench's time budget. The release run with `--release`, where
+nothing may be open, therefore fails. The RTL is frozen at commit ffa8644
+(outline 314.928 x 62.640 um, 35,803 cells at synthesis).
 
 ## Targets and results
 
-The figures below come from the whole sign-off of flow run 6 and the project's
-own checks on the same layout, both from the sources of commit 4357bf5, repeated with the KLayout-merged GDS at commit 24d4aee
-(`runs/04_whole_signoff.rst`). `make signoff` in a clean clone of commit
-1d2c2e5 rebuilt the layout and gave the same verdict and figures. Figures that
-rest on the SRAMs' typical-only views are estimates.
+The figures below come from the whole sign-off of flow run 7 and the
+project's own checks on the same layout, from the sources of commit 343785a
+(`runs/07_closing_run.rst`). Figures that rest on the SRAMs' typical-only
+views are estimates.
 
 | Target | Limit | Result |
 |---|---|---|
-| Setup at SS with 5% OCV, 28 ps uncertainty | 941 ps | +28.5 ps worst slack |
-| Hold at SS and FF, both modes, 8 ps uncertainty | 0 ps | +8.4 ps worst slack (FF) |
-| Port budgets, skew at port registers | 30 ps of the mean arrival | 11.5 ps (clock skew 20.6 ps) |
+| Setup at SS with 5% OCV, 28 ps uncertainty | 941 ps | +28.2 ps worst slack |
+| Hold at SS and FF, both modes, 8 ps uncertainty | 0 ps | +10.4 ps worst slack (FF) |
+| Port budgets, skew at port registers | 30 ps of the mean arrival | 17.8 ps (clock skew 28.9 ps) |
 | Full slice in one lane (`bench_slice_cycles`) | at most 4,100 cycles | 3,854 |
 | Slice interval times lanes | at most 4,100 cycles | 963 x 4 = 3,852 |
-| Outline | 5:1, 52% start utilization | 314.928 x 62.640 um (5.03:1), 51.9% at start, 56.5% final |
+| Outline | 5:1, 52% start utilization, at most 19,727.1 um2 | 314.928 x 62.640 um (5.03:1, 19,727.1 um2), 51.9% at start, 55.5% final |
 | Signal routing | M1 to M7, M8 and M9 for power | M2 to M7 used, 0 router violations, 0 DRC markers |
-| Static IR drop (macros at 1.5 and 2.5 mW added) | at most 3% per rail | 1.36% (9.5 mV) |
+| Static IR drop (SRAMs at 1.5 and 2.5 mW added) | at most 3% per rail | 1.56% (10.9 mV) (estimate) |
 | SLVT share | at most 35% | 0% |
-| Idle power, typical corner (estimate) | at most 15% of full load | 8.6% |
-| One lane of four busy (estimate) | at most 40% of full load | 38.1% |
+| Idle power, typical corner | at most 15% of full load | 7.2% |
+| One lane of four busy | at most 40% of full load | 29.5% |
 | Flops behind clock gates | at least 90% | 99.5% |
-| Cells (planned estimate about 54,000) | no bar | 35,809 synthesized, 44,008 placed |
+| Cells (planned estimate about 54,000) | no bar | 35,803 synthesized, 41,467 placed |
+| Hold buffers | no bar | 2,078 (4,517 in run 6) |
 | Coverage | 90% of lines and branches | 98.9% and 98.6% |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, mutants open) |
+| Release | `--release` passes | fails on mutants |
+
+The idle and one-lane ratios count standard cells only, with the SRAMs apart,
+over the testbench's full-load window, in which all four lanes are busy. The
+power record (`runs/06_power.rst`) breaks each workload down by unit.
+
+## Closed and open
+
+Closed: timing in both modes at every corner, the clock and port-register
+skew, the outline goal, routing, DRC, LVS, static drop, the power targets, the
+cell-count bar, coverage, gate-level simulation, equivalence, the hand-off
+views, and the own checks (power ratios, gated share, SLVT share,
+utilization, four-state, scan shift, hand-off read-back). The hold buffers
+were halved by stitching the scan chains one clock gate at a time
+(`runs/05_hold_buffers.rst`).
+
+Open: the mutant check (25 of 30). Three attempts were made on it: a
+minimal harness for the `ACCEPTED` carry, which took 37 s of simulation by
+itself; a comparison of every output in every cycle of every run with and
+without each survivor, in which none differed; and a counter-carry run,
+which checks the same carry on `MALFORMED` in 65,853 cycles but cannot reach
+the mutant in `ACCEPTED`. The power and drop figures rest on the SRAMs'
+typical-only views.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. `RELEASE.md` lists what it holds, where make
+puts the hand-off views and its known limits. The block is not signed off, as
+above.
 
 ## Layout of the repository
 
@@ -64,6 +98,7 @@ rest on the SRAMs' typical-only views are estimates.
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface datasheet, integration notes, review findings |
 | `runs/` | Table of flow runs and a record of each run that decided something |
+| `views/` | Hand-off LEF abstract and Liberty models, generated by `make committed-views` from the final layout |
 
 ## Building and testing
 
@@ -78,10 +113,14 @@ equivalence of the stitched netlist to the RTL, the floorplan and scan targets,
 and the sign-off command's early run. `make place` builds the placed design,
 `make final` the routed GDS, and `make signoff` rebuilds everything from a clean
 checkout and runs the whole sign-off and the project's own checks. `make views`
-writes the hand-off views: a LEF abstract and Liberty models at SS and FF,
-next to the final GDS, netlist, SPEF and constraints in `build/flow/final/`.
+writes the hand-off set (GDS, netlist, LEF abstract, Liberty models at SS and
+FF, SPEF at each corner, constraints of both modes at SS and FF) into
+`build/flow/views/`, and `make views-check` reads it back. `make hold-causes`
+sorts the hold misses and buffers by kind, and `make power-record` breaks power
+down by unit.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator,
-OpenROAD and KLayout, and the four team tools listed in `tools/README.rst`.
-Build output goes to `build/`.
+OpenROAD and KLayout, and the four team tools listed in `tools/README.rst`,
+where their versions and the steps that each runs are given. Build output goes
+to `build/`.
