@@ -10,7 +10,8 @@ Design review findings
 ==========
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second reading added cases 13 and 14. Each finding
+concrete cases through it. A second reading added cases 13 and 14, and a
+reading of the routed layout added cases 15 and 16. Each finding
 below was fixed in the plan, and the last column names the test or run that
 covers it. Every test and run named there exists and was run on the design,
 with the results given in the flow records. Figures marked as estimates are
@@ -128,3 +129,21 @@ hand calculations, not runs.
        later, at a ``reg_clk`` edge.
      - RTL assertion on ``reg_clk`` edge spacing; testbench run ``reset``
        (first accepted access at E0 + 5)
+   * - 15
+     - Scan chains stitched by place alone link flops of different clock gates
+       in three links of four. Each such link has an uncommon clock path, so
+       hold repair pads it, and the buffers load functional nets in every
+       mode (4,517 hold buffers in run 6, 3,022 of them on scan links).
+     - medium
+     - Each clock gate's flops are linked in one run, and the gates are
+       visited by place, so that 502 links join two gates.
+     - ``make hold-causes`` on every repairing stage; flow record of run 7
+       (2,078 hold buffers, 357 on scan links)
+   * - 16
+     - The workload sent 17 slices, so three lanes were idle for the last
+       third of the power window and full load held about three busy lanes,
+       which overstated the one-lane ratio (38.1% against 31.5% expected).
+     - medium
+     - The workload sends 20 slices, which keep all four lanes busy through
+       the window.
+     - Power record of run 7 (lane gates open 99.9% each, one lane 29.5%)

@@ -62,7 +62,29 @@ the own ratios from 9.2% and 37.7% to 7.2% and 29.5%. The wire length rose by
 The ``rtl`` check proved the final netlist against the RTL except for 131 of
 44,333 compare points, which rest on 20,000 random cycles, as in run 6.
 
-3 Not run or left open
+3 Clean checkout and release run
+================================
+
+A fresh clone of commit 40bd5b3, tagged ``v1.0``, with ``build/`` linked to
+an empty folder, ran ``make signoff THREADS=8``. It rebuilt the block from
+synthesis to GDS and the hand-off views, ran the whole sign-off and the own
+checks in 21 minutes 49 seconds, and gave the same verdict::
+
+   SIGNOFF OPEN griselinia_cs (not signed off): 28 passed; open: mutants;
+   not applicable: lock, frozen, antenna, levels, faults
+   OWN CHECKS PASS
+
+``record`` passed 20 of 20 items, and every figure of its report equalled
+that of the run above but the simulation time (6.8 s against 6.5 s). The
+``lock`` check had no lock to compare in the clone and is N/A there. In the
+project's own checkout it passed. ``signoff run signoff/griselinia_cs.toml
+--release`` on the same clone then took 18 minutes and failed on the mutant
+check alone, since nothing may be open at a release::
+
+   SIGNOFF FAIL griselinia_cs (not signed off): 28 passed; failed: mutants;
+   not applicable: lock, frozen, antenna, levels, faults
+
+4 Not run or left open
 ======================
 
 The mutant check is open, and its cause is in the pending list. The DRC deck

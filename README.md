@@ -79,9 +79,12 @@ typical-only views.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. `RELEASE.md` lists what it holds, where make
-puts the hand-off views and its known limits. The block is not signed off, as
-above.
+Release 1.0 is tagged `v1.0` (commit 40bd5b3). `RELEASE.md` lists what it
+holds, where make puts the hand-off views and its known limits. From a clean
+checkout of that commit, `make signoff` rebuilt the block and gave
+`SIGNOFF OPEN` (28 passed, mutants open) with every own check passing, and
+`signoff run signoff/griselinia_cs.toml --release` gave `SIGNOFF FAIL` on the
+mutant check alone (`runs/07_closing_run.rst`). The block is not signed off.
 
 ## Layout of the repository
 

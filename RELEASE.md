@@ -6,8 +6,10 @@ commit ffa8644 and the layout of flow run 7.
 
 **The block is not signed off.** The whole sign-off ends `SIGNOFF OPEN` with
 28 checks passed and the mutant check open at 25 of 30 caught (26 needed), and
-the release run with `--release` fails on it. The README gives the cause and
-the attempts made.
+the release run with `--release` fails on it. From a clean checkout of the
+release commit, `make signoff` gave `SIGNOFF OPEN` (28 passed, mutants open)
+and every own check passed, and `--release` gave `SIGNOFF FAIL` on the mutant
+check alone. The README gives the cause and the attempts made.
 
 ## Contents
 
