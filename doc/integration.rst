@@ -106,7 +106,7 @@ E0 + 8      ``s_axis_tready`` high at the latest
 
 VDD and VSS enter on the M8 and M9 straps of section 1, which are the block's
 supply pins. Power at the typical corner over the testbench's windows on the
-final netlist is given below. The SRAM figures rest on the SRAMs'
+final netlist of run 7 is given below. The SRAM figures rest on the SRAMs'
 typical-only views and are estimates.
 
 ====================================  ==========  ==========  ==========
@@ -120,9 +120,9 @@ Total (estimate)                      1.870       9.308       32.602
 The grid was checked for static drop with the supplies ideal at the M9 pins
 and each SRAM counted at the power that the specification states for it
 (1.5 mW for a lane SRAM, 2.5 mW for a staging SRAM). The block's share of the
-drop is 3% on each rail, of which it uses the figure in the README's targets
-table. The top's grid must hold the drop at the M9 pins within the chip's
-budget less that 3%, since the two add.
+drop is 3% on each rail, of which run 7 uses 1.56% (10.9 mV) at the
+workload's power of 41.9 mW, an estimate. The top's grid must hold the drop at
+the M9 pins within the chip's budget less that 3%, since the two add.
 
 6 Test
 ======
