@@ -403,6 +403,9 @@ reset          Resets in mid-traffic and at the minimum length, an access in the
 hazard         Accumulator hazards, saturation, and N = 1 and 2 at 16 iterations
 idle           Clock running with no slice
 onelane        One lane busy, the others idle
+counters       65,539 one-word malformed slices, so that MALFORMED carries into its upper half
+accepted       65,538 empty slices at one word per cycle, so that ACCEPTED and RETIRED carry into
+               their upper halves (2,163,100 cycles, the longest run by far)
 =============  ================================================================================
 
 The sign-off limits hold ``bench_slice_cycles`` and

@@ -10,30 +10,38 @@ module griselinia_cs_tb;
   // Constants
   // ==========================================================================
 
-  localparam int STIM_DEPTH    = 16384;
-  localparam int EXPECT_DEPTH  = 8192;
-  localparam int BOOT_RESET    = 40;
-  localparam int RESET_SETTLE  = 16;
-  localparam int READY_BY      = 9;
-  localparam int REGISTER_BY   = 5;
-  localparam int MAX_EDGES     = 400000;
-  localparam int WAIT_LIMIT    = 60000;
-  localparam int ERROR_LIMIT   = 20;
-  localparam int END_QUIET     = 64;
-  localparam int SLICE_BUDGET  = 4100;
-  localparam int FULL_COUNT    = 96;
-  localparam int SKIP_SLICES   = 4;
-  localparam int MIN_INTERVALS = 8;
-  localparam int FLOOD_CHUNK   = 16384;
-  localparam int COUNTER_LOW   = 65534;
-  localparam int COUNTER_STEPS = 4;
+  localparam int STIM_DEPTH     = 16384;
+  localparam int EXPECT_DEPTH   = 131072;
+  localparam int BOOT_RESET     = 40;
+  localparam int RESET_SETTLE   = 16;
+  localparam int READY_BY       = 9;
+  localparam int REGISTER_BY    = 5;
+  localparam int MAX_EDGES      = 400000;
+  localparam int WAIT_LIMIT     = 60000;
+  localparam int ERROR_LIMIT    = 20;
+  localparam int END_QUIET      = 64;
+  localparam int SLICE_BUDGET   = 4100;
+  localparam int FULL_COUNT     = 96;
+  localparam int SKIP_SLICES    = 4;
+  localparam int MIN_INTERVALS  = 8;
+  localparam int FLOOD_CHUNK    = 16384;
+  localparam int COUNTER_LOW    = 65534;
+  localparam int COUNTER_STEPS  = 4;
+  localparam int SLICE_WORDS    = 33;
+  localparam int EMPTY_CHUNK    = 1024;
+  localparam int ACCEPTED_LOW   = 65535;
+  localparam int ACCEPTED_STEPS = 3;
+  localparam int ACCEPTED_EDGES = 2250000;
 
-  // register addresses that the counters run reads
-  localparam logic [7:0] CONTROL_ADDRESS   = 8'h00;
-  localparam logic [7:0] STATUS_ADDRESS    = 8'h14;
-  localparam logic [7:0] ACCEPTED_ADDRESS  = 8'h18;
-  localparam logic [7:0] RETIRED_ADDRESS   = 8'h1C;
-  localparam logic [7:0] MALFORMED_ADDRESS = 8'h20;
+  // register addresses that the counter runs use
+  localparam logic [7:0] CONTROL_ADDRESS    = 8'h00;
+  localparam logic [7:0] ITERATIONS_ADDRESS = 8'h04;
+  localparam logic [7:0] THRESHOLD_ADDRESS  = 8'h10;
+  localparam logic [7:0] STATUS_ADDRESS     = 8'h14;
+  localparam logic [7:0] ACCEPTED_ADDRESS   = 8'h18;
+  localparam logic [7:0] RETIRED_ADDRESS    = 8'h1C;
+  localparam logic [7:0] MALFORMED_ADDRESS  = 8'h20;
+  localparam logic [7:0] RESULTS_ADDRESS    = 8'h24;
 
   // stimulus operations
   localparam logic [7:0] OP_END         = 8'h00;
@@ -53,6 +61,7 @@ module griselinia_cs_tb;
   localparam logic [7:0] OP_REPORT      = 8'h0E;
   localparam logic [7:0] OP_READ_ID     = 8'h0F;
   localparam logic [7:0] OP_FLOOD       = 8'h10;
+  localparam logic [7:0] OP_EMPTY       = 8'h11;
 
   // report modes
   localparam int REPORT_WORKLOAD     = 1;
@@ -163,6 +172,7 @@ module griselinia_cs_tb;
   // ==========================================================================
 
   int           edge_count;
+  int           edge_limit;
   int           errors;
   bit           finished;
 
@@ -252,6 +262,7 @@ module griselinia_cs_tb;
   int           op_count;
   bit           booting;
   int           flood_count;
+  int           empty_count;
 
   // throughput
   int           full_last_edges    [$];
@@ -671,6 +682,82 @@ module griselinia_cs_tb;
   endfunction
 
   // ==========================================================================
+  // Accepted-slice carry run
+  // ==========================================================================
+
+  function automatic logic [31:0] empty_slice_id(int number);
+    return 32'h00E0_0000 + 32'(number);
+  endfunction
+
+  function automatic void queue_empty_slice(int number);
+    logic [31:0] slice_id;
+
+    slice_id = empty_slice_id(number);
+    send_queue.push_back({1'b0, 16'h0, 8'd0, 8'(number), slice_id});
+    for (int group = 0; group < 32; group++)
+      send_queue.push_back({group == 31, slice_id, 32'(group)});
+  endfunction
+
+  function automatic void read_counts(ref int entry, input int accepted, input int retired);
+    stim[entry++] = {OP_READ, ACCEPTED_ADDRESS, 16'h0, 32'(accepted), 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, RETIRED_ADDRESS, 16'h0, 32'(retired), 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, RESULTS_ADDRESS, 16'h0, 32'd0, 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'd0, 64'hFFFF_FFFF};
+  endfunction
+
+  // The accepted run is built here too. Its 65,538 slices are empty (N = 0),
+  // the shortest well-formed slice at 33 words, so no lane is woken and each
+  // slice is answered by its trailer alone. Every trailer is compared.
+  function automatic void build_accepted();
+    int entry;
+    int remaining;
+    int total;
+
+    entry = 0;
+    stim[entry++] = {OP_READ_ID, 8'h00, 16'h0, 32'h0, 64'h0};
+
+    // one iteration and the highest threshold, the least work a slice can ask for
+    stim[entry++] = {OP_WRITE, ITERATIONS_ADDRESS, 16'h1, 32'd1, 64'h0};
+    stim[entry++] = {OP_WRITE, THRESHOLD_ADDRESS, 16'h3, 32'hFFFF, 64'h0};
+    stim[entry++] = {OP_READ, ITERATIONS_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
+    stim[entry++] = {OP_READ, THRESHOLD_ADDRESS, 16'h0, 32'hFFFF, 64'hFFFF_FFFF};
+
+    // up to just below the carry
+    remaining = ACCEPTED_LOW;
+    while (remaining > 0) begin
+      stim[entry++] = {OP_EMPTY, 8'h00, 16'h0,
+                       32'(remaining < EMPTY_CHUNK ? remaining : EMPTY_CHUNK), 64'h0};
+      remaining -= EMPTY_CHUNK;
+    end
+    total = ACCEPTED_LOW;
+    stim[entry++] = {OP_WAIT_EXPECT, 8'h00, 16'h0, 32'(1 + total), 64'h0};
+    stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
+    read_counts(entry, total, total);
+    stim[entry++] = {OP_READ, STATUS_ADDRESS, 16'h0, 32'h0, 64'h13F};
+
+    // one slice at a time across the carry
+    for (int step = 0; step < ACCEPTED_STEPS; step++) begin
+      total++;
+      stim[entry++] = {OP_EMPTY, 8'h00, 16'h0, 32'd1, 64'h0};
+      stim[entry++] = {OP_WAIT_EXPECT, 8'h00, 16'h0, 32'(1 + total), 64'h0};
+      stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
+      read_counts(entry, total, total);
+    end
+    stim[entry++] = {OP_READ, STATUS_ADDRESS, 16'h0, 32'h0, 64'h13F};
+
+    // clear
+    stim[entry++] = {OP_WRITE, CONTROL_ADDRESS, 16'h1, 32'h3, 64'h0};
+    stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
+    read_counts(entry, 0, 0);
+    stim[entry++] = {OP_END, 8'h00, 16'h0, 32'h0, 64'h0};
+
+    expected[0] = {EXPECT_SEGMENT, 3'b0, 1'b0, 64'h0};
+    for (int number = 0; number < total; number++)
+      expected[1 + number] = {EXPECT_WORD, 3'b0, 1'b1, empty_slice_id(number), 8'(number), 24'h0};
+    expected[1 + total] = {EXPECT_END, 3'b0, 1'b0, 64'h0};
+  endfunction
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
@@ -788,6 +875,20 @@ module griselinia_cs_tb;
           return 1'b0;
         if (edge_count - op_start_edge > int'(x))
           fail($sformatf("%0d one-word slices took %0d cycles", x, edge_count - op_start_edge));
+        return 1'b1;
+      end
+
+      OP_EMPTY: begin
+        if (op_count == 0) begin
+          for (int index = 0; index < int'(x); index++)
+            queue_empty_slice(empty_count + index);
+          empty_count += int'(x);
+          op_count = 1;
+        end
+        if (send_queue.size() != 0)
+          return 1'b0;
+        if (edge_count - op_start_edge > SLICE_WORDS * int'(x))
+          fail($sformatf("%0d empty slices took %0d cycles", x, edge_count - op_start_edge));
         return 1'b1;
       end
 
@@ -1011,6 +1112,8 @@ module griselinia_cs_tb;
       expected[index] = '0;
     if (test_name == "counters")
       build_counters();
+    else if (test_name == "accepted")
+      build_accepted();
     else if (test_name == "random") begin
       $readmemh($sformatf("tests/cases/random_%0d.stim.hex", seed), stim);
       $readmemh($sformatf("tests/cases/random_%0d.expect.hex", seed), expected);
@@ -1022,6 +1125,7 @@ module griselinia_cs_tb;
 
     // bench state
     edge_count        = 0;
+    edge_limit        = (test_name == "accepted") ? ACCEPTED_EDGES : MAX_EDGES;
     errors            = 0;
     finished          = 1'b0;
     prior_rst_n       = 1'b0;
@@ -1067,6 +1171,7 @@ module griselinia_cs_tb;
     op_count          = 0;
     booting           = 1'b1;
     flood_count       = 0;
+    empty_count       = 0;
     window_start_ns   = 0.0;
     full_last_edges.delete();
     full_trailer_edges.delete();
@@ -1107,7 +1212,7 @@ module griselinia_cs_tb;
       after_register_edge = out_of_reset && seen_phase === 1'b1;
       s_fired = s_axis_tvalid && seen_s_tready === 1'b1;
       sequencer();
-      if (edge_count >= MAX_EDGES) begin
+      if (edge_count >= edge_limit) begin
         fail("watchdog: edge limit reached");
         finish_run();
       end
