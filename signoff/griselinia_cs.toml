@@ -4,7 +4,13 @@
 
 include = "signoff/griselinia_cs.limits.toml"
 design  = "design.json"
-patience = 3
+
+# The accepted run is the longest gate-level simulation. One start of it on
+# the final netlist took 42.4 min (2,546 s) by hand beside the four starts of
+# the gatesim check, which took 42.3 min each (2,536 to 2,541 s), and the whole
+# gatesim check took 48.5 min. A time-out of 5 x 20 = 100 min is 2.4 times the
+# slowest start, so a busier machine still fits.
+patience = 5
 
 [files]
 synth = "build/flow/synth/griselinia_cs.v"
