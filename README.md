@@ -18,14 +18,14 @@ along the north edge, the two staging SRAMs on the south edge either side of
 the slice input pins, and the four lanes, two on each side of the ingest and
 packer.
 
-**The block is not signed off.** The whole sign-off of the routed layout ends
-`SIGNOFF OPEN`: 28 checks pass in both modes at SS, TT and FF, and only the
-mutant check stays open at 25 of 30 caught (26 needed), as `signoff/pending`
-explains. Four of the survivors change no output in any cycle of any
-testbench run, and the fifth needs 65,536 accepted slices, a run that does
-not fit the testbench's time budget. The release run with `--release`, where
-nothing may be open, therefore fails. The RTL is frozen at commit ffa8644
-(outline 314.928 x 62.640 um, 35,803 cells at synthesis).
+Release 1.0 was not signed off: its whole sign-off ended `SIGNOFF OPEN` with
+28 checks passed and only the mutant check open at 25 of 30 caught (26
+needed). Since then the testbench has a twelfth run, `accepted`, which sends
+65,538 empty slices and reads `ACCEPTED` across the carry between its two
+halves. It catches the fifth survivor, and the mutant check of commit 111d736
+passed at 26 of 30, so the pending list is empty. The RTL and the layout are
+unchanged. The RTL is frozen at commit ffa8644 (outline 314.928 x 62.640 um,
+35,803 cells at synthesis).
 
 ## Targets and results
 
@@ -51,9 +51,9 @@ views are estimates.
 | Cells (planned estimate about 54,000) | no bar | 35,803 synthesized, 41,467 placed |
 | Hold buffers | no bar | 2,078 (4,517 in run 6) |
 | Coverage | 90% of lines and branches | 98.9% and 98.6% |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, mutants open) |
-| Release | `--release` passes | fails on mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (commit 111d736; 25 of 30 at run 7) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN at run 7 (28 passed, mutants open) |
+| Release | `--release` passes | failed on mutants at release 1.0 |
 
 The idle and one-lane ratios count standard cells only, with the SRAMs apart,
 over the testbench's full-load window, in which all four lanes are busy. The
@@ -69,13 +69,13 @@ utilization, four-state, scan shift, hand-off read-back). The hold buffers
 were halved by stitching the scan chains one clock gate at a time
 (`runs/05_hold_buffers.rst`).
 
-Open: the mutant check (25 of 30). Three attempts were made on it: a
-minimal harness for the `ACCEPTED` carry, which took 37 s of simulation by
-itself; a comparison of every output in every cycle of every run with and
-without each survivor, in which none differed; and a counter-carry run,
-which checks the same carry on `MALFORMED` in 65,853 cycles but cannot reach
-the mutant in `ACCEPTED`. The power and drop figures rest on the SRAMs'
-typical-only views.
+The mutant check was open at run 7 (25 of 30). The `accepted` run closes it
+by catching mutant 17, the carry compare of `ACCEPTED` off by one, on the
+read of 0x10000. The run takes 2,163,087 cycles, 60 s in RTL and 42.4 minutes
+from each start on the final netlist, so the gate-level check now takes about
+48 minutes and every tool time-out is raised to 100 minutes (`patience = 5`).
+The four other survivors (11, 14, 16 and 25) change no output in any cycle of
+any run. The power and drop figures rest on the SRAMs' typical-only views.
 
 ## Release 1.0
 
@@ -110,7 +110,9 @@ The test command is
     make test
 
 It runs the model tests, the testbench, coverage and mutants under the sign-off
-command, and the flow through placement with its checks: constraints that
+command, and the flow through placement with its checks, in 8 minutes (478 s
+from a clean checkout of commit 111d736 on 15 cores, 252 s before the
+`accepted` run): constraints that
 match nothing, unconstrained endpoints, illegal macros and unconnected supplies,
 equivalence of the stitched netlist to the RTL, the floorplan and scan targets,
 and the sign-off command's early run. `make place` builds the placed design,
