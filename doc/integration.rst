@@ -180,3 +180,12 @@ The SRAM views are typical only. Timing through the SRAMs carries a 10%
 derate at every corner in place of slow and fast views, and every SRAM power
 figure, the full-load total and the static drop rest on the SRAMs' stated
 power. These figures are estimates.
+
+9 Sign-off
+==========
+
+The block is signed off at release 1.1, from a clean checkout of commit
+37170ce. The views of section 7 are those of that release and equal the ones
+of release 1.0, because neither the RTL nor the layout changed between them.
+The sign-off figures that the top needs (port budgets, clock arrival, static
+drop) are those of flow run 7 in the repository's run records.

@@ -447,8 +447,12 @@ failing test, and that reason is recorded in the flow records.
 =================
 
 The closing layout is that of flow run 7, from the sources of commit 343785a.
-Its whole sign-off ended with every check passed but the mutant check, which
-stands in the pending list. Its size is given below.
+Its whole sign-off ended with every check passed but the mutant check. The
+``accepted`` run of section 12 closed that check without a change to the RTL
+or the layout, and the block is signed off from a clean checkout of commit
+37170ce (release 1.1). The whole sign-off takes about an hour, most of it the
+gate-level simulation of the ``accepted`` run, which needs 42 minutes from
+each start on the final netlist. Its size is given below.
 
 ==========================================  =================================
 Item                                        Value

@@ -38,10 +38,12 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 7    GDS, whole sign-off         +28.2     0         +10.4      0         0      10,862      ``05_hold_buffers.rst``,
                                                                                              ``06_power.rst``,
                                                                                              ``07_closing_run.rst``
+7    GDS, whole sign-off         +28.2     0         +10.4      0         0      10,862      ``08_release_1_1.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
-partial sign-off, which its record lists. The last two rows are whole sign-offs
-of the layouts of runs 6 and 7, and their area is the sum of the cell and macro
-areas that sign-off reports. Run 7 stitches the scan chains one clock gate at a
+partial sign-off, which its record lists. In the rows of whole sign-offs the
+area is the sum of the cell and macro areas that sign-off reports. Run 7 stitches the scan chains one clock gate at a
 time and is the closing layout, whose figures are kept in ``signoff.csv``.
+The last row is the whole sign-off of the same layout, rebuilt from a clean
+checkout of release 1.1 with the ``accepted`` testbench run, which passed.

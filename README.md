@@ -18,20 +18,22 @@ along the north edge, the two staging SRAMs on the south edge either side of
 the slice input pins, and the four lanes, two on each side of the ingest and
 packer.
 
-Release 1.0 was not signed off: its whole sign-off ended `SIGNOFF OPEN` with
-28 checks passed and only the mutant check open at 25 of 30 caught (26
-needed). Since then the testbench has a twelfth run, `accepted`, which sends
-65,538 empty slices and reads `ACCEPTED` across the carry between its two
-halves. It catches the fifth survivor, and the mutant check of commit 111d736
-passed at 26 of 30, so the pending list is empty. The RTL and the layout are
-unchanged. The RTL is frozen at commit ffa8644 (outline 314.928 x 62.640 um,
+**The block is signed off** at release 1.1, from commit 37170ce. From a clean
+checkout of that commit beside the locked limits, `make signoff` rebuilt the
+block and gave `SIGNOFF PASS` with 30 checks passed and every own check
+passing, and `signoff run signoff/griselinia_cs.toml --release` on the same
+checkout also gave `SIGNOFF PASS`, with nothing open. Where the locked limits
+are not beside the checkout, as in CI, `lock` is N/A and the same run counts
+29 passed. A checkout of release 1.0 run that way counted 28, with the mutant
+check open. The RTL is frozen at commit ffa8644 (outline 314.928 x 62.640 um,
 35,803 cells at synthesis).
 
 ## Targets and results
 
 The figures below come from the whole sign-off of flow run 7 and the
 project's own checks on the same layout, from the sources of commit 343785a
-(`runs/07_closing_run.rst`). Figures that rest on the SRAMs' typical-only
+(`runs/07_closing_run.rst`). The sign-off of commit 37170ce rebuilt the same
+layout and repeated them (`runs/08_release_1_1.rst`). Figures that rest on the SRAMs' typical-only
 views are estimates.
 
 | Target | Limit | Result |
@@ -51,9 +53,9 @@ views are estimates.
 | Cells (planned estimate about 54,000) | no bar | 35,803 synthesized, 41,467 placed |
 | Hold buffers | no bar | 2,078 (4,517 in run 6) |
 | Coverage | 90% of lines and branches | 98.9% and 98.6% |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (commit 111d736; 25 of 30 at run 7) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN at run 7 (28 passed, mutants open) |
-| Release | `--release` passes | failed on mutants at release 1.0 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (25 of 30 at release 1.0) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, commit 37170ce) |
+| Release | `--release` passes | passes (30 passed, commit 37170ce) |
 
 The idle and one-lane ratios count standard cells only, with the SRAMs apart,
 over the testbench's full-load window, in which all four lanes are busy. The
@@ -61,7 +63,7 @@ power record (`runs/06_power.rst`) breaks each workload down by unit.
 
 ## Closed and open
 
-Closed: timing in both modes at every corner, the clock and port-register
+Everything is closed, and the pending list is empty. Closed: timing in both modes at every corner, the clock and port-register
 skew, the outline goal, routing, DRC, LVS, static drop, the power targets, the
 cell-count bar, coverage, gate-level simulation, equivalence, the hand-off
 views, and the own checks (power ratios, gated share, SLVT share,
@@ -69,22 +71,30 @@ utilization, four-state, scan shift, hand-off read-back). The hold buffers
 were halved by stitching the scan chains one clock gate at a time
 (`runs/05_hold_buffers.rst`).
 
-The mutant check was open at run 7 (25 of 30). The `accepted` run closes it
-by catching mutant 17, the carry compare of `ACCEPTED` off by one, on the
-read of 0x10000. The run takes 2,163,087 cycles, 60 s in RTL and 42.4 minutes
-from each start on the final netlist, so the gate-level check now takes about
-48 minutes and every tool time-out is raised to 100 minutes (`patience = 5`).
-The four other survivors (11, 14, 16 and 25) change no output in any cycle of
-any run. The power and drop figures rest on the SRAMs' typical-only views.
+The mutant check was open at release 1.0 (25 of 30). The `accepted` run
+closes it by catching mutant 17, the carry compare of `ACCEPTED` off by one,
+on the read of 0x10000. The run sends 65,538 empty slices at one word per
+cycle and takes 2,163,087 cycles, 60 s in RTL and 42.4 minutes from each
+start on the final netlist. The gate-level check therefore takes about 54
+minutes in a whole sign-off, and a whole sign-off about an hour. Every tool
+time-out is raised to 100 minutes (`patience = 5`) for it. The four other
+survivors (11, 14, 16 and 25) change no output in any cycle of the eleven
+earlier runs. The power and drop figures rest on the SRAMs' typical-only
+views, so they are estimates.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0` (commit 40bd5b3). `RELEASE.md` lists what it
-holds, where make puts the hand-off views and its known limits. From a clean
-checkout of that commit, `make signoff` rebuilt the block and gave
-`SIGNOFF OPEN` (28 passed, mutants open) with every own check passing, and
-`signoff run signoff/griselinia_cs.toml --release` gave `SIGNOFF FAIL` on the
-mutant check alone (`runs/07_closing_run.rst`). The block is not signed off.
+Release 1.1 is tagged `v1.1` on commit 37170ce, whose clean checkout was
+signed off. It differs from release 1.0 by the `accepted` testbench run and
+the longer time-outs, with no RTL, constraint or layout change. `RELEASE.md`
+lists what it holds, where make puts the hand-off views and its known limits.
+From the clean checkout, `make signoff THREADS=8` took 57 minutes and the
+`--release` run 46 minutes. The records of both runs (`runs/08_release_1_1.rst`)
+were committed after the tag.
+
+Release 1.0 is tagged `v1.0` (commit 40bd5b3). Its clean checkout gave
+`SIGNOFF OPEN` (28 passed, mutants open), and its `--release` run failed on
+the mutant check alone (`runs/07_closing_run.rst`).
 
 ## Layout of the repository
 

@@ -1,15 +1,30 @@
-# Griselinia-CS release 1.0
+# Griselinia-CS release 1.1
 
-Release 1.0 is the flat ASAP7 hard macro of the three-plane charge solver at
+Release 1.1 is the flat ASAP7 hard macro of the three-plane charge solver at
 941 ps, with four region lanes and six SRAM macros, from the RTL frozen at
-commit ffa8644 and the layout of flow run 7.
+commit ffa8644 and the layout of flow run 7. It is tagged `v1.1` on commit
+37170ce.
 
-**The block is not signed off.** The whole sign-off ends `SIGNOFF OPEN` with
-28 checks passed and the mutant check open at 25 of 30 caught (26 needed), and
-the release run with `--release` fails on it. From a clean checkout of the
-release commit, `make signoff` gave `SIGNOFF OPEN` (28 passed, mutants open)
-and every own check passed, and `--release` gave `SIGNOFF FAIL` on the mutant
-check alone. The README gives the cause and the attempts made.
+**The block is signed off.** From a clean checkout of commit 37170ce beside
+the locked limits, `make signoff` rebuilt the block and gave `SIGNOFF PASS`
+with 30 checks passed and every own check passing, and
+`signoff run signoff/griselinia_cs.toml --release` on the same checkout
+also gave `SIGNOFF PASS`, with nothing open. Without the locked limits beside
+the checkout, `lock` is N/A and the same run counts 29 passed. The whole
+sign-off takes about an hour, because the `accepted` run takes about 40
+minutes from each of its four starts on the final netlist.
+
+## Changes since release 1.0
+
+Release 1.0 ended `SIGNOFF OPEN` with the mutant check at 25 of 30 caught (26
+needed). Release 1.1 adds one testbench run, `accepted`, which sends 65,538
+empty slices and reads `ACCEPTED` and `RETIRED` across the carry between the
+two halves of each counter. It catches mutant 17, the carry compare of
+`ACCEPTED` off by one, and brings the mutant check to 26 of 30. The RTL, the
+constraints, the layout and the hand-off views are unchanged. The sign-off
+configuration raises every tool time-out from 60 to 100 minutes
+(`patience = 5`), because the new run takes 42 minutes from each start on the
+final netlist.
 
 ## Contents
 
@@ -36,7 +51,12 @@ check alone. The README gives the cause and the attempts made.
 
 ## Known limits
 
-- The mutant check is open at 25 of 30, as above.
+- A whole sign-off takes about an hour, most of it the gate-level
+  simulation of the `accepted` run, which needs 42 minutes from each start
+  on the final netlist.
+- Four mutants of the main draw and one of the control draw survive, within
+  the bars. They change no output in any cycle of the eleven runs before
+  `accepted`.
 - The SRAM views are typical only, so SRAM timing carries a 10% derate and
   the SRAM power, the full-load power and the static drop are estimates.
 - The timing models have no arc on `scan_en`; shift timing at the top needs
