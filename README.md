@@ -90,7 +90,7 @@ the longer time-outs, with no RTL, constraint or layout change. `RELEASE.md`
 lists what it holds, where make puts the hand-off views and its known limits.
 From the clean checkout, `make signoff THREADS=8` took 57 minutes and the
 `--release` run 46 minutes. The records of both runs (`runs/08_release_1_1.rst`)
-were committed after the tag.
+were committed after the tag, in commit 7f00421.
 
 Release 1.0 is tagged `v1.0` (commit 40bd5b3). Its clean checkout gave
 `SIGNOFF OPEN` (28 passed, mutants open), and its `--release` run failed on
