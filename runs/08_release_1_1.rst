@@ -106,8 +106,8 @@ line was::
    SIGNOFF PASS griselinia_cs: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Every figure of the main set equalled that of run 7 (setup +28.2 ps, hold
-+10.4 ps, 41.886 mW, and the wire length to the five digits printed), and ``record`` passed 20 of 20
-items, so ``signoff.csv`` was left as it was. ``lock`` compared the
++10.4 ps, 41.886 mW, and the wire length to the five digits printed), and
+``record`` passed 20 of 20 items, so ``signoff.csv`` was left as it was. ``lock`` compared the
 configuration with the locked limits and passed. In a checkout without them,
 such as the one that CI runs, ``lock`` is N/A and 29 checks remain. The own
 checks passed on the same layout::
