@@ -9,7 +9,7 @@ STITCH_LOG ?= build/flow/logs/4_2_stitched.log
 
 CHECKS     := build/checks
 CELL_LIST  := $(CHECKS)/models/cells.f
-OWN_CHECKS := own-power own-gated own-slvt own-utilization own-fourstate own-scan views-check
+OWN_CHECKS := own-power own-gated own-slvt own-utilization own-fourstate own-scan views-check compare-proof
 
 # Sub-makes read the same makefiles as this one
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST)))

@@ -34,3 +34,7 @@ layout = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 \
 
 # $(call equivalence,netlist,stages,folder)
 equivalence = tools/equivalence.sh $(1) $(2) $(3)
+
+# $(call compare_proof,bit,folder): the update datapath with one bit of its
+# lower-limit compare held at 1, proved against the original both ways
+compare_proof = THREADS=$(THREADS) tools/compare_proof.sh $(1) $(2)
