@@ -22,7 +22,7 @@ export FLOW_NETLIST := $(FLOW)/synth/$(DESIGN).v
 
 .DEFAULT_GOAL := place
 
-.PHONY: FORCE test model-test bench synth floorplan pdn scan_swap global stitch place congestion picture \
+.PHONY: FORCE test model-test bench compare-proof compare-proof-fails synth floorplan pdn scan_swap global stitch place congestion picture \
 	cts grt route eco final hold-causes views routed-picture signoff signoff-timing \
 	check-place equivalence check-floorplan check-floorplan-placed check-floorplan-fails \
 	signoff-early ci-flow clean-flow
@@ -49,13 +49,25 @@ FORCE:
 # ============================================================================
 
 # The test command of the README, run by continuous integration
-test: model-test bench ci-flow
+test: model-test bench compare-proof compare-proof-fails ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
 
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+# Stand-in for the mutant check's proof of main mutant 23 (signoff/pending):
+# pair_full[7] held at 1 in the update datapath's lower-limit compare changes
+# no output of the module. The same proof of bit 19, which does change the
+# compare, must find the difference (exit 1), and nothing else passes.
+compare-proof:
+	$(call compare_proof,7,build/proof/compare_bit7)
+
+compare-proof-fails:
+	@$(call compare_proof,19,build/proof/compare_bit19); code=$$?; \
+	if [ $$code -ne 1 ]; then echo "compare proof of bit 19 ended with exit $$code, not 1"; exit 1; fi; \
+	echo "the compare proof found bit 19's difference, as it must"
 
 # ============================================================================
 # Synthesis
