@@ -184,8 +184,15 @@ power. These figures are estimates.
 9 Sign-off
 ==========
 
-The block is signed off at release 1.1, from a clean checkout of commit
-37170ce. The views of section 7 are those of that release and equal the ones
-of release 1.0, because neither the RTL nor the layout changed between them.
+Release 1.1, commit 37170ce, was signed off from a clean checkout on an AMD
+EPYC machine of 15 cores. A clean checkout of the same sources on a 2.00 GHz
+Xeon of the same kind gave ``SIGNOFF FAIL``, with 29 checks passed and the
+mutant check at 25 of 30, because the check's proof of one mutant was stopped
+at its 20-CPU-second limit. Release 1.1.1 lists that limit as pending against
+the sign-off command and runs an own proof of the mutant in its place; no
+view, figure or constraint of the block changed. The repository's run records
+give the sign-off of release 1.1.1. The views of section 7 are those of
+release 1.1 and equal the ones of release 1.0, because neither the RTL nor the
+layout changed between them.
 The sign-off figures that the top needs (port budgets, clock arrival, static
 drop) are those of flow run 7 in the repository's run records.

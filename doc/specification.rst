@@ -411,6 +411,14 @@ accepted       65,538 empty slices at one word per cycle, so that ACCEPTED and R
 The sign-off limits hold ``bench_slice_cycles`` and
 ``bench_slice_interval_cycles * bench_lanes`` to at most 4,100.
 
+The mutant check of the sign-off command needs 26 of 30 mutants of its main
+draw caught. Four survivors change no port in any run, and the testbench notes
+give the reason for each. Mutant 23, a stuck bit of the update datapath's
+lower-limit compare, changes no output; the check counts it as proved only
+where its proof ends within 20 CPU seconds, and the draw otherwise ends at 25
+of 30. An own equivalence proof of that mutant on the module, with a failing
+case on a bit that does change the compare, runs in ``make test`` in its place.
+
 13 Flow
 =======
 
@@ -449,8 +457,13 @@ failing test, and that reason is recorded in the flow records.
 The closing layout is that of flow run 7, from the sources of commit 343785a.
 Its whole sign-off ended with every check passed but the mutant check. The
 ``accepted`` run of section 12 closed that check without a change to the RTL
-or the layout, and the block is signed off from a clean checkout of commit
-37170ce (release 1.1). The whole sign-off takes about an hour, most of it the
+or the layout. A clean checkout of commit 37170ce (release 1.1) was signed off
+on an AMD EPYC machine of 15 cores. A clean checkout of the same sources on a
+2.00 GHz Xeon of the same kind ended ``SIGNOFF FAIL`` with the mutant check
+at 25 of 30, because its proof of mutant 23 was stopped at the check's
+20-CPU-second limit (section 12). Release 1.1.1 lists that limit as pending
+against the sign-off command, with the own proof in its place, so that such
+a machine ends ``SIGNOFF OPEN`` and a faster one ``SIGNOFF PASS``. The whole sign-off takes about an hour, most of it the
 gate-level simulation of the ``accepted`` run, which needs 42 minutes from
 each start on the final netlist. Its size is given below.
 

@@ -18,15 +18,24 @@ along the north edge, the two staging SRAMs on the south edge either side of
 the slice input pins, and the four lanes, two on each side of the ingest and
 packer.
 
-**The block is signed off** at release 1.1, from commit 37170ce. From a clean
-checkout of that commit beside the locked limits, `make signoff` rebuilt the
-block and gave `SIGNOFF PASS` with 30 checks passed and every own check
-passing, and `signoff run signoff/griselinia_cs.toml --release` on the same
-checkout also gave `SIGNOFF PASS`, with nothing open. Where the locked limits
-are not beside the checkout, as in CI, `lock` is N/A and the same run counts
-29 passed. A checkout of release 1.0 run that way counted 28, with the mutant
-check open. The RTL is frozen at commit ffa8644 (outline 314.928 x 62.640 um,
-35,803 cells at synthesis).
+**Where the block stands.** Release 1.1 (commit 37170ce) was signed off on
+one machine: on an AMD EPYC machine of 15 cores, a clean checkout beside the
+locked limits gave `SIGNOFF PASS` in `make signoff` (30 passed, every own
+check passing) and in the `--release` run. A clean checkout of the same
+sources (commit 78b3d59) on another machine of the same kind, a Xeon at
+2.00 GHz, gave `SIGNOFF FAIL`: 29 passed and the mutant check at 25 of 30
+(26 needed), because the check stops each mutant's proof at 20 CPU seconds
+and the proof that mutant 23 changes no output took 27 there (9 to 10 on the
+EPYC). That limit is listed in `signoff/pending` as a fault of the sign-off
+command (`tool:`), and an own proof stands in for it (`make compare-proof`,
+in `make test`). So a machine whose check decides mutant 23 in time gives
+`SIGNOFF PASS`, with a note on the row, and a slower one gives `SIGNOFF OPEN`
+with the mutant check as the only open item. Release 1.1.1 adds the row, the
+stand-in proof and the survivor notes, with no change to the RTL, the
+constraints or the layout; its sign-off runs are recorded in `runs/`. Where
+the locked limits are not beside the checkout, as in CI, `lock` is N/A and
+one check fewer is counted. The RTL is frozen at commit ffa8644 (outline
+314.928 x 62.640 um, 35,803 cells at synthesis).
 
 ## Targets and results
 
@@ -53,9 +62,9 @@ views are estimates.
 | Cells (planned estimate about 54,000) | no bar | 35,803 synthesized, 41,467 placed |
 | Hold buffers | no bar | 2,078 (4,517 in run 6) |
 | Coverage | 90% of lines and branches | 98.9% and 98.6% |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (25 of 30 at release 1.0) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, commit 37170ce) |
-| Release | `--release` passes | passes (30 passed, commit 37170ce) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 where mutant 23's proof ends within the check's limit; 25 of 30 where it does not (and at release 1.0) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, commit 37170ce, AMD EPYC); SIGNOFF FAIL (29 passed, mutants 25 of 30) on a 2.00 GHz Xeon |
+| Release | `--release` passes | passes (30 passed, commit 37170ce, AMD EPYC) |
 
 The idle and one-lane ratios count standard cells only, with the SRAMs apart,
 over the testbench's full-load window, in which all four lanes are busy. The
@@ -63,38 +72,61 @@ power record (`runs/06_power.rst`) breaks each workload down by unit.
 
 ## Closed and open
 
-Everything is closed, and the pending list is empty. Closed: timing in both modes at every corner, the clock and port-register
+One item is pending: the mutant check's proof time limit, as a fault of the
+sign-off command. Closed: timing in both modes at every corner, the clock and port-register
 skew, the outline goal, routing, DRC, LVS, static drop, the power targets, the
 cell-count bar, coverage, gate-level simulation, equivalence, the hand-off
 views, and the own checks (power ratios, gated share, SLVT share,
-utilization, four-state, scan shift, hand-off read-back). The hold buffers
+utilization, four-state, scan shift, hand-off read-back, and the stand-in
+proof of mutant 23). The hold buffers
 were halved by stitching the scan chains one clock gate at a time
 (`runs/05_hold_buffers.rst`).
 
 The mutant check was open at release 1.0 (25 of 30). The `accepted` run
-closes it by catching mutant 17, the carry compare of `ACCEPTED` off by one,
-on the read of 0x10000. The run sends 65,538 empty slices at one word per
-cycle and takes 2,163,087 cycles, 60 s in RTL and 42.4 minutes from each
-start on the final netlist. The gate-level check therefore takes about 54
-minutes in a whole sign-off, and a whole sign-off about an hour. Every tool
-time-out is raised to 100 minutes (`patience = 5`) for it. The four other
-survivors (11, 14, 16 and 25) change no output in any cycle of the eleven
-earlier runs. The power and drop figures rest on the SRAMs' typical-only
-views, so they are estimates.
+catches mutant 17, the carry compare of `ACCEPTED` off by one, on the read
+of 0x10000. The run sends 65,538 empty slices at one word per cycle and takes
+2,163,087 cycles, 60 s in RTL and 42.4 minutes from each start on the final
+netlist. The gate-level check therefore takes about 54 minutes in a whole
+sign-off, and a whole sign-off about an hour. Every tool time-out is raised
+to 100 minutes (`patience = 5`) for it.
+
+Mutant 23 (`pair_full[7]` stuck at 1 in the update datapath's lower-limit
+compare) changes no output: a 21-bit sum lies below -2^19 exactly when its
+two top bits are 1 and 0. The check counts it as proved only where its proof
+ends within 20 CPU seconds, which its help gives as about a minute, so the
+bar of 26 holds only on a fast enough machine. `make compare-proof` proves,
+with the project's equivalence tool, that the module with that bit held at 1
+and the original replace each other in every output, and `make
+compare-proof-fails` shows the same proof finding the difference of bit 19.
+The four survivors (11, 14, 16 and 25) change no port in any cycle of all
+twelve runs, and the testbench notes give for each the signal that differs
+and why no legal sequence shows it. The power and drop figures rest on the
+SRAMs' typical-only views, so they are estimates.
 
 ## Releases
 
-Release 1.1 is tagged `v1.1` on commit 37170ce, whose clean checkout was
-signed off. It differs from release 1.0 by the `accepted` testbench run and
-the longer time-outs, with no RTL, constraint or layout change. `RELEASE.md`
-lists what it holds, where make puts the hand-off views and its known limits.
-From the clean checkout, `make signoff THREADS=8` took 57 minutes and the
-`--release` run 46 minutes. The records of both runs (`runs/08_release_1_1.rst`)
-were committed after the tag, in commit 7f00421.
+A release is named by its commit. Tags made on a work machine are not
+carried with main.
 
-Release 1.0 is tagged `v1.0` (commit 40bd5b3). Its clean checkout gave
-`SIGNOFF OPEN` (28 passed, mutants open), and its `--release` run failed on
-the mutant check alone (`runs/07_closing_run.rst`).
+Release 1.1.1 adds to release 1.1 the pending row of the mutant check's proof
+limit, the stand-in proof of mutant 23 in `make test` and the own checks,
+and the survivor notes of the testbench, with no RTL, constraint, layout or
+testbench-run change. Its clean-checkout sign-off is recorded in `runs/`
+after the commit that it runs.
+
+Release 1.1 is commit 37170ce. Its clean checkout on the AMD EPYC machine was
+signed off (see above); a clean checkout of the same sources on a 2.00 GHz
+Xeon gave `SIGNOFF FAIL` on the mutant check. It differs from release 1.0 by
+the `accepted` testbench run and the longer time-outs, with no RTL,
+constraint or layout change. `RELEASE.md` lists what the release holds, where
+make puts the hand-off views and its known limits. From the clean checkout,
+`make signoff THREADS=8` took 57 minutes and the `--release` run 46 minutes.
+The records of both runs (`runs/08_release_1_1.rst`) were committed after it,
+in commit 7f00421.
+
+Release 1.0 is commit 40bd5b3. Its clean checkout gave `SIGNOFF OPEN` (28
+passed, mutants open), and its `--release` run failed on the mutant check
+alone (`runs/07_closing_run.rst`).
 
 ## Layout of the repository
 
@@ -120,7 +152,8 @@ The test command is
     make test
 
 It runs the model tests, the testbench, coverage and mutants under the sign-off
-command, and the flow through placement with its checks, in 8 minutes (478 s
+command, the stand-in proof of mutant 23 and its failing case (a few seconds),
+and the flow through placement with its checks, in 8 minutes (478 s
 from a clean checkout of commit 111d736 on 15 cores, 252 s before the
 `accepted` run): constraints that
 match nothing, unconstrained endpoints, illegal macros and unconnected supplies,
