@@ -191,7 +191,8 @@ mutant check at 25 of 30, because the check's proof of one mutant was stopped
 at its 20-CPU-second limit. Release 1.1.1 lists that limit as pending against
 the sign-off command and runs an own proof of the mutant in its place; no
 view, figure or constraint of the block changed. The repository's run records
-give the sign-off of release 1.1.1. The views of section 7 are those of
+give the sign-off of release 1.1.1, commit 8d80800, whose clean checkout
+gave ``SIGNOFF PASS`` on the same EPYC machine. The views of section 7 are those of
 release 1.1 and equal the ones of release 1.0, because neither the RTL nor the
 layout changed between them.
 The sign-off figures that the top needs (port budgets, clock arrival, static

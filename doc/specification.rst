@@ -461,9 +461,11 @@ or the layout. A clean checkout of commit 37170ce (release 1.1) was signed off
 on an AMD EPYC machine of 15 cores. A clean checkout of the same sources on a
 2.00 GHz Xeon of the same kind ended ``SIGNOFF FAIL`` with the mutant check
 at 25 of 30, because its proof of mutant 23 was stopped at the check's
-20-CPU-second limit (section 12). Release 1.1.1 lists that limit as pending
-against the sign-off command, with the own proof in its place, so that such
-a machine ends ``SIGNOFF OPEN`` and a faster one ``SIGNOFF PASS``. The whole sign-off takes about an hour, most of it the
+20-CPU-second limit (section 12). Release 1.1.1 (commit 8d80800) lists that
+limit as pending against the sign-off command, with the own proof in its
+place. Its clean checkout gave ``SIGNOFF PASS`` on the EPYC machine; by the
+command's rule a machine that cannot prove the mutant in time ends
+``SIGNOFF OPEN``, which no run has shown. The whole sign-off takes about an hour, most of it the
 gate-level simulation of the ``accepted`` run, which needs 42 minutes from
 each start on the final netlist. Its size is given below.
 

@@ -39,11 +39,13 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
                                                                                              ``06_power.rst``,
                                                                                              ``07_closing_run.rst``
 7    GDS, whole sign-off         +28.2     0         +10.4      0         0      10,862      ``08_release_1_1.rst``
+7    GDS, whole sign-off         +28.2     0         +10.4      0         0      10,862      ``09_release_1_1_1.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
 partial sign-off, which its record lists. In the rows of whole sign-offs the
 area is the sum of the cell and macro areas that sign-off reports. Run 7 stitches the scan chains one clock gate at a
 time and is the closing layout, whose figures are kept in ``signoff.csv``.
-The last row is the whole sign-off of the same layout, rebuilt from a clean
-checkout of release 1.1 with the ``accepted`` testbench run, which passed.
+The two last rows are whole sign-offs of the same layout, rebuilt from clean
+checkouts of release 1.1, with the ``accepted`` testbench run, and of release
+1.1.1, with the pending row of the mutant check's proof limit; both passed.

@@ -29,10 +29,12 @@ and the proof that mutant 23 changes no output took 27 there (9 to 10 on the
 EPYC). That limit is listed in `signoff/pending` as a fault of the sign-off
 command (`tool:`), and an own proof stands in for it (`make compare-proof`,
 in `make test`). So a machine whose check decides mutant 23 in time gives
-`SIGNOFF PASS`, with a note on the row, and a slower one gives `SIGNOFF OPEN`
-with the mutant check as the only open item. Release 1.1.1 adds the row, the
+`SIGNOFF PASS`, with a note on the row, and by the sign-off command's rule for
+pending rows a slower one gives `SIGNOFF OPEN`, with the mutant check as the
+only open item (no run on such a machine has shown it yet). Release 1.1.1 adds the row, the
 stand-in proof and the survivor notes, with no change to the RTL, the
-constraints or the layout; its sign-off runs are recorded in `runs/`. Where
+constraints or the layout; its clean checkout (commit 8d80800) gave
+`SIGNOFF PASS` on the EPYC machine (`runs/09_release_1_1_1.rst`). Where
 the locked limits are not beside the checkout, as in CI, `lock` is N/A and
 one check fewer is counted. The RTL is frozen at commit ffa8644 (outline
 314.928 x 62.640 um, 35,803 cells at synthesis).
@@ -63,8 +65,8 @@ views are estimates.
 | Hold buffers | no bar | 2,078 (4,517 in run 6) |
 | Coverage | 90% of lines and branches | 98.9% and 98.6% |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 where mutant 23's proof ends within the check's limit; 25 of 30 where it does not (and at release 1.0) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, commit 37170ce, AMD EPYC); SIGNOFF FAIL (29 passed, mutants 25 of 30) on a 2.00 GHz Xeon |
-| Release | `--release` passes | passes (30 passed, commit 37170ce, AMD EPYC) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, commits 37170ce and 8d80800, AMD EPYC); SIGNOFF FAIL (29 passed, mutants 25 of 30) for 37170ce's sources on a 2.00 GHz Xeon |
+| Release | `--release` passes | passes (30 passed, commits 37170ce and 8d80800, AMD EPYC) |
 
 The idle and one-lane ratios count standard cells only, with the SRAMs apart,
 over the testbench's full-load window, in which all four lanes are busy. The
@@ -108,11 +110,17 @@ SRAMs' typical-only views, so they are estimates.
 A release is named by its commit. Tags made on a work machine are not
 carried with main.
 
-Release 1.1.1 adds to release 1.1 the pending row of the mutant check's proof
-limit, the stand-in proof of mutant 23 in `make test` and the own checks,
-and the survivor notes of the testbench, with no RTL, constraint, layout or
-testbench-run change. Its clean-checkout sign-off is recorded in `runs/`
-after the commit that it runs.
+Release 1.1.1 is commit 8d80800. It adds to release 1.1 the pending row of
+the mutant check's proof limit, the stand-in proof of mutant 23 in `make
+test` and the own checks, and the survivor notes of the testbench, with no
+RTL, constraint, layout or testbench-run change. On the AMD EPYC machine, a
+clean checkout of 8d80800 beside the locked limits gave `SIGNOFF PASS` in
+`make signoff THREADS=8` (30 passed, every own check passing, 55 minutes)
+and in the `--release` run (53 minutes), each with a note on the pending row;
+the check proved mutant 23 in 11.9 and 10.5 CPU seconds. A machine that
+cannot prove it within 20 CPU seconds would end `SIGNOFF OPEN` by the
+command's rule; no run on one has shown it. The record is
+`runs/09_release_1_1_1.rst`.
 
 Release 1.1 is commit 37170ce. Its clean checkout on the AMD EPYC machine was
 signed off (see above); a clean checkout of the same sources on a 2.00 GHz

@@ -3,8 +3,7 @@
 Release 1.1.1 is the flat ASAP7 hard macro of the three-plane charge solver
 at 941 ps, with four region lanes and six SRAM macros, from the RTL frozen at
 commit ffa8644 and the layout of flow run 7. A release is named by its
-commit; the sign-off record of release 1.1.1 in `runs/` names the commit
-whose clean checkout it ran.
+commit: release 1.1.1 is commit 8d80800.
 
 **Where it stands.** Release 1.1 (commit 37170ce) gave `SIGNOFF PASS` from a
 clean checkout on an AMD EPYC machine of 15 cores, in `make signoff` (30
@@ -15,8 +14,11 @@ check stops each proof at 20 CPU seconds, and the proof that mutant 23
 changes no output took 27 CPU s there, against 9 to 10 on the EPYC. Release
 1.1.1 lists that limit in `signoff/pending` as a fault of the sign-off command
 and adds an own proof in its place. A machine whose check decides mutant 23
-within the limit gives `SIGNOFF PASS`; a slower one gives `SIGNOFF OPEN`, with
-only the mutant check open. Without the locked limits beside the checkout,
+within the limit gives `SIGNOFF PASS`, and a clean checkout of 8d80800 did
+so on the EPYC machine, in `make signoff` and in the `--release` run
+(`runs/09_release_1_1_1.rst`). By the sign-off command's rule, a slower
+machine gives `SIGNOFF OPEN`, with only the mutant check open; no run on one
+has shown it. Without the locked limits beside the checkout,
 `lock` is N/A and one check fewer is counted. The whole sign-off takes about
 an hour, because the `accepted` run takes about 40 minutes from each of its
 four starts on the final netlist.
