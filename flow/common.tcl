@@ -119,6 +119,32 @@ proc save_stage {checkpoint} {
 }
 
 # ============================================================================
+# Added cells
+# ============================================================================
+
+# Runs one step of the stage and lists every cell that it adds, with the
+# step's name, in reports/STAGE.added. Repair names its cells after the kind
+# of fix, but setup repair puts in hold buffers of its own, so cells are
+# sorted by the step that added them and not by name alone.
+proc record_added {stage step body} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    uplevel 1 $body
+    set file $::build/reports/$stage.added
+    set list [open $file [expr {[info exists ::added_started($stage)] ? "a" : "w"}]]
+    set ::added_started($stage) 1
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            puts $list "$step [$inst getName] [[$inst getMaster] getName]"
+        }
+    }
+    close $list
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 

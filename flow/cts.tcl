@@ -52,8 +52,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # The tree's own rules are left off: the trunk gets the rule below, and the
 # leaf nets keep the default width.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -balance_levels -apply_ndr none {*}[tool_options clock_tree_synthesis]
+record_added 5_1_cts tree {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -balance_levels -apply_ndr none {*}[tool_options clock_tree_synthesis]
+}
 
 # ============================================================================
 # Trunk rule
@@ -116,8 +118,12 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+record_added 5_1_cts setup {
+    repair_timing -setup -setup_margin $setup_margin
+}
+record_added 5_1_cts hold {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 detailed_placement
 check_placement -verbose

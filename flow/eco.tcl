@@ -45,9 +45,15 @@ set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
 
 if {$needed} {
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $eco_hold_margin
+    record_added $stage design {
+        repair_design
+    }
+    record_added $stage setup {
+        repair_timing -setup -setup_margin 0
+    }
+    record_added $stage hold {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/$stage.drc -or_seed $route_seed -verbose 1
@@ -57,6 +63,7 @@ if {$needed} {
     }
 } else {
     puts "eco: $mode has nothing to repair"
+    close [open $reports/$stage.added w]
 }
 
 save_stage $stage

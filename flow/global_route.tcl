@@ -22,9 +22,15 @@ global_route -congestion_report_file $build/reports/6_1_grt.congestion -verbose
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+record_added 6_1_grt design {
+    repair_design
+}
+record_added 6_1_grt setup {
+    repair_timing -setup -setup_margin $setup_margin
+}
+record_added 6_1_grt hold {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_1_grt.incremental.congestion
 

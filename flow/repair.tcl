@@ -12,19 +12,24 @@ estimate_parasitics -placement
 # Electrical repair
 # ============================================================================
 
-buffer_ports -inputs -outputs
-
 # buffer_ports skips inputs under case analysis, which scan_en is in
 # functional mode, so its port buffer is put in by hand.
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
+record_added 4_3_placed ports {
+    buffer_ports -inputs -outputs
+    insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
+}
 
-repair_design
+record_added 4_3_placed design {
+    repair_design
+}
 
 # ============================================================================
 # Setup repair
 # ============================================================================
 
-repair_timing -setup
+record_added 4_3_placed setup {
+    repair_timing -setup
+}
 
 # ============================================================================
 # Legal placement
