@@ -189,10 +189,12 @@ VIEW_MODES  := func shift
 VIEW_INPUTS := $(FLOW)/view_inputs
 VIEW_CHECKS := $(FLOW)/view_checks
 VIEW_DEPS   := $(call stamp,flow/views.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FINAL)/$(DESIGN).def
-VIEW_FILES  := $(addprefix $(VIEWS)/$(DESIGN), .gds .v .lef \
-	$(foreach tag,$(VIEW_TAGS),_$(tag).lib) $(foreach tag,SS TT FF,_$(tag).spef) \
+FUNC_LIBS   := $(foreach tag,$(VIEW_TAGS),$(DESIGN)_$(tag).lib)
+SHIFT_LIBS  := $(foreach tag,$(VIEW_TAGS),$(DESIGN)_shift_$(tag).lib)
+VIEW_FILES  := $(addprefix $(VIEWS)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIBS)) \
+	$(addprefix $(VIEWS)/$(DESIGN), $(foreach tag,SS TT FF,_$(tag).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),_$(mode)_$(tag).sdc)))
-COMMITTED_VIEWS := $(DESIGN).lef $(foreach tag,$(VIEW_TAGS),$(DESIGN)_$(tag).lib)
+COMMITTED_VIEWS := $(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIBS)
 
 view_corner_SS := slow
 view_corner_FF := fast
@@ -213,9 +215,15 @@ $(VIEWS)/$(DESIGN).lef: $(VIEW_DEPS) $(VIEW_INPUTS)/func.sdc
 	@mkdir -p $(@D) $(LOGS)
 	$(call view,abstract,SS,$(VIEW_INPUTS)/func.sdc,$@,$(LOGS)/9_abstract.log)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_DEPS) $(VIEW_INPUTS)/func.sdc
+$(addprefix $(VIEWS)/,$(FUNC_LIBS)): $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_DEPS) $(VIEW_INPUTS)/func.sdc
 	@mkdir -p $(@D) $(LOGS)
-	$(call view,timing,$*,$(VIEW_INPUTS)/func.sdc,$@,$(LOGS)/9_timing_$*.log)
+	VIEW_MODE=func $(call view,timing,$*,$(VIEW_INPUTS)/func.sdc,$@,$(LOGS)/9_timing_$*.log)
+
+# The shift models leave scan_en free, as the shift constraints do, so that
+# scan_en gets its setup and hold arcs beside those of the scan ports.
+$(addprefix $(VIEWS)/,$(SHIFT_LIBS)): $(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEW_DEPS) $(VIEW_INPUTS)/shift.sdc
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_MODE=shift $(call view,timing,$*,$(VIEW_INPUTS)/shift.sdc,$@,$(LOGS)/9_timing_shift_$*.log)
 
 $(VIEWS)/$(DESIGN)_func_%.sdc: $(VIEW_DEPS) $(VIEW_INPUTS)/func.sdc
 	@mkdir -p $(@D) $(LOGS)
@@ -244,13 +252,15 @@ committed-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	cp $^ views/
 
 # The hand-off files read back in the layout tool: the abstract with the
-# kit's technology LEF, each mode's constraints on each corner's model
+# kit's technology LEF, each mode's constraints on each corner's functional
+# model, and the shift constraints on each corner's shift model
 views-check: $(VIEW_FILES)
 	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(FINAL)/$(DESIGN).def \
 		--out $(VIEW_CHECKS) --jobs $(THREADS) --tool $(LAYOUT_TOOL)
 
-# The same read-back on an abstract with one pin moved off its edge and on
-# constraints with one port's delays removed, which must fail
+# The same read-back on an abstract with one pin moved off its edge, on
+# constraints with one port's delays removed and on an SS shift model without
+# the arcs of scan_en, which must fail
 views-check-fails: $(VIEW_FILES)
 	@rm -rf $(VIEW_CHECKS)/wrong
 	@mkdir -p $(VIEW_CHECKS)/wrong
@@ -258,12 +268,15 @@ views-check-fails: $(VIEW_FILES)
 	awk '/^  PIN rst_n/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 5; $$4 += 5; moved = 0 } { print }' \
 		$(VIEWS)/$(DESIGN).lef > $(VIEW_CHECKS)/wrong/$(DESIGN).lef
 	sed -i '/m_axis_tready/d' $(VIEW_CHECKS)/wrong/$(DESIGN)_func_SS.sdc
+	sed -i '/^    pin("scan_en")/,/^    }/ { /^      timing()/,/^      }/d; }' $(VIEW_CHECKS)/wrong/$(DESIGN)_shift_SS.lib
 	! python3 scripts/check_views.py --views $(VIEW_CHECKS)/wrong --layout $(VIEWS) --design $(DESIGN) \
 		--def $(FINAL)/$(DESIGN).def --out $(VIEW_CHECKS)/wrong/check --tool $(LAYOUT_TOOL) \
 		> $(VIEW_CHECKS)/wrong/check.log
 	grep -q "FAIL abstract: rst_n is not on the west edge" $(VIEW_CHECKS)/wrong/check.log
 	grep -q "FAIL func SS: m_axis_tready has no input delay" $(VIEW_CHECKS)/wrong/check.log
-	@echo "views check failed on a moved pin and a missing port delay, as it must"
+	grep -q "FAIL shift model SS: scan_en has no setup arc from clk" $(VIEW_CHECKS)/wrong/check.log
+	grep -q "FAIL shift model SS: scan_en has no hold arc from clk" $(VIEW_CHECKS)/wrong/check.log
+	@echo "views check failed on a moved pin, a missing port delay and missing scan_en arcs, as it must"
 
 # ============================================================================
 # Pictures

@@ -165,13 +165,18 @@ File                                            Contents
 ``griselinia_cs.lef``                           Abstract: pins, M1 to M7 blocked, supply straps
 ``griselinia_cs.v``                             Final netlist
 ``griselinia_cs_SS.lib``, ``_FF.lib``           Timing models, functional mode
+``griselinia_cs_shift_{SS,FF}.lib``             Timing models, shift mode
 ``griselinia_cs_{SS,TT,FF}.spef``               Parasitics, one RC set for every corner
 ``griselinia_cs_{func,shift}_{SS,FF}.sdc``      Constraints of each mode at each corner
 ==============================================  ===============================================
 
-The timing models are written with ``scan_en`` at 0, so ``scan_en`` has no
-arc in them, and shift timing at the top needs the netlist. The models carry
-no derate, and the hand-off constraints apply 5% once at the top.
+The functional models are written with ``scan_en`` held at 0 and have no arc
+on it. The shift models are written from the shift-mode constraints, which
+leave ``scan_en`` free. They contain setup and hold arcs of ``scan_en`` and of
+every ``scan_in`` port and a clock-to-output arc of every ``scan_out`` port,
+all against ``clk``, and the top times shift mode on them with the shift-mode
+constraints. The models carry no derate, and the hand-off constraints apply 5%
+once at the top.
 
 8 Estimates
 ===========

@@ -22,6 +22,8 @@ from check_floorplan import PIN_SIDES, read_settings  # noqa: E402
 OUTLINE_UM = (314.928, 62.640)
 TAGS = ("SS", "FF")
 MODES = ("func", "shift")
+MODELS = {"func": MODES, "shift": ("shift",)}
+SCAN_PORTS = ("scan_en", "scan_in*", "scan_out*")
 TOP = "griselinia_cs_top"
 INSTANCE = "u_block"
 TOOL_SECONDS = 900
@@ -288,7 +290,7 @@ def check_setup_report(checks, label, lines, constant):
             checks.expect(False, f"{label}: check_setup: {message} {' '.join(names)}")
 
 
-def check_arcs(checks, label, lines, bits, exceptions):
+def check_arcs(checks, label, lines, bits, exceptions, required=()):
     constant, unread, held = exceptions
     seen, without = set(), []
     for line in lines:
@@ -299,6 +301,13 @@ def check_arcs(checks, label, lines, bits, exceptions):
         seen.add(name)
         if name == "clk":
             continue
+        if matches(name, required):
+            if direction == "input":
+                for kind in ("setup", "hold"):
+                    checks.expect(kind in roles, f"{label}: {name} has no {kind} arc from clk")
+            else:
+                checks.expect("Reg_Clk_to_Q" in roles, f"{label}: {name} has no clock-to-output arc from clk")
+            continue
         if direction == "input" and not {"setup", "hold"} <= roles:
             checks.expect(matches(name, unread + held), f"{label}: input {name} has no setup and hold check from clk")
             without.append(name)
@@ -306,75 +315,109 @@ def check_arcs(checks, label, lines, bits, exceptions):
             checks.expect(matches(name, constant), f"{label}: output {name} has no arc from clk")
             without.append(name)
     checks.expect(seen == set(bits), f"{label}: the wrapper's pins differ from the model's ports")
+    for pattern in required:
+        checks.expect(any(matches(name, [pattern]) for name in seen), f"{label}: no port {pattern}")
+    if required:
+        checks.note(f"{label}: {sum(1 for name in seen if matches(name, required))} ports of "
+                    f"{' '.join(required)} checked for their arcs from clk")
     inputs = sum(1 for name, direction in bits.items() if direction == "input" and name != "clk")
     outputs = sum(1 for direction in bits.values() if direction == "output")
     checks.note(f"{label}: {inputs} inputs and {outputs} outputs besides clk, {len(without)} without an arc "
                 f"as the sign-off configuration allows: {' '.join(sorted(without))}")
 
 
+def compare_corners(checks, label, arrivals, ports):
+    slow, fast = arrivals["SS"], arrivals["FF"]
+    common = sorted(set(slow) & set(fast))
+    checks.expect(common, f"{label}: no output timed at both corners")
+    for name in ports:
+        checks.expect(name in common, f"{label}: {name} is not timed at both corners")
+    slower = [name for name in common if fast[name] >= slow[name]]
+    checks.expect(not slower, f"{label}: FF is not faster than SS at {' '.join(slower[:5])}")
+    if common:
+        checks.note(f"{label}: clock to output {min(slow[name] for name in common):.1f} to "
+                    f"{max(slow[name] for name in common):.1f} ps at SS, "
+                    f"{min(fast[name] for name in common):.1f} to {max(fast[name] for name in common):.1f} ps at FF")
+
+
 def check_timing(checks, args, exceptions):
-    constant = exceptions[0]
-    arrivals = {}
-    for tag in TAGS:
-        liberty = os.path.join(args.views, f"{args.design}_{tag}.lib")
-        if not checks.expect(os.path.isfile(liberty), f"timing: no model {liberty}"):
-            continue
-        cell, ports, bits = read_liberty_ports(liberty)
-        checks.expect(cell == args.design, f"{tag}: the model's cell is {cell}")
-        wrapper = os.path.join(args.out, f"wrapper_{tag}.v")
-        write_wrapper(wrapper, cell, ports)
-
-        for mode in MODES:
-            label = f"{mode} {tag}"
-            constraints = os.path.join(args.views, f"{args.design}_{mode}_{tag}.sdc")
-            if not checks.expect(os.path.isfile(constraints), f"{label}: no constraints {constraints}"):
+    constant, unread, _ = exceptions
+    arrivals = {model: {} for model in MODELS}
+    functional_ports = {}
+    scan_outputs = set()
+    for model, modes in MODELS.items():
+        infix = "" if model == "func" else f"{model}_"
+        for tag in TAGS:
+            name = f"{args.design}_{infix}{tag}"
+            model_label = f"{tag} model" if model == "func" else f"{model} model {tag}"
+            liberty = os.path.join(args.views, f"{name}.lib")
+            if not checks.expect(os.path.isfile(liberty), f"timing: no model {liberty}"):
                 continue
-            log = os.path.join(args.out, f"timing_{mode}_{tag}.log")
-            lines, error = run_tool([args.tool, "-no_init", "-exit", os.path.join(SCRIPTS, "views_timing.tcl")],
-                                    {"VIEW_LIB": liberty, "VIEW_WRAPPER": wrapper, "VIEW_TOP": TOP,
-                                     "VIEW_SDC": constraints, "VIEW_INSTANCE": INSTANCE}, log)
-            if not checks.expect(lines is not None, f"{label}: {error}"):
-                continue
-            for line in lines:
-                if re.match(r"^(Warning|Error)", line) and not line.startswith("Warning: There"):
-                    checks.expect(False, f"{label}: {line}")
-            found = sections(lines)
-            for name in ("check_setup", "ends max", "ends min"):
-                checks.expect(name in found, f"{label}: no {name} report")
-            check_setup_report(checks, label, found.get("check_setup", []), constant)
+            cell, ports, bits = read_liberty_ports(liberty)
+            checks.expect(cell == args.design, f"{model_label}: the model's cell is {cell}")
+            if model == "func":
+                functional_ports[tag] = bits
+            elif tag in functional_ports:
+                checks.expect(bits == functional_ports[tag],
+                              f"{model_label}: the ports differ from the functional model's")
+            wrapper = os.path.join(args.out, f"wrapper_{name}.v")
+            write_wrapper(wrapper, cell, ports)
+            scan_outputs |= {port for port in bits if matches(port, ["scan_out*"])}
 
-            # Arcs from clk: a check at every input, a delay to every output.
-            # The arcs are the model's own, so one mode shows them.
-            if mode == MODES[0]:
-                check_arcs(checks, f"{tag} model", lines, bits, exceptions)
-
-            # Slack at every endpoint
-            for side, kind in (("max", "setup"), ("min", "hold")):
-                ends = []
-                for line in found.get(f"ends {side}", []):
-                    match = ENDPOINT.match(line.strip())
-                    if match:
-                        ends.append((float(match.group(4)), match.group(1), float(match.group(3))))
-                    elif line.strip() and not re.match(r"^(\S+/\S+ group|Endpoint|-+$|\s*Required)", line.strip()):
-                        checks.expect(False, f"{label}: unparsed endpoint line: {line}")
-                if not checks.expect(ends, f"{label}: no {kind} endpoints"):
+            for mode in modes:
+                label = f"{mode} {tag}" if model == "func" else model_label
+                constraints = os.path.join(args.views, f"{args.design}_{mode}_{tag}.sdc")
+                if not checks.expect(os.path.isfile(constraints), f"{label}: no constraints {constraints}"):
                     continue
-                worst = min(ends)
-                checks.expect(worst[0] >= 0, f"{label}: {kind} slack {worst[0]:.1f} ps at {worst[1]}")
-                checks.note(f"{label}: {len(ends)} {kind} endpoints, worst slack {worst[0]:.1f} ps at {worst[1]}")
-                if mode == "func" and side == "max":
-                    arrivals[tag] = {name: arrival for _, name, arrival in ends if not name.startswith(INSTANCE)}
+                log = os.path.join(args.out, f"timing_{name}_{mode}.log")
+                lines, error = run_tool([args.tool, "-no_init", "-exit", os.path.join(SCRIPTS, "views_timing.tcl")],
+                                        {"VIEW_LIB": liberty, "VIEW_WRAPPER": wrapper, "VIEW_TOP": TOP,
+                                         "VIEW_SDC": constraints, "VIEW_INSTANCE": INSTANCE}, log)
+                if not checks.expect(lines is not None, f"{label}: {error}"):
+                    continue
+                for line in lines:
+                    if re.match(r"^(Warning|Error)", line) and not line.startswith("Warning: There"):
+                        checks.expect(False, f"{label}: {line}")
+                found = sections(lines)
+                for section in ("check_setup", "ends max", "ends min"):
+                    checks.expect(section in found, f"{label}: no {section} report")
+                check_setup_report(checks, label, found.get("check_setup", []), constant)
 
-    # The fast model is faster at every output
-    if all(tag in arrivals for tag in TAGS):
-        slow, fast = arrivals["SS"], arrivals["FF"]
-        common = sorted(set(slow) & set(fast))
-        checks.expect(common, "timing: no output timed at both corners")
-        slower = [name for name in common if fast[name] >= slow[name]]
-        checks.expect(not slower, f"timing: FF is not faster than SS at {' '.join(slower[:5])}")
-        if common:
-            checks.note(f"timing: clock to output {min(slow.values()):.1f} to {max(slow.values()):.1f} ps at SS, "
-                        f"{min(fast.values()):.1f} to {max(fast.values()):.1f} ps at FF")
+                # Arcs from clk: a check at every input, a delay to every output.
+                # The arcs are the model's own, so one mode shows them. The
+                # shift model must time scan_en, which functional mode holds.
+                if mode == modes[0] and model == "func":
+                    check_arcs(checks, model_label, lines, bits, exceptions)
+                elif mode == modes[0]:
+                    check_arcs(checks, model_label, lines, bits, (constant, unread, []), SCAN_PORTS)
+
+                # Slack at every endpoint
+                for side, kind in (("max", "setup"), ("min", "hold")):
+                    ends = []
+                    for line in found.get(f"ends {side}", []):
+                        match = ENDPOINT.match(line.strip())
+                        if match:
+                            ends.append((float(match.group(4)), match.group(1), float(match.group(3))))
+                        elif line.strip() and not re.match(r"^(\S+/\S+ group|Endpoint|-+$|\s*Required)", line.strip()):
+                            checks.expect(False, f"{label}: unparsed endpoint line: {line}")
+                    if not checks.expect(ends, f"{label}: no {kind} endpoints"):
+                        continue
+                    worst = min(ends)
+                    checks.expect(worst[0] >= 0, f"{label}: {kind} slack {worst[0]:.1f} ps at {worst[1]}")
+                    checks.note(f"{label}: {len(ends)} {kind} endpoints, worst slack {worst[0]:.1f} ps at {worst[1]}")
+                    if mode == modes[0] and side == "max":
+                        arrivals[model][tag] = {end: arrival for _, end, arrival in ends
+                                                if not end.startswith(INSTANCE)}
+
+    # The fast model is faster at every output, and the fast shift model at
+    # every scan output. A model written with several corners loaded takes
+    # the slow delays and fails here.
+    if all(tag in arrivals["func"] for tag in TAGS):
+        compare_corners(checks, "timing", arrivals["func"], [])
+    if all(tag in arrivals["shift"] for tag in TAGS):
+        scan = {tag: {end: arrival for end, arrival in arrivals["shift"][tag].items() if end in scan_outputs}
+                for tag in TAGS}
+        compare_corners(checks, "shift model", scan, sorted(scan_outputs))
 
 
 # ============================================================================

@@ -84,3 +84,11 @@ built     = "build/flow/views/griselinia_cs_SS.lib"
 [[rebuilt]]
 committed = "views/griselinia_cs_FF.lib"
 built     = "build/flow/views/griselinia_cs_FF.lib"
+
+[[rebuilt]]
+committed = "views/griselinia_cs_shift_SS.lib"
+built     = "build/flow/views/griselinia_cs_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/griselinia_cs_shift_FF.lib"
+built     = "build/flow/views/griselinia_cs_shift_FF.lib"
