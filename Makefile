@@ -316,6 +316,48 @@ signoff-timing: $(FINAL)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff-timing -j $(THREADS)
 
 # ============================================================================
+# Cell kinds
+# ============================================================================
+
+# Every standard cell of the final layout by kind (logic, clock tree, hold
+# cells by endpoint, other repair cells and port buffers), with its area and
+# its power in the own-power runs. The cell area is held to sign-off's figure
+# when the sign-off report is there.
+KINDS_POWER    := build/checks/power
+KINDS_WRONG    := build/checks/wrong/kinds
+ADDED_STAGES   := 4_3_placed 5_1_cts 6_1_grt 7_1_shift 7_2_eco
+ADDED_LISTS    := $(foreach stage,$(ADDED_STAGES),$(REPORTS)/$(stage).added)
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+
+# $(call cell_kinds,added lists,report)
+cell_kinds = python3 scripts/cell_kinds.py $(FINAL)/$(DESIGN).v --def $(FINAL)/$(DESIGN).def \
+	--synthesized $(FLOW)/synth/$(DESIGN).v --global-placement $(FLOW)/4_1_global.v \
+	--added $(1) --power $(KINDS_POWER) --lef-dir $(PLATFORM)/lef --report $(2) \
+	$(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT))
+
+.PHONY: cell-kinds cell-kinds-fails
+
+cell-kinds:
+	@mkdir -p $(KINDS_POWER)
+	$(call cell_kinds,$(ADDED_LISTS),$(KINDS_POWER)/kinds.json) > $(KINDS_POWER)/kinds.log; \
+		status=$$?; cat $(KINDS_POWER)/kinds.log; exit $$status
+
+# The same sort with the first hold cell of the global route's list left out,
+# and again with the shift round's list missing, which must both fail
+cell-kinds-fails:
+	@rm -rf $(KINDS_WRONG)
+	@mkdir -p $(KINDS_WRONG)
+	awk '$$1 == "hold" && !taken { taken = 1; print $$2 > "$(KINDS_WRONG)/taken"; next } { print }' \
+		$(REPORTS)/6_1_grt.added > $(KINDS_WRONG)/6_1_grt.added
+	! $(call cell_kinds,$(subst $(REPORTS)/6_1_grt,$(KINDS_WRONG)/6_1_grt,$(ADDED_LISTS)),$(KINDS_WRONG)/unlisted.json) \
+		> $(KINDS_WRONG)/unlisted.log
+	grep -q "^FAIL cell kinds: $$(cat $(KINDS_WRONG)/taken) ([A-Za-z0-9_]*) fits no kind$$" $(KINDS_WRONG)/unlisted.log
+	! $(call cell_kinds,$(subst $(REPORTS)/7_1_shift,$(KINDS_WRONG)/7_1_shift,$(ADDED_LISTS)),$(KINDS_WRONG)/missing.json) \
+		> $(KINDS_WRONG)/missing.log
+	grep -qx "FAIL cell kinds: missing $(KINDS_WRONG)/7_1_shift.added" $(KINDS_WRONG)/missing.log
+	@echo "cell kinds failed with a hold cell left out of its list and with a stage's list missing, as it must"
+
+# ============================================================================
 # Flow checks
 # ============================================================================
 
