@@ -58,7 +58,7 @@ proc read_views {{corners slow}} {
 # the mean arrival, which every port delay counts from, is then chosen on the
 # same wires.
 proc open_stage {checkpoint {corners slow} {state placed}} {
-    global build platform dont_use_layout signal_layers clock_layers
+    global build platform dont_use_layout hold_delay_cells signal_layers clock_layers
     read_views $corners
     read_db $build/$checkpoint.odb
     source $platform/setRC.tcl
@@ -67,6 +67,7 @@ proc open_stage {checkpoint {corners slow} {state placed}} {
     }
     read_sdc $::env(FLOW_SDC)
     set_dont_use $dont_use_layout
+    unset_dont_use $hold_delay_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]

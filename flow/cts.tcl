@@ -58,6 +58,80 @@ record_added 5_1_cts tree {
 }
 
 # ============================================================================
+# SRAM port gates
+# ============================================================================
+
+# The tree builder balances each SRAM clock pin against the flops, so the
+# port gate ends up deeper than the gates of the flops that drive the SRAM
+# inputs, and the SRAM's 50 ps hold time was met by buffers on every input.
+# Each port gate is hung higher in its branch instead, so that the SRAM is
+# clocked ahead of its input flops. A gate is hung only on a net that a
+# strong tree buffer drives, since its wire slows every sink of that net.
+# Buffers left without loads are removed.
+proc clock_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+proc is_clock_buffer {inst} {
+    regexp {^BUF} [[$inst getMaster] getName]
+}
+
+set lifted 0
+foreach inst [$block getInsts] {
+    if {![string match fake* [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+        if {![string match *clk [[$term getMTerm] getName]]} continue
+        set gate [clock_driver [$term getNet]]
+        while {$gate ne "" && [is_clock_buffer $gate]} {
+            set gate [clock_driver [[$gate findITerm A] getNet]]
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: no port gate found for [$inst getName]/[[$term getMTerm] getName]"
+        }
+        set clock_term [$gate findITerm CLK]
+        set net [$clock_term getNet]
+        for {set level 0} {$level < $sram_gate_lift} {incr level} {
+            set driver [clock_driver $net]
+            if {$driver eq "" || ![is_clock_buffer $driver]} break
+            set upper [[$driver findITerm A] getNet]
+            set upper_driver [clock_driver $upper]
+            if {$upper_driver eq "" || [lsearch -exact $sram_gate_drivers [[$upper_driver getMaster] getName]] < 0} break
+            set net $upper
+        }
+        if {$net ne [$clock_term getNet]} {
+            $clock_term disconnect
+            $clock_term connect $net
+            incr lifted
+        }
+    }
+}
+
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL"} { $term disconnect }
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        set again 1
+    }
+}
+puts "cts: $lifted SRAM port gates hung up to $sram_gate_lift levels higher, $removed tree buffers without loads removed"
+
+# ============================================================================
 # Trunk rule
 # ============================================================================
 

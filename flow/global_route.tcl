@@ -29,7 +29,7 @@ record_added 6_1_grt setup {
     repair_timing -setup -setup_margin $setup_margin
 }
 record_added 6_1_grt hold {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_1_grt.incremental.congestion

@@ -142,10 +142,17 @@ set place_seed             1
 # ============================================================================
 
 # RVT clock cells. The trunk runs the length of the strip, so its wires are
-# estimated on M5 and keep to M5 and M6.
-set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer      BUFx16f_ASAP7_75t_R
+# estimated on M5 and keep to M5 and M6. BUFx12f leaves and BUFx16f roots
+# drew a third of the clock tree's power on nets that BUFx8 and BUFx12f
+# drive within the skew limit.
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_wire_layer       M5
+
+# SRAM port gates are hung this many levels higher in their branch after the
+# tree is built, and only on nets that these buffers drive
+set sram_gate_lift         2
+set sram_gate_drivers      {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set trunk_layers           M5-M6
 
 # The trunk gets double spacing at the default width. The kit's width tables
@@ -164,6 +171,15 @@ set port_skew_limit        30
 set setup_margin           5
 set hold_margin            5
 set eco_hold_margin        5
+
+# Global-route hold repair pads only the ends that miss. Padding ends that
+# meet narrowly on estimated wires added 600 cells there, and the ECO on
+# extracted wires keeps the 5 ps margin anyway.
+set route_hold_margin      -0.1
+
+# Delay cells for hold repair. A delay cell replaces a chain of two to four
+# buffers on paths from the ports and into the SRAMs.
+set hold_delay_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ============================================================================
 # Routing
