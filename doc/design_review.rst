@@ -11,7 +11,8 @@ Design review findings
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading added cases 13 and 14, and a
-reading of the routed layout added cases 15 and 16. Each finding
+reading of the routed layout added cases 15 and 16, and the power and hold
+work of release 1.2 added cases 17 to 21. Each finding
 below was fixed in the plan, and the last column names the test or run that
 covers it. Every test and run named there exists and was run on the design,
 with the results given in the flow records. Figures marked as estimates are
@@ -147,3 +148,47 @@ hand calculations, not runs.
      - The workload sends 20 slices, which keep all four lanes busy through
        the window.
      - Power record of run 7 (lane gates open 99.9% each, one lane 29.5%)
+   * - 17
+     - Hold cells on paths from the ports could be saved by easing the
+       minimum input delays or by counting them from another reference, which
+       would hide the hold that a neighbour at the top needs.
+     - high
+     - The port delays, minimum delays of 0 among them, stay as the
+       specification gives them. The port paths take one delay cell each in
+       place of a chain of buffers.
+     - Sign-off ``sdc`` and ``slack`` checks of run 8; ``constraints/`` has
+       no change since release 1.1.1; flow record of run 8
+   * - 18
+     - Hold cells counted by the name ``hold*`` miss the hold buffers that
+       setup repair puts in on its own (41 in the tree stage of run 7) and any
+       cell that a hold step names otherwise.
+     - medium
+     - Every step that adds cells lists them in ``reports/STAGE.added``, and
+       the kinds of the final netlist are counted from those lists.
+     - ``make cell-kinds`` and ``make cell-kinds-fails``; flow record of run 8
+       (916 hold cells, 45 on SRAM inputs)
+   * - 19
+     - A release signed off from a clean checkout whose ``runs/signoff.csv``
+       still holds the figures of the earlier layout fails the ``record``
+       check, or records figures that no committed run made.
+     - medium
+     - The whole sign-off of the working build runs with ``--record`` and its
+       figures are committed before the clean checkout is signed off.
+     - Record of release 1.2 (``record`` passed from the clean checkout)
+   * - 20
+     - An RTL change for power could add a mutant survivor that the locked
+       testbench cannot answer, with the main draw at its bar of 26.
+     - high
+     - The RTL stays frozen unless a power report shows the cause in it, and
+       a change lands only after the coverage and mutant checks pass on it.
+     - No RTL change in release 1.2 (RTL of commit ffa8644); mutant check of
+       run 8 at 26 of 30 and 19 of 20
+   * - 21
+     - A new clock tree moves the block's mean clock arrival, which the top
+       balances the eight instances and their neighbours on.
+     - high
+     - The mean arrival is measured on every layout and, where it moves by
+       more than 10 ps at a corner, given in the integration notes and the
+       release notes as an interface change.
+     - Hand-off constraints of run 8 (SS 365.0 ps against 354.0, FF 195.4 ps
+       against 195.4); integration notes, section 2

@@ -50,13 +50,18 @@ constraints state it. The second has the BUFx4 driver of the specification on
 ======  ===================  ======================
 Corner  Ideal edge at clk    BUFx4 driver on clk
 ======  ===================  ======================
-SS      354.0 ps             381.1 ps
-TT      --                   268.4 ps
-FF      195.4 ps             205.6 ps
+SS      365.0 ps             394.0 ps
+TT      --                   272.8 ps
+FF      195.4 ps             205.0 ps
 ======  ===================  ======================
 
+Release 1.2 changes this interface. Its clock tree puts the mean arrival at
+SS 11.0 ps later than release 1.1.1 did (354.0 ps from an ideal edge, 381.1 ps
+with the driver), and leaves it at FF within 1 ps (195.4 and 205.6 ps). A top
+balanced on the figures of release 1.1.1 must take the new SS figure.
+
 The block's port budgets count from that mean arrival, not from the edge at
-``clk``. The registers on port paths arrive within 17.8 ps of the mean at
+``clk``. The registers on port paths arrive within 22.6 ps of the mean at
 every corner, against a limit of 30 ps. The top's tree must therefore deliver
 ``clk`` to each instance so that its neighbours meet the budgets below, with
 the block's insertion delay counted. Every minimum delay is 0.
@@ -106,22 +111,22 @@ E0 + 8      ``s_axis_tready`` high at the latest
 
 VDD and VSS enter on the M8 and M9 straps of section 1, which are the block's
 supply pins. Power at the typical corner over the testbench's windows on the
-final netlist of run 7 is given below. The SRAM figures rest on the SRAMs'
+final netlist of run 8 is given below. The SRAM figures rest on the SRAMs'
 typical-only views and are estimates.
 
 ====================================  ==========  ==========  ==========
 Power (mW)                            Idle        One lane    Full load
 ====================================  ==========  ==========  ==========
-Standard cells                        1.097       4.515       15.326
+Standard cells                        0.828       4.157       14.726
 SRAMs (estimate)                      0.773       4.793       17.276
-Total (estimate)                      1.870       9.308       32.602
+Total (estimate)                      1.602       8.950       32.002
 ====================================  ==========  ==========  ==========
 
 The grid was checked for static drop with the supplies ideal at the M9 pins
 and each SRAM counted at the power that the specification states for it
 (1.5 mW for a lane SRAM, 2.5 mW for a staging SRAM). The block's share of the
-drop is 3% on each rail, of which run 7 uses 1.56% (10.9 mV) at the
-workload's power of 41.9 mW, an estimate. The top's grid must hold the drop at
+drop is 3% on each rail, of which run 8 uses 1.56% (10.9 mV) at the
+workload's power of 41.3 mW, an estimate. The top's grid must hold the drop at
 the M9 pins within the chip's budget less that 3%, since the two add.
 
 6 Test
@@ -139,11 +144,11 @@ be taken again from any new layout.
 =======  =======  =========  =================================
 Chain    Flops    Inverters  ``scan_out`` after N shifts
 =======  =======  =========  =================================
-0        1,812    6          ``scan_in`` unchanged
-1 to 3   1,812    4          ``scan_in`` unchanged
-4        1,811    0          ``scan_in`` inverted
-5, 7     1,811    2          ``scan_in`` inverted
-6        1,811    4          ``scan_in`` inverted
+0        1,812    4          ``scan_in`` unchanged
+1, 3     1,812    2          ``scan_in`` unchanged
+2        1,812    8          ``scan_in`` unchanged
+4, 5, 7  1,811    0          ``scan_in`` inverted
+6        1,811    8          ``scan_in`` inverted
 =======  =======  =========  =================================
 
 The clock gates' test enables are ``scan_en``, so every gated flop shifts.
@@ -154,7 +159,7 @@ In functional mode ``scan_en`` must be held low.
 
 ``make views`` builds the hand-off set below into ``build/flow/views/`` from
 the final database. Each timing model and each corner's constraints are
-written in a session with that corner alone. The layout of run 7 made the
+written in a session with that corner alone. The layout of run 8 made the
 committed abstract and models in ``views/``, and sign-off compares them with
 the ones that ``make views`` builds.
 
@@ -189,16 +194,13 @@ power. These figures are estimates.
 9 Sign-off
 ==========
 
-Release 1.1, commit 37170ce, was signed off from a clean checkout on an AMD
-EPYC machine of 15 cores. A clean checkout of the same sources on a 2.00 GHz
-Xeon of the same kind gave ``SIGNOFF FAIL``, with 29 checks passed and the
-mutant check at 25 of 30, because the check's proof of one mutant was stopped
-at its 20-CPU-second limit. Release 1.1.1 lists that limit as pending against
-the sign-off command and runs an own proof of the mutant in its place; no
-view, figure or constraint of the block changed. The repository's run records
-give the sign-off of release 1.1.1, commit 8d80800, whose clean checkout
-gave ``SIGNOFF PASS`` on the same EPYC machine. The views of section 7 are those of
-release 1.1 and equal the ones of release 1.0, because neither the RTL nor the
-layout changed between them.
-The sign-off figures that the top needs (port budgets, clock arrival, static
-drop) are those of flow run 7 in the repository's run records.
+Release 1.2 is commit f22e3ea, with the layout of flow run 8. It keeps the
+RTL, the constraints, the outline and the pins of release 1.1.1, and changes
+the clock tree, hold repair and the hand-off views. The mean clock arrival at
+SS is the interface change of section 2, and the views gain the shift-mode
+models of section 7. The repository's run records give the whole sign-off of
+run 8 and of the clean checkout of release 1.2. The mutant check's
+20-CPU-second proof limit stays listed as pending against the sign-off
+command, as in release 1.1.1, so a machine that cannot prove mutant 23 in time
+ends ``SIGNOFF OPEN``. The sign-off figures that the top needs (port budgets,
+clock arrival, static drop) are those of flow run 8.

@@ -299,11 +299,15 @@ registers, loaded only when a register is written.
 
 The clock enters at the south centre. The tree has a trunk along the strip with
 one lane gate at each lane's centre. Trunk nets use a double-width,
-double-spacing rule on M5 and M6. SRAM clock pins join the register tree of
-their lane. Registers on port paths must arrive within 30 ps of the mean clock
-arrival at every corner, although most flops sit two gates deep, so the tree
-balances gated and ungated branches and the flow reports port-register skew
-after the tree.
+double-spacing rule on M5 and M6. The tree is built of RVT BUFx4 and BUFx8
+with BUFx12f roots. Each SRAM's port gates are hung up to two levels higher in
+their branch than the tree builder puts them, on nets that a BUFx8 or larger
+drives, so that the SRAM is clocked ahead of the flops that drive its inputs
+and meets its 50 ps hold time without buffers. Registers on port paths must
+arrive within 30 ps of the mean clock arrival at every corner, although most
+flops sit two gates deep, so the tree balances gated and ungated branches and
+the flow reports port-register skew after the tree. Hold repair may use the
+kit's delay cells (HB1 to HB4).
 
 9.2 Power grid
 --------------
@@ -454,27 +458,22 @@ failing test, and that reason is recorded in the flow records.
 15 Closing layout
 =================
 
-The closing layout is that of flow run 7, from the sources of commit 343785a.
-Its whole sign-off ended with every check passed but the mutant check. The
-``accepted`` run of section 12 closed that check without a change to the RTL
-or the layout. A clean checkout of commit 37170ce (release 1.1) was signed off
-on an AMD EPYC machine of 15 cores. A clean checkout of the same sources on a
-2.00 GHz Xeon of the same kind ended ``SIGNOFF FAIL`` with the mutant check
-at 25 of 30, because its proof of mutant 23 was stopped at the check's
-20-CPU-second limit (section 12). Release 1.1.1 (commit 8d80800) lists that
-limit as pending against the sign-off command, with the own proof in its
-place. Its clean checkout gave ``SIGNOFF PASS`` on the EPYC machine; by the
-command's rule a machine that cannot prove the mutant in time ends
-``SIGNOFF OPEN``, which no run has shown. The whole sign-off takes about an hour, most of it the
-gate-level simulation of the ``accepted`` run, which needs 42 minutes from
-each start on the final netlist. Its size is given below.
+The closing layout is that of flow run 8, from the sources of commit 6eb8b4c.
+It keeps the RTL, the constraints and the outline of run 7, and changes the
+clock tree and hold repair for power and area: the SRAMs are clocked ahead of
+their input flops, the tree uses smaller buffers, and hold repair uses delay
+cells. Release 1.2 is commit f22e3ea. The mutant check's proof limit stays
+pending against the sign-off command, as in release 1.1.1 (section 12), and a
+machine that cannot prove mutant 23 within it ends ``SIGNOFF OPEN``. The
+whole sign-off takes about an hour, most of it the gate-level simulation of
+the ``accepted`` run. The size of the closing layout is given below.
 
 ==========================================  =================================
 Item                                        Value
 ==========================================  =================================
 Cells at synthesis                          35,803
-Placed cells, fill and taps excluded        41,467
-Hold buffers among them                     2,078
-Cell area and macro area                    8,333.5 um2 and 2,528.1 um2
-Final utilization                           55.5%
+Placed cells, fill and taps excluded        40,867
+Hold cells among them                       916 (45 on SRAM inputs)
+Cell area and macro area                    8,174.8 um2 and 2,528.1 um2
+Final utilization                           54.7%
 ==========================================  =================================

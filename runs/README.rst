@@ -40,12 +40,19 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
                                                                                              ``07_closing_run.rst``
 7    GDS, whole sign-off         +28.2     0         +10.4      0         0      10,862      ``08_release_1_1.rst``
 7    GDS, whole sign-off         +28.2     0         +10.4      0         0      10,862      ``09_release_1_1_1.rst``
+8    GDS, own power, 25 trials   --        --        --         0         --     --          ``10_power_and_hold.rst``
+8    GDS, whole sign-off         +39.3     0         +11.1      0         0      10,703      ``10_power_and_hold.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
 partial sign-off, which its record lists. In the rows of whole sign-offs the
 area is the sum of the cell and macro areas that sign-off reports. Run 7 stitches the scan chains one clock gate at a
 time and is the closing layout, whose figures are kept in ``signoff.csv``.
-The two last rows are whole sign-offs of the same layout, rebuilt from clean
-checkouts of release 1.1, with the ``accepted`` testbench run, and of release
-1.1.1, with the pending row of the mutant check's proof limit; both passed.
+The two rows after it are whole sign-offs of the same layout, rebuilt from
+clean checkouts of release 1.1, with the ``accepted`` testbench run, and of
+release 1.1.1, with the pending row of the mutant check's proof limit; both
+passed. Run 8 clocks the SRAMs ahead of their input flops, builds the tree of
+smaller buffers and gives hold repair the kit's delay cells. Its 25 trials
+were each taken to the final netlist and judged by the own power check and
+the flow's timing, and their figures are in the run's record. Run 8 is the
+closing layout of release 1.2, whose ``signoff.csv`` it wrote.
