@@ -42,6 +42,7 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 7    GDS, whole sign-off         +28.2     0         +10.4      0         0      10,862      ``09_release_1_1_1.rst``
 8    GDS, own power, 25 trials   --        --        --         0         --     --          ``10_power_and_hold.rst``
 8    GDS, whole sign-off         +39.3     0         +11.1      0         0      10,703      ``10_power_and_hold.rst``
+8    GDS, whole sign-off         +39.3     0         +11.1      0         0      10,703      ``11_release_1_2.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
@@ -55,4 +56,5 @@ passed. Run 8 clocks the SRAMs ahead of their input flops, builds the tree of
 smaller buffers and gives hold repair the kit's delay cells. Its 25 trials
 were each taken to the final netlist and judged by the own power check and
 the flow's timing, and their figures are in the run's record. Run 8 is the
-closing layout of release 1.2, whose ``signoff.csv`` it wrote.
+closing layout of release 1.2, whose ``signoff.csv`` it wrote. The last row is
+the whole sign-off of release 1.2's clean checkout.

@@ -23,11 +23,14 @@ flow run 8, which clocks the SRAMs ahead of their input flops, builds the
 clock tree of smaller buffers and gives hold repair the kit's delay cells, with
 the RTL, the constraints and the outline of release 1.1.1. The whole sign-off
 of its working build gave `SIGNOFF PASS` (29 passed, every own check passing),
-and its clean checkout was signed off as `runs/11_release_1_2.rst` records.
+and a clean checkout of it gave `SIGNOFF PASS` (30 passed) in `make signoff`
+and in the `--release` run (`runs/11_release_1_2.rst`).
 One power target of this release is missed: full-load standard-cell power fell
 3.9%, against 5% asked. The mutant check stops each proof at 20 CPU seconds,
 and the proof that mutant 23 changes no output took 27 CPU seconds on a 2.00
-GHz Xeon (9 to 12 on the AMD EPYC machine of 15 cores used here). That limit
+GHz Xeon. On the AMD EPYC machine of 15 cores used here it took 15.6 and 16.1
+CPU seconds in the clean-checkout runs of release 1.2 (10.5 to 11.9 at
+release 1.1.1), so the margin there is small. That limit
 is listed in `signoff/pending` as a fault of the sign-off command (`tool:`),
 and an own proof stands in for it (`make compare-proof`, in `make test`). A
 machine whose check decides mutant 23 in time gives `SIGNOFF PASS`, with a
@@ -65,7 +68,8 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Cells (planned estimate about 54,000) | no bar | 35,803 synthesized, 40,867 placed |
 | Coverage | 90% of lines and branches | 98.9% and 98.6% |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 where mutant 23's proof ends within the check's limit; 25 of 30 where it does not |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, run 8, AMD EPYC); clean checkout in `runs/11_release_1_2.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed with `--record`, run 8; 30 passed from the clean checkout of f22e3ea, AMD EPYC) |
+| Release | `--release` passes | passes (30 passed, clean checkout of f22e3ea, AMD EPYC) |
 
 The idle and one-lane ratios count standard cells only, with the SRAMs apart,
 over the testbench's full-load window, in which all four lanes are busy. The
@@ -121,8 +125,9 @@ Release 1.2 is commit f22e3ea. It recovers power and area in the clock tree
 and hold repair, adds shift-mode timing models to the hand-off set and moves
 the mean clock arrival at SS from 354.0 to 365.0 ps, an interface change that
 the integration notes and `RELEASE.md` give. The RTL, the constraints, the
-testbench and the outline are those of release 1.1.1. The sign-off of its
-clean checkout is recorded in `runs/11_release_1_2.rst`. Release 1.1.1 stays
+testbench and the outline are those of release 1.1.1. Its clean checkout gave
+`SIGNOFF PASS` in `make signoff THREADS=8` (66 minutes) and in the
+`--release` run (51 minutes), recorded in `runs/11_release_1_2.rst`. Release 1.1.1 stays
 buildable from its commit.
 
 Release 1.1.1 is commit 8d80800. It adds to release 1.1 the pending row of

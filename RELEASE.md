@@ -7,8 +7,12 @@ commit: release 1.2 is commit f22e3ea.
 
 **Where it stands.** The whole sign-off of the working build of run 8 gave
 `SIGNOFF PASS` (29 passed) with every own check passing, and wrote
-`runs/signoff.csv`. The sign-off of the clean checkout of f22e3ea is given in
-`runs/11_release_1_2.rst`. As in release 1.1.1, the mutant check stops each
+`runs/signoff.csv`. A clean checkout of f22e3ea beside the locked limits, on
+the AMD EPYC machine of 15 cores, gave `SIGNOFF PASS` in `make signoff
+THREADS=8` (30 passed, every own check passing, 66 minutes) and in the
+`--release` run (30 passed, 51 minutes), each with a note on the pending row
+(`runs/11_release_1_2.rst`). The check proved mutant 23 in 15.6 and 16.1 CPU
+seconds there. As in release 1.1.1, the mutant check stops each
 proof at 20 CPU seconds, which `signoff/pending` lists as a fault of the
 sign-off command with an own proof in its place, so a machine that cannot
 prove mutant 23 within the limit ends `SIGNOFF OPEN`.
