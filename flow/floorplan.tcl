@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : die, unit columns, macros, pins and taps
+# floorplan.tcl : die, unit columns, macros, taps, pins and spare cells
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -207,6 +207,318 @@ set_io_pin_constraint -region left:*       -pin_names [port_names {s_axil_* rst_
 set_io_pin_constraint -region right:*      -pin_names [port_names {scan_*}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spare groups are placed and fixed here, before the scan swap and global
+# placement, so that the logic places around them, and after the pins, which
+# stay where they were without spares. Their place comes from the
+# rows, the macro keep-outs and the unit columns.
+set db [ord::get_db]
+
+# Group size from the cells of its rows
+set spare_width 0.0
+foreach row $spare_rows {
+    set row_width 0.0
+    foreach entry $row {
+        set master [$db findMaster [lindex $entry 0]_ASAP7_75t_R]
+        if {$master eq "NULL"} {
+            error "floorplan: no spare cell [lindex $entry 0]"
+        }
+        set row_width [expr {$row_width + double([$master getWidth]) / $dbu}]
+    }
+    set spare_width [expr {max($spare_width, $row_width)}]
+}
+set spare_height [expr {[llength $spare_rows] * $row_height}]
+# Farthest a cell of the group lies from the group's centre
+set spare_spread [expr {($spare_width + $spare_height) / 2}]
+
+# Keep-outs: each macro with its halo and the band in front of its pins
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu - $macro_halo_sides}]
+    set x1 [expr {double([$box xMax]) / $dbu + $macro_halo_sides}]
+    set y0 [expr {double([$box yMin]) / $dbu - $macro_halo_sides}]
+    set y1 [expr {double([$box yMax]) / $dbu + $macro_halo_sides}]
+    if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {$x1 + $macro_pin_band}]
+    } else {
+        set x0 [expr {$x0 - $macro_pin_band}]
+    }
+    lappend keepouts [list $x0 $y0 $x1 $y1]
+}
+
+proc in_keepout {x y {pad_x 0.0} {pad_y 0.0}} {
+    foreach box $::keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $pad_x && $x < $x1 + $pad_x && $y > $y0 - $pad_y && $y < $y1 + $pad_y} {
+            return $box
+        }
+    }
+    return ""
+}
+
+# A group centre inside the core and outside every keep-out: pushed out of a
+# keep-out sideways to the nearer edge that stays in the core
+proc spare_spot {x y} {
+    set half_x [expr {$::spare_width / 2 + 0.2}]
+    set half_y [expr {$::spare_height / 2}]
+    set x [expr {min(max($x, $half_x), $::width - $half_x)}]
+    set y [expr {min(max($y, $half_y), $::height - $half_y)}]
+    for {set tries 0} {$tries < 4} {incr tries} {
+        set box [in_keepout $x $y $half_x $half_y]
+        if {$box eq ""} {
+            return [list $x $y]
+        }
+        lassign $box x0 y0 x1 y1
+        set west [expr {$x0 - $half_x}]
+        set east [expr {$x1 + $half_x}]
+        if {$west < $half_x || ($east <= $::width - $half_x && $east - $x < $x - $west)} {
+            set x $east
+        } else {
+            set x $west
+        }
+    }
+    error "floorplan: no spare spot near $x $y"
+}
+
+# Staggered grid of three lines. With lines dy apart and groups dx apart on
+# each line, every point lies within dx/4 + dy/2 of a group, and the outer
+# lines reach the core's edge within dx/2 + the edge distance. Both equal the
+# grid reach when dy = (2 reach + height) / 4 and dx = 4 reach - 2 dy.
+set reach [expr {$spare_grid_reach}]
+set grid_dy [expr {(2 * $reach + $height) / 4}]
+set grid_dx [expr {4 * $reach - 2 * $grid_dy}]
+set centres {}
+foreach line {-1 0 1} {
+    set y [expr {$height / 2 + $line * $grid_dy}]
+    set offset [expr {$line == 0 ? $grid_dx / 2 : 0.0}]
+    for {set x $offset} {$x < $width + $grid_dx / 2} {set x [expr {$x + $grid_dx}]} {
+        lappend centres [spare_spot $x $y]
+    }
+}
+set grid_groups [llength $centres]
+
+# Points where logic may stand: every micron of the core outside the macros
+# and their halos
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list \
+        [expr {double([$box xMin]) / $dbu - $macro_halo_sides}] [expr {double([$box yMin]) / $dbu - $macro_halo_sides}] \
+        [expr {double([$box xMax]) / $dbu + $macro_halo_sides}] [expr {double([$box yMax]) / $dbu + $macro_halo_sides}]]
+}
+set free_samples {}
+for {set x 0.5} {$x < $width} {set x [expr {$x + 1.0}]} {
+    for {set y 0.5} {$y < $height} {set y [expr {$y + 1.0}]} {
+        set covered 0
+        foreach box $macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend free_samples [list $x $y]
+        }
+    }
+}
+
+# Groups are added at the farthest point left until every point is within
+# reach of every cell of a group, with a micron in hand for the samples'
+# spacing
+set limit [expr {$spare_reach - $spare_spread - 1.0}]
+while 1 {
+    set worst -1.0
+    foreach sample $free_samples {
+        lassign $sample x y
+        set nearest 1e9
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_sample $sample
+        }
+    }
+    if {$worst <= $limit} break
+    if {[llength $centres] > 4 * $grid_groups} {
+        error "floorplan: spare groups do not reach [lindex $worst_sample 0] [lindex $worst_sample 1]"
+    }
+    lappend centres [spare_spot {*}$worst_sample]
+}
+puts [format "floorplan: %d spare groups, %d on the grid (%.2f by %.2f um), farthest point %.2f um from a group's centre, %.2f um from its farthest cell" \
+    [llength $centres] $grid_groups $grid_dx $grid_dy $worst [expr {$worst + $spare_spread}]]
+
+# ----------------------------------------------------------------------------
+# Legal place of each group
+# ----------------------------------------------------------------------------
+
+# Row spans and the boxes already taken (taps, end caps, macros), by row
+set row_spans {}
+set row_orients {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set row_orients [$box yMin] [$row getOrient]
+}
+set taken {}
+proc take {x0 y0 x1 y1} {
+    lappend ::taken [list $x0 $y0 $x1 $y1]
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc span_free {x0 x1 y0 rows} {
+    set row_dbu [um $::row_height]
+    for {set r 0} {$r < $rows} {incr r} {
+        set y [expr {$y0 + $r * $row_dbu}]
+        if {![dict exists $::row_spans $y]} {
+            return 0
+        }
+        set inside 0
+        foreach span [dict get $::row_spans $y] {
+            if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            return 0
+        }
+    }
+    set y1 [expr {$y0 + $rows * $row_dbu}]
+    foreach box $::taken {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The nearest free span to a centre: sites either side on its rows, then
+# the rows above and below
+proc group_place {cx cy} {
+    set site [um $::site_width]
+    set row_dbu [um $::row_height]
+    set width_dbu [expr {int(ceil($::spare_width / $::site_width - 1e-9)) * $site}]
+    set rows [llength $::spare_rows]
+    set base_row [expr {round(($cy - $::spare_height / 2) / $::row_height)}]
+    set base_x [expr {round(($cx - $::spare_width / 2) / $::site_width)} * $site]
+    foreach row_step {0 1 -1 2 -2} {
+        set y0 [expr {($base_row + $row_step) * $row_dbu}]
+        for {set step 0} {$step < 400} {incr step} {
+            foreach sign {1 -1} {
+                set x0 [expr {$base_x + $sign * $step * $site}]
+                if {[span_free $x0 [expr {$x0 + $width_dbu}] $y0 $rows]} {
+                    return [list $x0 $y0]
+                }
+            }
+        }
+    }
+    error "floorplan: no free rows for a spare group near $cx $cy"
+}
+
+# Clock gate outputs by name, with the database's escapes taken out
+set gate_nets {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    dict for {column gate} $spare_clock_gates {
+        if {$name eq $gate} {
+            dict set gate_nets $column [[$inst findITerm GCLK] getNet]
+        }
+    }
+}
+dict for {column gate} $spare_clock_gates {
+    if {![dict exists $gate_nets $column]} {
+        error "floorplan: no clock gate $gate for the spares of column $column"
+    }
+}
+
+proc column_at {x} {
+    dict for {name span} $::columns {
+        lassign $span x0 x1
+        if {$x >= $x0 && $x < $x1} {
+            return $name
+        }
+    }
+    error "floorplan: no column at $x um"
+}
+
+# Groups are numbered west to east, then south to north
+set places {}
+foreach centre $centres {
+    lassign [group_place {*}$centre] x0 y0
+    lappend places [list $x0 $y0]
+    take $x0 $y0 [expr {$x0 + [um $spare_width] + [um $site_width]}] [expr {$y0 + [llength $spare_rows] * [um $row_height]}]
+}
+set places [lsort -integer -index 1 $places]
+set places [lsort -integer -index 0 $places]
+
+set group 0
+set spare_cells 0
+set spare_area 0.0
+foreach place $places {
+    lassign $place x0 y0
+    set prefix [format "spare_%02d" $group]
+    set column [column_at [expr {(double($x0) / $dbu) + $spare_width / 2}]]
+    set high [odb::dbNet_create $block ${prefix}_high]
+    set low  [odb::dbNet_create $block ${prefix}_low]
+    set counts {}
+    set y $y0
+    foreach row $spare_rows {
+        set x $x0
+        foreach entry $row {
+            lassign $entry cell kind
+            set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+            dict set counts $kind [expr {$index + 1}]
+            set master [$db findMaster ${cell}_ASAP7_75t_R]
+            set inst [odb::dbInst_create $block $master ${prefix}_${kind}${index}]
+            $inst setOrient [dict get $row_orients $y]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            foreach term [$inst getITerms] {
+                if {[$term getSigType] in {POWER GROUND}} continue
+                set pin [[$term getMTerm] getName]
+                if {$kind eq "tiehi" && $pin eq "H"} {
+                    $term connect $high
+                } elseif {$kind eq "tielo" && $pin eq "L"} {
+                    $term connect $low
+                } elseif {$kind eq "flop" && $pin eq "CLK"} {
+                    $term connect [dict get $gate_nets $column]
+                } elseif {[$term isInputSignal]} {
+                    $term connect [expr {$kind in $spare_high_kinds ? $high : $low}]
+                }
+            }
+            # Repair may neither use nor resize a spare gate. The flop stays
+            # free for the tree builder, which stops on a fixed sink.
+            if {$kind ne "flop"} {
+                $inst setDoNotTouch 1
+            }
+            set x [expr {$x + [$master getWidth]}]
+            incr spare_cells
+            set spare_area [expr {$spare_area + [master_area $master]}]
+        }
+        set y [expr {$y + [um $row_height]}]
+    }
+    $high setDoNotTouch 1
+    $low setDoNotTouch 1
+    puts [format "floorplan: %s at %.3f %.3f um in column %s" $prefix [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $column]
+    incr group
+}
+puts [format "floorplan: %d spare cells in %d groups, %.2f um2" $spare_cells $group $spare_area]
 
 # ============================================================================
 # Checkpoint

@@ -90,7 +90,24 @@ foreach inst [$block getInsts] {
 # Global placement
 # ============================================================================
 
+# Spare flops are fixed far from the other sinks of their gate. Their clock
+# pins leave the gate's net while the cells spread, so that they do not pull
+# the gate away from its own flops, and join it again afterwards.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    dict set spare_clocks $term [$term getNet]
+    $term disconnect
+}
+
 global_placement -skip_initial_place -timing_driven -density $place_density -random_seed $place_seed
+
+dict for {term net} $spare_clocks {
+    $term connect $net
+}
+puts "place: [dict size $spare_clocks] spare flop clocks left out of global placement"
 
 foreach band $bands {
     odb::dbBlockage_destroy $band

@@ -24,8 +24,10 @@ proc clock_root {inst} {
     return port
 }
 
+# Spare flops stay on no chain.
 set groups {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
         dict lappend groups [clock_root $inst] [list $x $y $inst]

@@ -107,6 +107,44 @@ set pin_layer_horizontal   M4
 set pin_layer_vertical     M5
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# A spare group for metal-only fixes: a scan flop of the design's own kind,
+# the gates that a logic fix here takes (inverters, NAND, NOR and AND, an
+# AND-OR-invert and an OR-AND-invert, an exclusive-OR, a BUFx4) and the tie
+# cells that hold every input. Each list is one row of the group, west to
+# east, as cell and kind; instances are named spare_GROUP_KINDINDEX.
+set spare_rows {
+    {{SDFHx1 flop} {BUFx4 buf} {AND2x2 and} {TIEHIx1 tiehi} {TIELOx1 tielo} {INVx1 inv} {INVx1 inv}}
+    {{NAND2x1 nand} {NAND2x1 nand} {NOR2x1 nor} {NOR2x1 nor} {AOI21x1 aoi} {OAI22x1 oai} {XOR2x2 xor}}
+}
+
+# Inputs of these kinds are tied high, all others low
+set spare_high_kinds       {nand and}
+
+# Every logic cell lies within this Manhattan distance (um) of a spare of
+# each kind. The groups start on a staggered grid of three lines whose
+# spacing covers the strip at spare_grid_reach; a group that the macro
+# keep-outs push away leaves gaps, and a group is added at each spot that is
+# still out of reach.
+set spare_reach            25.0
+set spare_grid_reach       20.0
+
+# Each spare flop is clocked from a gated branch of the unit whose column
+# holds its group, one that stays closed in the idle window: the lane's
+# configuration gate, the slice header gate in the centre, and the
+# configuration register gate in the register file's column.
+set spare_clock_gates {
+    lane0     {g_lane[0].u_lane.u_config_gate.u_cell}
+    lane1     {g_lane[1].u_lane.u_config_gate.u_cell}
+    lane2     {g_lane[2].u_lane.u_config_gate.u_cell}
+    lane3     {g_lane[3].u_lane.u_config_gate.u_cell}
+    centre    {u_slice_ingest.u_header.u_gate.u_cell}
+    registers {u_register_file.u_configuration.u_gate.u_cell}
+}
+
+# ============================================================================
 # Power grid
 # ============================================================================
 

@@ -258,7 +258,11 @@ def check_pins(checks, placed, boxes):
 
 def check_chains(checks, placed):
     components = placed["components"]
-    scan_flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    # Spare flops, named spare_*, belong on no chain
+    spares = {name for name, (master, _) in components.items()
+              if master.startswith("SDFH") and name.startswith("spare_")}
+    scan_flops = {name for name, (master, _) in components.items()
+                  if master.startswith("SDFH") and name not in spares}
     repeaters = {name for name, (master, _) in components.items() if master.startswith(REPEATERS)}
     terminals_of = placed["nets"]
     output_of = {}
@@ -281,7 +285,7 @@ def check_chains(checks, placed):
             for instance, pin in terminals_of.get(current, []):
                 if instance == "PIN" and pin.startswith("scan_out"):
                     found.append(("PIN", pin))
-                elif pin == "SI" and instance in scan_flops:
+                elif pin == "SI" and (instance in scan_flops or instance in spares):
                     found.append((instance, pin))
                 elif instance in repeaters and pin == "A" and instance in output_of:
                     pending.append(output_of[instance])
@@ -313,8 +317,13 @@ def check_chains(checks, placed):
 
     checks.expect(len(lengths) == SCAN_CHAINS and max(lengths) - min(lengths) <= 1,
                   f"chains: lengths {lengths} differ by more than one flop")
-    checks.expect(seen == scan_flops,
+    checks.expect(seen >= scan_flops,
                   f"chains: {len(scan_flops - seen)} scan flops are on no chain")
+    checks.expect(not seen & spares,
+                  f"chains: {len(seen & spares)} spare flops are on a chain, such as {min(seen & spares, default='')}")
+    checks.expect(bool(spares), "chains: no spare flops found")
+    print(f"chains: {len(seen & scan_flops)} of {len(scan_flops)} scan flops on a chain, "
+          f"{len(spares - seen)} of {len(spares)} spare flops on none")
     return lengths
 
 

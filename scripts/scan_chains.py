@@ -93,7 +93,11 @@ def main():
     if sorted(expected) != list(range(CHAINS)):
         failures.append(f"the stitch log gives lengths for chains {sorted(expected)}, not 0 to {CHAINS - 1}")
 
-    flops = {name for name, instance in netlist.instances.items() if instance.cell.startswith("SDF")}
+    # Spare flops, named spare_*, belong on no chain
+    spares = {name for name, instance in netlist.instances.items()
+              if instance.cell.startswith("SDF") and name.startswith("spare_")}
+    flops = {name for name, instance in netlist.instances.items()
+             if instance.cell.startswith("SDF") and name not in spares}
     plain = [name for name, instance in netlist.instances.items()
              if gate_netlist.is_flop(instance.cell) and name not in flops]
     if plain:
@@ -115,6 +119,12 @@ def main():
     lost = flops - set(claimed)
     if lost:
         failures.append(f"{len(lost)} scan flops are on no chain, such as {sorted(lost)[0]}")
+    chained_spares = spares & set(claimed)
+    if chained_spares:
+        failures.append(f"{len(chained_spares)} spare flops are on a chain, such as {sorted(chained_spares)[0]}")
+    if not spares:
+        failures.append("no spare flops found")
+    print(f"spare flops: {len(spares - chained_spares)} of {len(spares)} on no chain")
     lengths = [chain["length"] for chain in chains]
     if max(lengths) - min(lengths) > 1:
         failures.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one flop")
