@@ -14,9 +14,12 @@ set reports $build/reports
 # Fill
 # ============================================================================
 
-# Plain fillers only: the taps stay where the floorplan put them, and every
+# One pass with decaps and fillers: each gap takes the widest cells that fit,
+# so decaps, largest first, go into every gap that takes one and fillers
+# close what is left. A pass with decaps alone stops at the first gap that
+# they cannot close. The taps stay where the floorplan put them, and every
 # gap in the rows is filled, as the kit's layout check expects.
-filler_placement $filler_cells
+filler_placement [concat $decap_cells $filler_cells]
 global_connect
 check_placement -verbose
 

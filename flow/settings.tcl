@@ -234,7 +234,12 @@ set route_seed             1
 # Finishing
 # ============================================================================
 
-# Fillers of each flavour, so that a gap takes the implant of its neighbours
+# The kit's decap cells fill every gap that takes one, largest first, and
+# fillers fill the rest. Both come in each flavour, so that a gap takes the
+# implant of its neighbours.
+set decap_cells            [concat {*}[lmap size {10 6 4 2 1} {
+    lmap flavour $flavours { string cat DECAPx${size}_ASAP7_75t_$flavour }
+}]]
 set filler_cells           [concat {*}[lmap flavour $flavours {
     list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }]]
