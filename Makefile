@@ -191,10 +191,10 @@ VIEW_CHECKS := $(FLOW)/view_checks
 VIEW_DEPS   := $(call stamp,flow/views.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FINAL)/$(DESIGN).def
 FUNC_LIBS   := $(foreach tag,$(VIEW_TAGS),$(DESIGN)_$(tag).lib)
 SHIFT_LIBS  := $(foreach tag,$(VIEW_TAGS),$(DESIGN)_shift_$(tag).lib)
-VIEW_FILES  := $(addprefix $(VIEWS)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIBS)) \
+VIEW_FILES  := $(addprefix $(VIEWS)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIBS) $(DESIGN)_spares.csv) \
 	$(addprefix $(VIEWS)/$(DESIGN), $(foreach tag,SS TT FF,_$(tag).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach tag,$(VIEW_TAGS),_$(mode)_$(tag).sdc)))
-COMMITTED_VIEWS := $(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIBS)
+COMMITTED_VIEWS := $(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIBS) $(DESIGN)_spares.csv
 
 view_corner_SS := slow
 view_corner_FF := fast
@@ -244,6 +244,13 @@ $(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).def
 $(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The spare map: each spare group's place and cells, from the final layout,
+# written by the spare check
+$(VIEWS)/$(DESIGN)_spares.csv: $(FINAL)/$(DESIGN).def $(call stamp,scripts/check_spares.py) $(call stamp,flow/settings.tcl)
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py $(FINAL)/$(DESIGN).def --settings flow/settings.tcl \
+		--report $(VIEWS)/spares.json --map $@
 
 # The abstract and the timing models are committed, and sign-off compares
 # them with the ones just built.
@@ -314,6 +321,37 @@ signoff: $(FINAL)/$(DESIGN).gds views
 # Slack, limits and clocks alone, between layouts
 signoff-timing: $(FINAL)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff-timing -j $(THREADS)
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Kinds, ties, reach and area share of the spare groups in the final DEF
+SPARES_CHECK := build/checks/spares
+
+.PHONY: own-spares own-spares-fails
+
+own-spares:
+	@mkdir -p $(SPARES_CHECK)
+	python3 scripts/check_spares.py $(FINAL)/$(DESIGN).def --settings flow/settings.tcl \
+		--report $(SPARES_CHECK)/spares.json
+
+# The same check on a DEF without one group's exclusive-OR and with one NAND
+# input cut from its tie cell, and on settings whose reach is 5 um, which
+# must all fail
+own-spares-fails:
+	@mkdir -p $(SPARES_CHECK)/wrong
+	awk '!($$1 == "-" && $$2 == "spare_05_xor0")' $(FINAL)/$(DESIGN).def \
+		| sed 's/ ( spare_07_nand0 A )//' > $(SPARES_CHECK)/wrong/broken.def
+	! python3 scripts/check_spares.py $(SPARES_CHECK)/wrong/broken.def --settings flow/settings.tcl \
+		--report $(SPARES_CHECK)/wrong/broken.json > $(SPARES_CHECK)/wrong/broken.log
+	grep -q "^FAIL spare_05 has no xor0 (XOR2x2)$$" $(SPARES_CHECK)/wrong/broken.log
+	grep -q "^FAIL spare_07_nand0/A is open$$" $(SPARES_CHECK)/wrong/broken.log
+	sed 's/^set spare_reach .*/set spare_reach 5.0/' flow/settings.tcl > $(SPARES_CHECK)/wrong/settings.tcl
+	! python3 scripts/check_spares.py $(FINAL)/$(DESIGN).def --settings $(SPARES_CHECK)/wrong/settings.tcl \
+		--report $(SPARES_CHECK)/wrong/reach.json > $(SPARES_CHECK)/wrong/reach.log
+	grep -q "^FAIL reach: [0-9]* logic cells of the lanes lie beyond 5 um of a spare flop" $(SPARES_CHECK)/wrong/reach.log
+	@echo "spare check failed on a missing cell, an open input and a reach of 5 um, as it must"
 
 # ============================================================================
 # Cell kinds

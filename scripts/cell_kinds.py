@@ -18,11 +18,21 @@ RUNS = power_breakdown.RUNS
 COLUMNS = power_breakdown.COLUMNS
 CLOCK_PORT = "clk"
 
-KINDS = ("Logic", "Clock tree", "Hold cells", "Other repair cells", "Port buffers")
+KINDS = ("Logic", "Clock tree", "Hold cells", "Other repair cells", "Port buffers", "Spare cells")
 CLOCK_PARTS = power_breakdown.CLOCK_UNITS
 ROOT_TREE = CLOCK_PARTS[0]
 HOLD_ROWS = ("SRAM input", "D pin from a port", "Other D pin", "Scan link", "Scan enable",
              "Clock gate enable", "Output port", "Mixed")
+
+# Spare groups of the floorplan, by name, with their flops apart. They are
+# standard cells and count into the standard-cell area as sign-off counts it.
+SPARE = re.compile(r"spare_\d+_[a-z]+\d+")
+SPARE_ROWS = ("Flops", "Gates and ties")
+
+# Decap cells are fill with a function: they are counted apart from the
+# standard cells, as sign-off counts them, and apart from plain fillers. The
+# kit's Liberty has no decap cell, so their leakage is not modelled.
+DECAP = "DECAP"
 
 # Timing-driven global placement keeps the buffers of its own repair but lists
 # none, so they are found as the cells new in its netlist.
@@ -182,7 +192,7 @@ def part_of(netlist, masters, gate):
     if lane:
         return f"Lane {lane.group(1)} gated clocks"
     sinks = sinks_below(netlist, masters, gate)
-    units = {sink.split(".", 1)[0] for sink in sinks}
+    units = {sink.split(".", 1)[0] for sink in sinks if not SPARE.fullmatch(sink)}
     if len(units) == 1 and units <= set(SINK_UNITS):
         return SINK_UNITS[units.pop()]
     return CLOCK_PARTS[-1]
@@ -210,6 +220,8 @@ def clock_tree(netlist, masters):
                 pending.extend((output, part) for output in output_nets(netlist, masters, name))
             elif clock_sink(masters, cell, pin):
                 sinks[part] += 1
+                if SPARE.fullmatch(name):
+                    sinks[f"{part}, spare flops"] += 1
             else:
                 raise KindsError(f"clock net {net} reaches pin {pin} of {name} ({cell})")
     return members, sinks
@@ -349,7 +361,11 @@ def show(result):
         if kind == "Hold cells":
             for row in HOLD_ROWS:
                 line(row, result["hold_cells"][row], 2)
+        if kind == "Spare cells":
+            for row in SPARE_ROWS:
+                line(row, result["spare_cells"][row], 2)
     line("Standard cells", result["standard_cells"])
+    line("Decap cells (leakage not modelled)", result["decaps"])
     line("Fill cells", result["fill"])
     line("Tap cells", result["taps"])
     print(f"{'SRAM macros':<38}{result['srams']:>8}")
@@ -394,7 +410,8 @@ def sort_cells(arguments):
     added = read_added(arguments.added)
     stage = os.path.basename(arguments.global_placement).rsplit(".", 1)[0]
     for name in placed - synthesized:
-        added.setdefault(name, (stage, PLACEMENT_STEP))
+        if not SPARE.fullmatch(name):
+            added.setdefault(name, (stage, PLACEMENT_STEP))
     power = read_power(arguments.power, set(layout))
 
     # Kind of every cell
@@ -406,7 +423,8 @@ def sort_cells(arguments):
     result = {"kinds": {kind: bucket() for kind in KINDS},
               "clock_tree": {part: {"gates": bucket(), "buffers": bucket()} for part in CLOCK_PARTS},
               "hold_cells": {row: bucket() for row in HOLD_ROWS},
-              "standard_cells": bucket(), "fill": bucket(), "taps": bucket(), "srams": 0}
+              "spare_cells": {row: bucket() for row in SPARE_ROWS},
+              "standard_cells": bucket(), "decaps": bucket(), "fill": bucket(), "taps": bucket(), "srams": 0}
     unsorted = []
     for name, cell in sorted(layout.items()):
         area = masters[cell].area
@@ -414,10 +432,17 @@ def sort_cells(arguments):
             result["srams"] += 1
             continue
         if physical(masters, cell):
-            add(result["taps" if is_tap(masters, cell) else "fill"], area, power, name)
+            group = "taps" if is_tap(masters, cell) else "decaps" if cell.startswith(DECAP) else "fill"
+            add(result[group], area, power, name)
             continue
 
-        if name in members:
+        if SPARE.fullmatch(name):
+            if name in members or name in added or name in synthesized:
+                raise KindsError(f"spare {name} ({cell}) is also in the tree, a step's list or the synthesized netlist")
+            kind = "Spare cells"
+            add(result["spare_cells"][SPARE_ROWS[0] if gate_netlist.is_flop(cell) else SPARE_ROWS[1]],
+                area, power, name)
+        elif name in members:
             kind = "Clock tree"
             part, role = members[name]
             add(result["clock_tree"][part][role], area, power, name)
@@ -447,6 +472,8 @@ def sort_cells(arguments):
     for name, (_, step) in added.items():
         (kept if name in netlist.instances else gone)[step] += 1
     result["clock_sinks"] = {part: sinks[part] for part in CLOCK_PARTS}
+    result["spare_clock_sinks"] = {part: sinks[f"{part}, spare flops"] for part in CLOCK_PARTS
+                                   if sinks[f"{part}, spare flops"]}
     result["added_cells"] = {"kept": dict(kept), "gone": dict(gone),
                              "hold_listed": len(hold_cells), "hold_gone": len(hold_cells - set(netlist.instances))}
     return result, power
@@ -463,7 +490,8 @@ def reconcile(result, power, signoff):
     for run in RUNS:
         groups = power[run][0]
         for column in COLUMNS:
-            cells = sum(result[group]["power_w"][run][column] for group in ("standard_cells", "fill", "taps"))
+            cells = sum(result[group]["power_w"][run][column]
+                        for group in ("standard_cells", "decaps", "fill", "taps"))
             report = groups["Total"][column] - groups["Macro"][column]
             allowed = tolerance * (abs(groups["Total"][column]) + abs(groups["Macro"][column])) + 2 * floor
             if abs(cells - report) > allowed:
@@ -523,6 +551,8 @@ def main():
     print(f"global placement: {placement[0]} cells of its own repair, counted as other repair cells, "
           f"and {placement[1]} taken out later")
     print("clock sinks: " + ", ".join(f"{part} {count}" for part, count in result["clock_sinks"].items()))
+    print("of those, spare flops: " + (", ".join(f"{part} {count}" for part, count
+                                                 in result["spare_clock_sinks"].items()) or "none"))
     if signoff:
         print(f"sign-off: {signoff['placed_cells']} placed cells on {signoff['cell_area_um2']:.5f} um2, "
               "the same as above")
