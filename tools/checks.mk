@@ -9,7 +9,7 @@ STITCH_LOG ?= build/flow/logs/4_2_stitched.log
 
 CHECKS     := build/checks
 CELL_LIST  := $(CHECKS)/models/cells.f
-OWN_CHECKS := own-power own-gated own-slvt own-utilization own-fourstate own-scan views-check compare-proof
+OWN_CHECKS := own-power own-gated own-slvt own-utilization own-fourstate own-scan own-spares views-check compare-proof
 
 # Sub-makes read the same makefiles as this one
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST)))
@@ -140,4 +140,5 @@ own-checks-fails: $(CELL_LIST)
 	grep -q "FAIL power breakdown: workload: SRAM total power adds up to" $(WRONG)/breakdown.log
 	@echo "power breakdown failed with one SRAM's power taken out, as it must"
 
+	$(CHECKS_MAKE) own-spares-fails
 	$(CHECKS_MAKE) views-check-fails
