@@ -92,3 +92,7 @@ built     = "build/flow/views/griselinia_cs_shift_SS.lib"
 [[rebuilt]]
 committed = "views/griselinia_cs_shift_FF.lib"
 built     = "build/flow/views/griselinia_cs_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/griselinia_cs_spares.csv"
+built     = "build/flow/views/griselinia_cs_spares.csv"
