@@ -132,6 +132,81 @@ while {$again} {
 puts "cts: $lifted SRAM port gates hung up to $sram_gate_lift levels higher, $removed tree buffers without loads removed"
 
 # ============================================================================
+# Delay pads of the root tree
+# ============================================================================
+
+# On the free-running tree, a buffer whose only load is another tree buffer
+# a few microns away is a delay pad that toggles at the full clock rate. A
+# BUFx4 pad is made a BUFx2, which takes half the internal energy and is
+# about 9 ps faster into one buffer input at SS. Pads in front of a register on a port path,
+# directly or behind clock gates, are kept, since the port budgets count from
+# the mean arrival.
+set port_flops {}
+foreach pin [hook port_registers] {
+    dict set port_flops [string map {\\ {}} [file dirname $pin]] 1
+}
+proc sinks_behind {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$current getITerms] {
+            if {[$term getIoType] ne "INPUT"} continue
+            set inst [$term getInst]
+            if {[is_clock_buffer $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm GCLK] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            } else {
+                lappend found [string map {\\ {}} [$inst getName]]
+            }
+        }
+    }
+    return $found
+}
+proc feeds_port_flop {net} {
+    foreach name [sinks_behind $net] {
+        if {[dict exists $::port_flops $name]} { return 1 }
+    }
+    return 0
+}
+set pads 0
+set kept 0
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+        if {[$term getIoType] ne "INPUT"} continue
+        set inst [$term getInst]
+        if {![is_clock_buffer $inst]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend queue $output
+        set loads [lsearch -all -inline -not [lmap load [$output getITerms] {
+            expr {[$load getIoType] eq "INPUT" ? $load : ""}
+        }] ""]
+        if {[llength $loads] != 1} continue
+        set next [[lindex $loads 0] getInst]
+        if {![is_clock_buffer $next]} continue
+        lassign [$inst getLocation] x0 y0
+        lassign [$next getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > $clock_pad_reach * $dbu} continue
+        if {[[$inst getMaster] getName] ne $clock_pad_from} continue
+        if {[feeds_port_flop $output]} {
+            incr kept
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $clock_pad_buffer]
+        incr pads
+    }
+}
+puts "cts: $pads delay pads of the root tree made $clock_pad_buffer, $kept in front of port registers kept ([dict size $port_flops] port registers)"
+
+# ============================================================================
 # Trunk rule
 # ============================================================================
 

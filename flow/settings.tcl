@@ -193,6 +193,13 @@ set sram_gate_lift         2
 set sram_gate_drivers      {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set trunk_layers           M5-M6
 
+# A buffer of the free-running tree whose one load is another tree buffer
+# within this distance (um) is a delay pad, and a pad of the first cell is
+# made the second, save in front of registers on port paths
+set clock_pad_reach        5.0
+set clock_pad_from         BUFx4_ASAP7_75t_R
+set clock_pad_buffer       BUFx2_ASAP7_75t_R
+
 # The trunk gets double spacing at the default width. The kit's width tables
 # have no double width on M5 and M6: the router wrote such wires at the least
 # width, and the next legal widths (0.120 and 0.160 um) moved port flops to
