@@ -49,12 +49,13 @@ CELL_RULES = (
     (r"hold\d+", "Hold buffers"),
     (r"(rebuffer|load_slew|remap)\d+", "Repair buffers"),
     (r"(input|output|scan_en_port)\d+", "Port buffers"),
+    (r"spare_\d+_[a-z]+\d+", "Spare cells"),
     (r"(FILLER|TAP|PHY|DECAP)_.*", "Fill and taps"),
 )
 CELL_UNITS = tuple(f"Lane {lane}" for lane in range(LANES)) + (
     "Lane-pair stages", "Slice ingest", "Output packer", "Register file", "Clock divider, reset tree",
     "Configuration stage, top logic", "Clock tree", "Hold buffers", "Repair buffers", "Port buffers",
-    "Fill and taps")
+    "Spare cells", "Fill and taps")
 SRAM_UNITS = ("Staging SRAM 0", "Staging SRAM 1") + tuple(f"Lane SRAM {lane}" for lane in range(LANES))
 
 # Clock tree by the clock that each part carries. A buffer's name holds the
