@@ -380,15 +380,19 @@ cell-kinds:
 	$(call cell_kinds,$(ADDED_LISTS),$(KINDS_POWER)/kinds.json) > $(KINDS_POWER)/kinds.log; \
 		status=$$?; cat $(KINDS_POWER)/kinds.log; exit $$status
 
-# The same sort with the first hold cell of the global route's list left out,
-# and again with the shift round's list missing, which must both fail
+# The same sort with the first hold cell of the first stage list that holds
+# one left out (the global route's round adds none where every end meets
+# hold), and again with the shift round's list missing, which must both fail
 cell-kinds-fails:
 	@rm -rf $(KINDS_WRONG)
 	@mkdir -p $(KINDS_WRONG)
+	@list=$$(grep -l '^hold ' $(ADDED_LISTS) | head -n 1); \
+	if [ -z "$$list" ]; then echo "FAIL cell kinds fails: no stage list holds a hold cell"; exit 1; fi; \
+	echo "leaving the first hold cell of $$list out"; \
 	awk '$$1 == "hold" && !taken { taken = 1; print $$2 > "$(KINDS_WRONG)/taken"; next } { print }' \
-		$(REPORTS)/6_1_grt.added > $(KINDS_WRONG)/6_1_grt.added
-	! $(call cell_kinds,$(subst $(REPORTS)/6_1_grt,$(KINDS_WRONG)/6_1_grt,$(ADDED_LISTS)),$(KINDS_WRONG)/unlisted.json) \
-		> $(KINDS_WRONG)/unlisted.log
+		$$list > $(KINDS_WRONG)/$$(basename $$list); \
+	lists=$$(echo $(ADDED_LISTS) | sed "s|$$list|$(KINDS_WRONG)/$$(basename $$list)|"); \
+	! $(call cell_kinds,$$lists,$(KINDS_WRONG)/unlisted.json) > $(KINDS_WRONG)/unlisted.log
 	grep -q "^FAIL cell kinds: $$(cat $(KINDS_WRONG)/taken) ([A-Za-z0-9_]*) fits no kind$$" $(KINDS_WRONG)/unlisted.log
 	! $(call cell_kinds,$(subst $(REPORTS)/7_1_shift,$(KINDS_WRONG)/7_1_shift,$(ADDED_LISTS)),$(KINDS_WRONG)/missing.json) \
 		> $(KINDS_WRONG)/missing.log

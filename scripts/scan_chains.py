@@ -99,7 +99,7 @@ def main():
     flops = {name for name, instance in netlist.instances.items()
              if instance.cell.startswith("SDF") and name not in spares}
     plain = [name for name, instance in netlist.instances.items()
-             if gate_netlist.is_flop(instance.cell) and name not in flops]
+             if gate_netlist.is_flop(instance.cell) and name not in flops and name not in spares]
     if plain:
         failures.append(f"{len(plain)} flops have no scan input, such as {plain[0]}")
 
