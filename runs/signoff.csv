@@ -4,16 +4,16 @@ griselinia_cs,bench_slice_cycles,3854
 griselinia_cs,bench_slice_interval_cycles,963
 griselinia_cs,bench_window_end_ns,18475
 griselinia_cs,bench_window_start_ns,7604
-griselinia_cs,cell_area_um2,8174.76
+griselinia_cs,cell_area_um2,8243.71
 griselinia_cs,core_area_um2,19727.1
 griselinia_cs,die_area_um2,19727.1
 griselinia_cs,excepted_endpoints,0
 griselinia_cs,exceptions,1
-griselinia_cs,hold_slack_ns,0.011086
+griselinia_cs,hold_slack_ns,0.011849
 griselinia_cs,lane_slice_interval_cycles,3852
 griselinia_cs,period_ns,0.941
-griselinia_cs,power_mw,41.3246
-griselinia_cs,setup_slack_ns,0.039268
+griselinia_cs,power_mw,41.4947
+griselinia_cs,setup_slack_ns,0.048382
 griselinia_cs,synth_cells,35803
 griselinia_cs,timed_endpoints,75156
-griselinia_cs,wire_length_um,315460
+griselinia_cs,wire_length_um,311096
