@@ -11,8 +11,10 @@ Design review findings
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading added cases 13 and 14, and a
-reading of the routed layout added cases 15 and 16, and the power and hold
-work of release 1.2 added cases 17 to 21. Each finding
+reading of the routed layout added cases 15 and 16, the power and hold
+work of release 1.2 added cases 17 to 21, and the spare cells and decap fill
+of release 1.3 added cases 22 to 30, of which 26 to 30 are faults found in
+that work. Each finding
 below was fixed in the plan, and the last column names the test or run that
 covers it. Every test and run named there exists and was run on the design,
 with the results given in the flow records. Figures marked as estimates are
@@ -192,3 +194,79 @@ hand calculations, not runs.
        release notes as an interface change.
      - Hand-off constraints of run 8 (SS 365.0 ps against 354.0, FF 195.4 ps
        against 195.4); integration notes, section 2
+   * - 22
+     - A spare flop with its clock pin tied is an unclocked register, which
+       the placement check, sign-off's ``constrained`` check and the gated
+       share all fail; on the free-running clock each spare flop costs about
+       1 uW at idle.
+     - high
+     - Each spare flop is clocked from a gated branch of its column's unit
+       that is closed in the idle window: the lane configuration gates, the
+       slice header gate, the configuration register gate.
+     - ``make own-spares`` (every spare flop's clock pin on a clock net);
+       ``make cell-kinds`` of run 9 (spare flops 0.0000 mW at idle); CI's
+       placement check and sign-off ``constrained`` and ``gatesim`` of run 9;
+       run record ``12_spares_and_decaps.rst``, section 1.3
+   * - 23
+     - Spare flops stitched into the chains would lengthen them and carry
+       patterns through cells that a later fix may rewire.
+     - medium
+     - The stitch leaves ``spare_*`` out by name, and both chain checks
+       require every other scan flop on a chain and every spare on none.
+     - ``make check-floorplan`` in CI (14,492 of 14,492 scan flops on a
+       chain, 42 of 42 spare flops on none) and ``make own-scan`` on run 9
+   * - 24
+     - Spare cells are standard cells, so they count into sign-off's
+       ``cell_area_um2``; an area target taken on that figure would charge
+       the spares to the design.
+     - medium
+     - ``make cell-kinds`` gives the spares a kind inside the standard-cell
+       total, which it holds equal to ``cell_area_um2``, and the area target
+       of release 1.3 is taken less the spares. Decaps are counted apart.
+     - ``make cell-kinds`` with the sign-off report of run 9; README target
+       table
+   * - 25
+     - Hold cells and power are figures of the final netlist: a global-route
+       hold margin alone moved them by 173 cells in release 1.2's trials, so
+       an idea judged at placement or the tree can lose what it seemed to
+       gain.
+     - medium
+     - Every idea of release 1.3 was taken to the final netlist and judged
+       with ``make cell-kinds`` and the own power check.
+     - Run record ``12_spares_and_decaps.rst``, section 3 (trials a to j)
+   * - 26
+     - Spare groups placed before the pins moved 205 of the 252 pins, by up
+       to 31.1 um, an interface change to the top.
+     - high
+     - The groups are placed after the pins, which then stay where release
+       1.2 has them.
+     - Trials d and e of run 9; the abstract of run 9 equal to release 1.2's
+       (sign-off ``rebuilt``)
+   * - 27
+     - A fill pass of decaps alone stops at the first gap that no decap
+       closes.
+     - low
+     - One pass with decaps and fillers, the widest cell that fits first.
+     - Fill stage of run 9 (35,714 decaps, 21,070 fillers); sign-off
+       ``drc`` and ``lvs`` of run 9
+   * - 28
+     - Spare flops far from their gate's own flops pull the gate away from
+       them in global placement.
+     - medium
+     - The spare flops' clock pins leave the gate's net while the cells
+       spread and join it again afterwards.
+     - Trials a and c of run 9
+   * - 29
+     - Root-tree delay pads made BUFx2 are 9 ps faster and moved a port
+       register 22.1 ps ahead of the mean arrival, against 15.6.
+     - high
+     - Pads with a port register behind them, directly or behind clock
+       gates, keep their cell.
+     - Trials h to j of run 9; sign-off ``clocks`` of run 9
+   * - 30
+     - The power breakdown fails on the spare cells' names, and the cell
+       kinds named a gated branch with spare flops "other".
+     - low
+     - The breakdown has a spare row; the kinds name a branch by its sinks
+       other than spare flops.
+     - ``make power-record`` and ``make cell-kinds`` on run 9

@@ -50,19 +50,21 @@ constraints state it. The second has the BUFx4 driver of the specification on
 ======  ===================  ======================
 Corner  Ideal edge at clk    BUFx4 driver on clk
 ======  ===================  ======================
-SS      365.0 ps             394.0 ps
-TT      --                   272.8 ps
-FF      195.4 ps             205.0 ps
+SS      366.8 ps             393.9 ps
+TT      --                   273.6 ps
+FF      195.8 ps             205.5 ps
 ======  ===================  ======================
 
-Release 1.2 changes this interface. Its clock tree puts the mean arrival at
-SS 11.0 ps later than release 1.1.1 did (354.0 ps from an ideal edge, 381.1 ps
-with the driver), and leaves it at FF within 1 ps (195.4 and 205.6 ps). A top
-balanced on the figures of release 1.1.1 must take the new SS figure.
+These are the figures of release 1.3 (flow run 9). They lie within 2 ps of
+release 1.2's (365.0 and 195.4 ps from an ideal edge; 394.0, 272.8 and 205.0
+ps with the driver), so release 1.3 changes no interface. Release 1.2 had
+moved the SS figure 11.0 ps later than release 1.1.1 (354.0 ps from an ideal
+edge, 381.1 ps with the driver); a top balanced on release 1.1.1's figures
+must take the new SS figure.
 
 The block's port budgets count from that mean arrival, not from the edge at
-``clk``. The registers on port paths arrive within 22.6 ps of the mean at
-every corner, against a limit of 30 ps. The top's tree must therefore deliver
+``clk``. The registers on port paths arrive within 22.5 ps of the mean at
+every corner (22.5 ps in release 1.3), against a limit of 30 ps. The top's tree must therefore deliver
 ``clk`` to each instance so that its neighbours meet the budgets below, with
 the block's insertion delay counted. Every minimum delay is 0.
 
@@ -111,22 +113,24 @@ E0 + 8      ``s_axis_tready`` high at the latest
 
 VDD and VSS enter on the M8 and M9 straps of section 1, which are the block's
 supply pins. Power at the typical corner over the testbench's windows on the
-final netlist of run 8 is given below. The SRAM figures rest on the SRAMs'
+final netlist of run 9 is given below. The SRAM figures rest on the SRAMs'
 typical-only views and are estimates.
 
 ====================================  ==========  ==========  ==========
 Power (mW)                            Idle        One lane    Full load
 ====================================  ==========  ==========  ==========
-Standard cells                        0.828       4.157       14.726
+Standard cells                        0.842       4.235       14.896
 SRAMs (estimate)                      0.773       4.793       17.276
-Total (estimate)                      1.602       8.950       32.002
+Total (estimate)                      1.615       9.028       32.172
 ====================================  ==========  ==========  ==========
 
 The grid was checked for static drop with the supplies ideal at the M9 pins
 and each SRAM counted at the power that the specification states for it
 (1.5 mW for a lane SRAM, 2.5 mW for a staging SRAM). The block's share of the
-drop is 3% on each rail, of which run 8 uses 1.56% (10.9 mV) at the
-workload's power of 41.3 mW, an estimate. The top's grid must hold the drop at
+drop is 3% on each rail, of which run 9 uses 1.56% (10.9 mV) at the
+workload's power of 41.5 mW, an estimate. The 35,714 decap cells of the fill
+(7,902 um2) hold charge on the rails; they are not in the drop or power
+figures, since the kit has no model of them. The top's grid must hold the drop at
 the M9 pins within the chip's budget less that 3%, since the two add.
 
 6 Test
@@ -144,12 +148,15 @@ be taken again from any new layout.
 =======  =======  =========  =================================
 Chain    Flops    Inverters  ``scan_out`` after N shifts
 =======  =======  =========  =================================
-0        1,812    4          ``scan_in`` unchanged
-1, 3     1,812    2          ``scan_in`` unchanged
-2        1,812    8          ``scan_in`` unchanged
-4, 5, 7  1,811    0          ``scan_in`` inverted
-6        1,811    8          ``scan_in`` inverted
+0        1,812    12         ``scan_in`` unchanged
+1        1,812    2          ``scan_in`` unchanged
+2, 3     1,812    4          ``scan_in`` unchanged
+4, 6     1,811    2          ``scan_in`` inverted
+5, 7     1,811    0          ``scan_in`` inverted
 =======  =======  =========  =================================
+
+The 42 spare flops are on no chain; their scan and data inputs are tied low
+and their outputs open.
 
 The clock gates' test enables are ``scan_en``, so every gated flop shifts.
 In functional mode ``scan_en`` must be held low.
@@ -159,9 +166,10 @@ In functional mode ``scan_en`` must be held low.
 
 ``make views`` builds the hand-off set below into ``build/flow/views/`` from
 the final database. Each timing model and each corner's constraints are
-written in a session with that corner alone. The layout of run 8 made the
-committed abstract and models in ``views/``, and sign-off compares them with
-the ones that ``make views`` builds.
+written in a session with that corner alone. The layout of run 9 made the
+committed abstract, models and spare map in ``views/``, and sign-off compares
+them with the ones that ``make views`` builds. The abstract is that of
+release 1.2.
 
 ==============================================  ===============================================
 File                                            Contents
@@ -173,6 +181,8 @@ File                                            Contents
 ``griselinia_cs_shift_{SS,FF}.lib``             Timing models, shift mode
 ``griselinia_cs_{SS,TT,FF}.spef``               Parasitics, one RC set for every corner
 ``griselinia_cs_{func,shift}_{SS,FF}.sdc``      Constraints of each mode at each corner
+``griselinia_cs_spares.csv``                    Spare map: each spare cell's group, master,
+                                                lower-left corner, orientation, flop clock net
 ==============================================  ===============================================
 
 The functional models are written with ``scan_en`` held at 0 and have no arc
@@ -194,13 +204,31 @@ power. These figures are estimates.
 9 Sign-off
 ==========
 
-Release 1.2 is commit f22e3ea, with the layout of flow run 8. It keeps the
-RTL, the constraints, the outline and the pins of release 1.1.1, and changes
-the clock tree, hold repair and the hand-off views. The mean clock arrival at
-SS is the interface change of section 2, and the views gain the shift-mode
-models of section 7. The repository's run records give the whole sign-off of
-run 8 and of the clean checkout of release 1.2. The mutant check's
-20-CPU-second proof limit stays listed as pending against the sign-off
-command, as in release 1.1.1, so a machine that cannot prove mutant 23 in time
-ends ``SIGNOFF OPEN``. The sign-off figures that the top needs (port budgets,
-clock arrival, static drop) are those of flow run 8.
+Release 1.3 is commit 7bab1da, with the layout of flow run 9. It keeps the
+RTL, the constraints, the outline, the pins and the abstract of release 1.2,
+adds the spare groups and the decap fill to the base layers, and adds the
+spare map to the views. The mean clock arrival stays within 2 ps of release
+1.2's. The repository's run records give the whole sign-off of run 9 and of
+the clean checkout of release 1.3. The mutant check's 20-CPU-second proof
+limit stays listed as pending against the sign-off command, as in releases
+1.1.1 and 1.2, so a machine that cannot prove mutant 23 in time ends
+``SIGNOFF OPEN``. The sign-off figures that the top needs (port budgets,
+clock arrival, static drop) are those of flow run 9.
+
+10 Spare cells
+==============
+
+Each of the eight instances carries 42 spare groups for fixes made in metal
+alone. A group holds an ``SDFHx1`` scan flop, two ``INVx1``, two
+``NAND2x1``, two ``NOR2x1``, an ``AND2x2``, an ``AOI21x1``, an ``OAI22x1``,
+an ``XOR2x2``, a ``BUFx4`` and its ``TIEHIx1`` and ``TIELOx1``, named
+``spare_NN_KINDi``. Every logic cell of the lanes, the ingest, the packer and
+the register file lies within 25 um of a spare of each kind (23.1 um at
+most). The inputs of the NAND and AND gates are tied to the group's TIEHI
+and all others to its TIELO; a fix cuts the inputs it uses from the tie net
+and leaves the rest tied. Every output is open. Each spare flop is clocked
+from a gated branch that is closed while the block is idle: a lane's
+configuration gate, the slice header gate or the configuration register
+gate, by column. A fix that needs a flop on another clock must rewire its
+clock pin in metal too. The spare map in the hand-off set gives each cell's
+place, which is the same in every instance before mirroring.

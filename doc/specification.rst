@@ -291,6 +291,38 @@ a dispatch bus with one pipeline register at each lane pair, and lane results
 return the same way. Configuration leaves the west edge through two pipeline
 registers, loaded only when a register is written.
 
+8.1 Spare cells
+---------------
+
+The eight copies of the block share one mask set, so a logic fix after the
+base layers must be made in metal from cells already placed. The floorplan
+therefore holds 42 spare groups. Each holds a scan flop of the design's own
+kind (``SDFHx1``), two inverters, two NAND2, two NOR2, an AND2, an AOI21, an
+OAI22, an XOR2, a BUFx4 and its TIEHI and TIELO cells, 14 cells in two rows,
+2.9 by 0.54 um. The inputs of the NAND and AND gates are tied high and all
+others low through the group's own tie cells, and every output is open.
+
+The groups are placed and fixed before global placement, after the taps and
+the pins, on a staggered grid of three lines that the floorplan script finds
+from the rows, the macro keep-outs and the unit columns, with a group added
+wherever the grid leaves a spot out of reach. Every logic cell of the lanes,
+the ingest, the packer and the register file lies within 25 um (Manhattan,
+centre to centre) of a spare of each kind. Each spare flop is clocked from a
+gated branch of the unit whose column holds its group, one that is closed in
+the idle window: a lane's configuration gate, the slice header gate in the
+centre column, the configuration register gate in the register file's column.
+The spares are on no scan chain, repair neither uses nor resizes them, and
+they take 0.5% to 2% of the standard-cell area, counted in it. The spare map
+of the hand-off set gives each group's place and cells.
+
+8.2 Fill
+--------
+
+Every gap in the rows is filled, decap cells of the kit first, largest first,
+wherever they fit, then fillers, in both flavours. Decaps are counted apart
+from the standard-cell area and power; the kit's Liberty has no decap model,
+so their leakage is not in any power figure.
+
 9 Clock tree, power grid and power
 ==================================
 
@@ -307,7 +339,10 @@ and meets its 50 ps hold time without buffers. Registers on port paths must
 arrive within 30 ps of the mean clock arrival at every corner, although most
 flops sit two gates deep, so the tree balances gated and ungated branches and
 the flow reports port-register skew after the tree. Hold repair may use the
-kit's delay cells (HB1 to HB4).
+kit's delay cells (HB1 to HB4). After the tree is built, a BUFx4 of the
+free-running tree whose one load is another tree buffer within 5 um is a
+delay pad and is made a BUFx2, save where a register on a port path lies
+behind it, directly or behind clock gates.
 
 9.2 Power grid
 --------------
@@ -358,7 +393,9 @@ joins flops of two gates only where one gate's run ends. A link across two
 gates has an uncommon clock path that hold repair must pad. The ASAP7 scan flop has
 only an inverted output, so the chains invert. Every clock gate's test enable
 is ``scan_en``, which gets its own buffer tree. Chains differ in length by at
-most one flop.
+most one flop. The spare flops (``spare_*``) are left out of the stitch: every
+other scan flop is on a chain and every spare flop on none, which the
+floorplan check and the own scan check both show.
 
 11 Constraints
 ==============
@@ -427,9 +464,9 @@ case on a bit that does change the compare, runs in ``make test`` in its place.
 =======
 
 The flow is the project's own Tcl, one script for each stage, each saving a
-checkpoint: synthesis, floorplan (outline, macros, pins, taps, grid), scan
-swap, placement with scan stitching, clock tree, routing, ECO, and finishing
-(fill, GDS, views). Make drives it and Python does the analysis. The tools that
+checkpoint: synthesis, floorplan (outline, macros, pins, taps, spare cells),
+grid, scan swap, placement with scan stitching, clock tree, routing, ECO, and
+finishing (decap and filler fill, GDS, views, spare map). Make drives it and Python does the analysis. The tools that
 run each step, with their versions, are listed in the tool notes of the
 repository.
 
@@ -458,22 +495,25 @@ failing test, and that reason is recorded in the flow records.
 15 Closing layout
 =================
 
-The closing layout is that of flow run 8, from the sources of commit 6eb8b4c.
-It keeps the RTL, the constraints and the outline of run 7, and changes the
-clock tree and hold repair for power and area: the SRAMs are clocked ahead of
-their input flops, the tree uses smaller buffers, and hold repair uses delay
-cells. Release 1.2 is commit f22e3ea. The mutant check's proof limit stays
-pending against the sign-off command, as in release 1.1.1 (section 12), and a
-machine that cannot prove mutant 23 within it ends ``SIGNOFF OPEN``. The
-whole sign-off takes about an hour, most of it the gate-level simulation of
-the ``accepted`` run. The size of the closing layout is given below.
+The closing layout is that of flow run 9, from the sources of commit 6dcacec.
+It keeps the RTL, the constraints, the outline and the pins of run 8, whose
+clock tree and hold repair it also keeps, and adds the spare groups of
+section 8.1 and the decap fill of section 8.2; the root tree's delay pads
+are BUFx2 (section 9.1). Release 1.3 is commit 7bab1da. The mutant check's
+proof limit stays pending against the sign-off command, as in release 1.1.1
+(section 12), and a machine that cannot prove mutant 23 within it ends
+``SIGNOFF OPEN``. The whole sign-off takes about 40 to 60 minutes, most of it
+the gate-level simulation of the ``accepted`` run. The size of the closing
+layout is given below.
 
 ==========================================  =================================
 Item                                        Value
 ==========================================  =================================
 Cells at synthesis                          35,803
-Placed cells, fill and taps excluded        40,867
-Hold cells among them                       916 (45 on SRAM inputs)
-Cell area and macro area                    8,174.8 um2 and 2,528.1 um2
-Final utilization                           54.7%
+Placed cells, fill and taps excluded        41,544, of them 588 spare cells
+Hold cells among them                       906 (none on SRAM inputs)
+Cell area and macro area                    8,243.7 um2 (63.1 um2 of spares)
+                                            and 2,528.1 um2
+Decap cells                                 35,714 (7,902.1 um2)
+Final utilization                           55.0%
 ==========================================  =================================

@@ -43,6 +43,9 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 8    GDS, own power, 25 trials   --        --        --         0         --     --          ``10_power_and_hold.rst``
 8    GDS, whole sign-off         +39.3     0         +11.1      0         0      10,703      ``10_power_and_hold.rst``
 8    GDS, whole sign-off         +39.3     0         +11.1      0         0      10,703      ``11_release_1_2.rst``
+9    GDS, own power, 10 trials   --        --        --         0         --     --          ``12_spares_and_decaps.rst``
+9    GDS, whole sign-off         +48.4     0         +11.8      0         0      10,772      ``12_spares_and_decaps.rst``,
+                                                                                             ``06_power.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
@@ -56,5 +59,11 @@ passed. Run 8 clocks the SRAMs ahead of their input flops, builds the tree of
 smaller buffers and gives hold repair the kit's delay cells. Its 25 trials
 were each taken to the final netlist and judged by the own power check and
 the flow's timing, and their figures are in the run's record. Run 8 is the
-closing layout of release 1.2, whose ``signoff.csv`` it wrote. The last row is
-the whole sign-off of release 1.2's clean checkout.
+closing layout of release 1.2, whose ``signoff.csv`` it wrote. The next row is
+the whole sign-off of release 1.2's clean checkout. Run 9 adds 42 spare
+groups, fixed before global placement, and the kit's decap cells to the fill,
+and makes the root tree's delay pads BUFx2 save in front of port registers.
+Its ten trials were each taken to the final netlist and judged by the own
+power check, ``make cell-kinds`` and the flow's timing. Run 9 is the closing
+layout of release 1.3, whose ``signoff.csv`` it wrote; its area of 10,772
+um2 counts the spares among the cells and leaves the decaps out.
