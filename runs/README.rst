@@ -46,6 +46,7 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 9    GDS, own power, 10 trials   --        --        --         0         --     --          ``12_spares_and_decaps.rst``
 9    GDS, whole sign-off         +48.4     0         +11.8      0         0      10,772      ``12_spares_and_decaps.rst``,
                                                                                              ``06_power.rst``
+9    GDS, whole sign-off         +48.4     0         +11.8      0         0      10,772      ``13_release_1_3.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
@@ -66,4 +67,5 @@ and makes the root tree's delay pads BUFx2 save in front of port registers.
 Its ten trials were each taken to the final netlist and judged by the own
 power check, ``make cell-kinds`` and the flow's timing. Run 9 is the closing
 layout of release 1.3, whose ``signoff.csv`` it wrote; its area of 10,772
-um2 counts the spares among the cells and leaves the decaps out.
+um2 counts the spares among the cells and leaves the decaps out. The last
+row is the whole sign-off of release 1.3's clean checkout.

@@ -13,24 +13,27 @@ macros, and the ASIC carries eight copies.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture shows the routed block of flow run 8 (314.9 x 62.6 um): lane SRAMs
+The picture shows the routed block of flow run 9 (314.9 x 62.6 um): lane SRAMs
 along the north edge, the two staging SRAMs on the south edge either side of
 the slice input pins, and the four lanes, two on each side of the ingest and
-packer.
+packer. The 42 spare groups and the decap fill are too small to see at this
+scale; the spare map gives their places.
 
-**Where the block stands.** Release 1.2 (commit f22e3ea) has the layout of
-flow run 8, which clocks the SRAMs ahead of their input flops, builds the
-clock tree of smaller buffers and gives hold repair the kit's delay cells, with
-the RTL, the constraints and the outline of release 1.1.1. The whole sign-off
-of its working build gave `SIGNOFF PASS` (29 passed, every own check passing),
-and a clean checkout of it gave `SIGNOFF PASS` (30 passed) in `make signoff`
-and in the `--release` run (`runs/11_release_1_2.rst`).
-One power target of this release is missed: full-load standard-cell power fell
-3.9%, against 5% asked. The mutant check stops each proof at 20 CPU seconds,
-and the proof that mutant 23 changes no output took 27 CPU seconds on a 2.00
-GHz Xeon. On the AMD EPYC machine of 15 cores used here it took 15.6 and 16.1
-CPU seconds in the clean-checkout runs of release 1.2 (10.5 to 11.9 at
-release 1.1.1), so the margin there is small. That limit
+**Where the block stands.** Release 1.3 (commit 7bab1da) has the layout of
+flow run 9: release 1.2 with 42 groups of spare cells in the base layers for
+metal-only fixes, the kit's decap cells in the fill, and the root clock
+tree's delay pads made smaller, with the RTL, the constraints, the outline,
+the pins and the testbench of release 1.2. The whole sign-off of its working
+build gave `SIGNOFF PASS` (29 passed, every own check passing), and a clean
+checkout of it gave `SIGNOFF PASS` (30 passed) in `make signoff`, with every
+own check passing, and in the `--release` run (`runs/13_release_1_3.rst`).
+Every target of release 1.3 is met. The full-load target of release 1.2 stays
+missed as it was: full-load standard-cell power fell 3.9% from release
+1.1.1's, against 5% asked. The mutant check stops each proof at 20 CPU
+seconds, and the proof that mutant 23 changes no output took 27 CPU seconds
+on a 2.00 GHz Xeon. On the AMD EPYC machine of 15 cores used here it took
+10.8 and 9.9 CPU seconds in the clean-checkout runs of release 1.3 (15.6
+and 16.1 at release 1.2), so the margin there is about 1.8 times. That limit
 is listed in `signoff/pending` as a fault of the sign-off command (`tool:`),
 and an own proof stands in for it (`make compare-proof`, in `make test`). A
 machine whose check decides mutant 23 in time gives `SIGNOFF PASS`, with a
@@ -41,59 +44,86 @@ ffa8644 (outline 314.928 x 62.640 um, 35,803 cells at synthesis).
 
 ## Targets and results
 
-The figures below come from the whole sign-off of flow run 8 with `--record`
+The figures below come from the whole sign-off of flow run 9 with `--record`
 and the project's own checks on the same layout, from the sources of commit
-bac65bd (`runs/10_power_and_hold.rst`); `runs/signoff.csv` holds them.
-Figures that rest on the SRAMs' typical-only views are estimates.
+6dcacec (`runs/12_spares_and_decaps.rst`); `runs/signoff.csv` (commit
+7bab1da) holds them. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Limit | Result |
 |---|---|---|
-| Setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, at least +20 ps kept | +39.3 ps worst slack |
-| Hold at SS and FF, both modes, 8 ps uncertainty | at least +5 ps kept | +11.1 ps worst slack (FF) |
-| Port budgets, skew at port registers | 30 ps of the mean arrival | 22.6 ps (clock skew 36.8 ps) |
+| Setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, at least +20 ps kept | +48.4 ps worst slack |
+| Hold at SS and FF, both modes, 8 ps uncertainty | at least +5 ps kept | +11.8 ps worst slack (FF) |
+| Port budgets, skew at port registers | 30 ps of the mean arrival | 22.5 ps (clock skew 34.7 ps) |
 | Full slice in one lane (`bench_slice_cycles`) | at most 4,100 cycles | 3,854 |
 | Slice interval times lanes | at most 4,100 cycles | 963 x 4 = 3,852 |
-| Outline | 5:1, 52% start utilization, at most 19,727.1 um2 | 314.928 x 62.640 um (5.03:1, 19,727.1 um2), 51.9% at start, 54.7% final |
+| Outline | 5:1, 52% start utilization, at most 19,727.1 um2 | 314.928 x 62.640 um (5.03:1, 19,727.1 um2), 51.9% at start, 55.0% final |
 | Signal routing | M1 to M7, M8 and M9 for power | M2 to M7 used, 0 router violations, 0 DRC markers |
 | Static IR drop (SRAMs at 1.5 and 2.5 mW added) | at most 3% per rail | 1.56% (10.9 mV) (estimate) |
 | SLVT share | at most 35% | 0% |
-| Idle power, typical corner | at most 15% of full load | 5.6% |
-| One lane of four busy | at most 40% of full load | 28.2% |
-| Flops behind clock gates | at least 90% | 99.5% |
-| Idle standard-cell power | at least 20% below 1.097 mW (release 1.1.1) | 0.828 mW, 24.5% below |
-| Full-load standard-cell power | at least 5% below 15.326 mW (release 1.1.1) | 14.726 mW, 3.9% below (missed) |
-| Cells added by hold repair | at most 1,000 | 916 (2,078 in release 1.1.1) |
-| Of those, on SRAM inputs | at most 100 | 45 (1,079) |
-| Cell area (`cell_area_um2`) | below 8,333.5 um2 (release 1.1.1) | 8,174.8 um2 |
-| Cells (planned estimate about 54,000) | no bar | 35,803 synthesized, 40,867 placed |
+| Idle power, typical corner | at most 15% of full load | 5.7% |
+| One lane of four busy | at most 40% of full load | 28.4% |
+| Flops behind clock gates | at least 90% | 99.5% (of 14,534, the 42 spare flops among them) |
+| Cells (planned estimate about 54,000) | no bar | 35,803 synthesized, 41,544 placed |
 | Coverage | 90% of lines and branches | 98.9% and 98.6% |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 where mutant 23's proof ends within the check's limit; 25 of 30 where it does not |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed with `--record`, run 8; 30 passed from the clean checkout of f22e3ea, AMD EPYC) |
-| Release | `--release` passes | passes (30 passed, clean checkout of f22e3ea, AMD EPYC) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed with `--record`, run 9; 30 passed from the clean checkout of 7bab1da, AMD EPYC) |
+| Release | `--release` passes | passes (30 passed, clean checkout of 7bab1da, AMD EPYC) |
 
 The idle and one-lane ratios count standard cells only, with the SRAMs apart,
 over the testbench's full-load window, in which all four lanes are busy. The
-power, hold-cell and area figures of the release 1.2 targets come from the
-own power check and `make cell-kinds` on the final netlist of run 8, against
-the same script on release 1.1.1's final netlist. The power record
-(`runs/06_power.rst`) breaks each workload of run 7 down by unit.
+power record (`runs/06_power.rst`) breaks each workload of run 9 down by
+unit.
+
+**Release 1.3 targets**, against release 1.2, each from its own run: sign-off
+for timing, area and clock arrival, the own power check at TT and `make
+cell-kinds` for power and kinds, `make own-spares` for the spares.
+
+| Figure | Release 1.2 | Release 1.3 (run 9) | Target | Met |
+|---|---|---|---|---|
+| Spare area | -- | 63.07 um2, 0.77% of 8,243.71 um2 | 0.5% to 2% of the standard-cell area | yes |
+| Reach | -- | farthest logic cell 23.14 um from a spare of its kind | every logic cell within 25 um of a spare of each kind | yes |
+| Setup at SS | +39.3 ps | +48.4 ps | at least +20 ps | yes |
+| Hold | +11.1 ps | +11.8 ps | at least +5 ps | yes |
+| Cells added by hold repair | 916 | 906 | at most 1,000 | yes |
+| Of those, on SRAM inputs | 45 | 0 | at most 100 | yes |
+| Standard-cell area less the spares | 8,174.8 um2 | 8,180.6 um2 (+0.07%) | at most 1% above | yes |
+| Idle, standard cells | 0.828 mW | 0.842 mW (+1.6%) | at most 2% above | yes |
+| Full load, standard cells | 14.726 mW | 14.896 mW (+1.2%) | at most 2% above | yes |
+| Mean clock arrival, SS (ideal edge; with BUFx4 driver) | 365.0 ps; 394.0 ps | 366.8 ps; 393.9 ps | within 10 ps | yes |
+| Mean clock arrival, FF (ideal edge; with BUFx4 driver) | 195.4 ps; 205.0 ps | 195.8 ps; 205.5 ps | within 10 ps | yes |
+| Decap cells | -- | 35,714 (7,902.1 um2), leakage not modelled | -- | |
+
+Sign-off's `cell_area_um2` (8,243.71 um2) counts the spares and leaves the
+decaps out, as `make cell-kinds` does. The idle figure meets its bar (0.845
+mW) by 2.6 uW; it rests on the root tree's delay pads, without which the
+spare groups' change to the placement cost 0.021 mW at idle (trials e and j
+of `runs/12_spares_and_decaps.rst`).
 
 ## Closed and open
 
 One item is pending: the mutant check's proof time limit, as a fault of the
-sign-off command. One target of release 1.2 is missed: full-load
-standard-cell power is 14.726 mW, 3.9% below release 1.1.1's, against 5%
-(14.560 mW). Flop internal power is 6.9 mW of it and follows the flops and
-clock gating of the frozen RTL; smaller tree buffers, slew aims, fewer repair
-buffers, threshold recovery, RVT-only flops and placement density gave no
-more, and the best trial reached 14.714 mW (`runs/10_power_and_hold.rst`).
+sign-off command. A second row of `signoff/pending` is the project's own
+(`limits:cells`): the locked limits plan 108,000 cells, where the
+specification gives about 54,000 placed cells. The size check passes on
+either figure, and that row was added after the release runs; the sign-off
+command takes rows under other keys as the project's own, and no `--release`
+run has been made with it. Every target of release 1.3 is met. One target of release
+1.2 stays missed, as listed there: full-load standard-cell power was to fall
+5% below release 1.1.1's (15.326 mW), to 14.560 mW; release 1.2 reached
+14.726 mW (3.9%) and release 1.3, with the spares, 14.896 mW (2.8%). Flop
+internal power is 6.9 mW of it and follows the flops and clock gating of the
+frozen RTL; smaller tree buffers, slew aims, fewer repair buffers, threshold
+recovery, RVT-only flops and placement density gave no more, and the best
+trial reached 14.714 mW (`runs/10_power_and_hold.rst`).
 Closed: timing in both modes at every corner, the clock and port-register
-skew, the outline goal, routing, DRC, LVS, static drop, the power ratios, the
-idle, hold-cell and area targets of release 1.2, the cell-count bar, coverage,
-gate-level simulation, equivalence, the hand-off views with the new
-shift-mode models, and the own checks (power ratios, gated share, SLVT share,
-utilization, four-state, scan shift, hand-off read-back, and the stand-in
-proof of mutant 23).
+skew, the outline goal, routing, DRC and LVS with the decaps, static drop, the
+power ratios, the release 1.3 targets (spare area and reach, hold cells,
+area, idle and full-load power, clock arrival), the cell-count bar, coverage,
+gate-level simulation, equivalence and the RTL match with the spares, the
+hand-off views with the spare map, and the own checks (power ratios, gated
+share, SLVT share, utilization, four-state, scan shift, spares, hand-off
+read-back, and the stand-in proof of mutant 23).
 
 The mutant check was open at release 1.0 (25 of 30). The `accepted` run
 catches mutant 17, the carry compare of `ACCEPTED` off by one, on the read
@@ -121,14 +151,21 @@ SRAMs' typical-only views, so they are estimates.
 A release is named by its commit. Tags made on a work machine are not
 carried with main.
 
+Release 1.3 is commit 7bab1da. It adds 42 spare groups (a scan flop,
+inverters, NAND, NOR, AND, AOI21, OAI22, XOR2, BUFx4 and tie cells in each)
+and the kit's decap cells to the base layers of release 1.2, makes the root
+tree's delay pads BUFx2 save in front of port registers, and adds the spare
+map to the hand-off set. The RTL, the constraints, the testbench, the outline
+and the pins are those of release 1.2, and the mean clock arrival stays within
+2 ps of it. Its clean checkout gave `SIGNOFF PASS` in `make signoff THREADS=8` (41 minutes) and in the `--release` run (32 minutes), recorded in `runs/13_release_1_3.rst`. A worktree of f22e3ea rebuilt release 1.2's final netlist with the same checksum, so release 1.2 stays buildable from its commit.
+
 Release 1.2 is commit f22e3ea. It recovers power and area in the clock tree
 and hold repair, adds shift-mode timing models to the hand-off set and moves
 the mean clock arrival at SS from 354.0 to 365.0 ps, an interface change that
 the integration notes and `RELEASE.md` give. The RTL, the constraints, the
 testbench and the outline are those of release 1.1.1. Its clean checkout gave
 `SIGNOFF PASS` in `make signoff THREADS=8` (66 minutes) and in the
-`--release` run (51 minutes), recorded in `runs/11_release_1_2.rst`. Release 1.1.1 stays
-buildable from its commit.
+`--release` run (51 minutes), recorded in `runs/11_release_1_2.rst`.
 
 Release 1.1.1 is commit 8d80800. It adds to release 1.1 the pending row of
 the mutant check's proof limit, the stand-in proof of mutant 23 in `make
@@ -171,7 +208,7 @@ alone (`runs/07_closing_run.rst`).
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface datasheet, integration notes, review findings |
 | `runs/` | Table of flow runs and a record of each run that decided something |
-| `views/` | Hand-off LEF abstract and Liberty models, generated by `make committed-views` from the final layout |
+| `views/` | Hand-off LEF abstract, Liberty models and spare map, generated by `make committed-views` from the final layout |
 
 ## Building and testing
 
@@ -181,17 +218,17 @@ The test command is
 
 It runs the model tests, the testbench, coverage and mutants under the sign-off
 command, the stand-in proof of mutant 23 and its failing case (a few seconds),
-and the flow through placement with its checks, in 8 minutes (478 s
-from a clean checkout of commit 111d736 on 15 cores, 252 s before the
-`accepted` run): constraints that
+and the flow through placement with its checks, in about 7 minutes (395 s
+from a clean checkout of commit d031d42 on 15 cores): constraints that
 match nothing, unconstrained endpoints, illegal macros and unconnected supplies,
 equivalence of the stitched netlist to the RTL, the floorplan and scan targets,
 and the sign-off command's early run. `make place` builds the placed design,
 `make final` the routed GDS, and `make signoff` rebuilds everything from a clean
 checkout and runs the whole sign-off and the project's own checks. `make views`
 writes the hand-off set (GDS, netlist, LEF abstract, Liberty models of both
-modes at SS and FF, SPEF at each corner, constraints of both modes at SS and FF) into
-`build/flow/views/`, and `make views-check` reads it back. `make hold-causes`
+modes at SS and FF, SPEF at each corner, constraints of both modes at SS and FF,
+spare map) into `build/flow/views/`, and `make views-check` reads it back.
+`make own-spares` checks the spare groups on the final DEF. `make hold-causes`
 sorts the hold misses and buffers by kind, `make power-record` breaks power
 down by unit, and `make cell-kinds` sorts the final netlist's cells into
 kinds with their area and power.

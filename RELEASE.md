@@ -1,23 +1,78 @@
-# Griselinia-CS release 1.2
+# Griselinia-CS release 1.3
 
-Release 1.2 is the flat ASAP7 hard macro of the three-plane charge solver at
+Release 1.3 is the flat ASAP7 hard macro of the three-plane charge solver at
 941 ps, with four region lanes and six SRAM macros, from the RTL frozen at
-commit ffa8644 and the layout of flow run 8. A release is named by its
-commit: release 1.2 is commit f22e3ea.
+commit ffa8644 and the layout of flow run 9. A release is named by its
+commit: release 1.3 is commit 7bab1da.
 
-**Where it stands.** The whole sign-off of the working build of run 8 gave
+**Where it stands.** The whole sign-off of the working build of run 9 gave
 `SIGNOFF PASS` (29 passed) with every own check passing, and wrote
-`runs/signoff.csv`. A clean checkout of f22e3ea beside the locked limits, on
-the AMD EPYC machine of 15 cores, gave `SIGNOFF PASS` in `make signoff
-THREADS=8` (30 passed, every own check passing, 66 minutes) and in the
-`--release` run (30 passed, 51 minutes), each with a note on the pending row
-(`runs/11_release_1_2.rst`). The check proved mutant 23 in 15.6 and 16.1 CPU
-seconds there. As in release 1.1.1, the mutant check stops each
-proof at 20 CPU seconds, which `signoff/pending` lists as a fault of the
-sign-off command with an own proof in its place, so a machine that cannot
-prove mutant 23 within the limit ends `SIGNOFF OPEN`.
+`runs/signoff.csv`. A clean checkout of 7bab1da beside the locked limits, on the AMD EPYC machine of 15 cores, gave `SIGNOFF PASS` in `make signoff THREADS=8` (30 passed, every own check passing, 41 minutes) and in the `--release` run (30 passed, 32 minutes), each with a note on the pending row (`runs/13_release_1_3.rst`). The check proved mutant 23 in 10.8 and 9.9 CPU seconds there. As in releases 1.1.1 and 1.2, the
+mutant check stops each proof at 20 CPU seconds, which `signoff/pending`
+lists as a fault of the sign-off command with an own proof in its place, so
+a machine that cannot prove mutant 23 within the limit ends `SIGNOFF OPEN`.
 
-## Changes since release 1.1.1
+## Changes of release 1.3 since release 1.2
+
+Release 1.3 puts spare cells for metal-only fixes and decap cells into the
+base layers, with the RTL, the constraints, the testbench, the outline and
+the pins of release 1.2 (`runs/12_spares_and_decaps.rst`). The figures below
+are from the whole sign-off, from the own power check at TT and `make
+cell-kinds` on the final netlist, and from `make own-spares`.
+
+| Figure | Release 1.2 | Release 1.3 | Target | Met |
+|---|---|---|---|---|
+| Spare area | -- | 63.07 um2, 0.77% | 0.5% to 2% of the standard-cell area | yes |
+| Farthest logic cell from a spare of its kind | -- | 23.14 um | at most 25 um | yes |
+| Worst setup slack, SS | +39.3 ps | +48.4 ps | at least +20 ps | yes |
+| Worst hold slack | +11.1 ps | +11.8 ps | at least +5 ps | yes |
+| Cells added by hold repair | 916 | 906 | at most 1,000 | yes |
+| Of those, on SRAM inputs | 45 | 0 | at most 100 | yes |
+| Standard-cell area less the spares | 8,174.8 um2 | 8,180.6 um2 (+0.07%) | at most 1% above | yes |
+| Idle, standard cells | 0.828 mW | 0.842 mW (+1.6%) | at most 2% above | yes |
+| Full load, standard cells | 14.726 mW | 14.896 mW (+1.2%) | at most 2% above | yes |
+| Mean clock arrival, SS, ideal edge (BUFx4 driver) | 365.0 ps (394.0) | 366.8 ps (393.9) | within 10 ps | yes |
+| Mean clock arrival, FF, ideal edge (BUFx4 driver) | 195.4 ps (205.0) | 195.8 ps (205.5) | within 10 ps | yes |
+| Registers on port paths from the mean | 22.6 ps | 22.5 ps | at most 30 ps | yes |
+| Idle over full load | 5.6% | 5.7% | at most 15% | yes |
+| One lane over full load | 28.2% | 28.4% | at most 40% | yes |
+| `cell_area_um2` (spares included) | 8,174.8 | 8,243.7 | -- | |
+| Clock skew, core_clk | 36.8 ps | 34.7 ps | no bar | |
+| Placed cells | 40,867 | 41,544 | no bar | |
+
+- **Spare cells.** 42 groups of 14 cells: an `SDFHx1` scan flop, two
+  `INVx1`, two `NAND2x1`, two `NOR2x1`, an `AND2x2`, an `AOI21x1`, an
+  `OAI22x1`, an `XOR2x2`, a `BUFx4` and a `TIEHIx1` and `TIELOx1`, in two
+  rows of 2.9 um. They are placed and fixed in the floorplan, after the pins,
+  on a staggered grid found from the rows, the macro keep-outs and the unit
+  columns, with seven groups added where the grid left a spot out of reach:
+  3 in the register file's column, 8, 8, 6 and 7 in the lanes' and 10 in the
+  centre. NAND and AND inputs are tied high, all other inputs low, through the
+  group's own tie cells, and every output is open. Each spare flop is clocked
+  from a gated branch of its column's unit that is closed at idle (the lane
+  configuration gates, the slice header gate, the configuration register
+  gate), and is on no scan chain. Repair neither uses nor resizes them.
+- **Spare map.** `views/griselinia_cs_spares.csv`, built from the final DEF by
+  the spare check and compared by sign-off, gives each spare cell's group,
+  master, place, orientation and, for a flop, its clock net.
+- **Decap fill.** The fill puts the kit's decap cells, largest first, into
+  every gap that takes one, then fillers, both in each flavour: 35,714 decaps
+  (7,902.1 um2) and 21,070 fillers. Sign-off's DRC and LVS pass with them.
+  Their leakage is not modelled, since the kit's Liberty has no decap cell.
+- **Clock tree.** A BUFx4 of the free-running tree that only drives another
+  tree buffer next to it is a delay pad at the full clock rate; 11 such pads
+  are BUFx2, with half the internal energy, and 6 in front of port registers
+  keep their cell, so the port budgets keep their reference.
+- **Checks.** `make own-spares` proves kinds, ties, open outputs, clock nets,
+  reach and area share on the final DEF, and is among the own checks; `make
+  cell-kinds` has a spare kind inside the standard-cell total and counts
+  decaps apart; the chain checks show every spare flop on no chain.
+
+The mean clock arrival moved by less than 10 ps at every corner, so release
+1.3 has no interface change: the pins, the abstract and the port budgets are
+those of release 1.2.
+
+## Changes of release 1.2 since release 1.1.1
 
 Release 1.2 recovers power and area in the clock tree and hold repair, with
 the RTL, the constraints, the testbench and the outline unchanged
@@ -104,7 +159,7 @@ final netlist.
 - RTL, testbench, reference model and generated vectors
 - Constraints of the functional and shift modes
 - Layout scripts from synthesis to GDS, and the sign-off configuration
-- The committed LEF abstract and Liberty models of both modes at SS and FF in `views/`
+- The committed LEF abstract, Liberty models of both modes at SS and FF and the spare map in `views/`
 - Datasheet, specification, integration notes and flow run records in `doc/`
   and `runs/`
 
@@ -122,6 +177,7 @@ final netlist.
 | `griselinia_cs_shift_SS.lib`, `griselinia_cs_shift_FF.lib` | Timing models, shift mode, with the arcs of `scan_en` and the scan ports |
 | `griselinia_cs_{SS,TT,FF}.spef` | Parasitics, one RC set for every corner |
 | `griselinia_cs_{func,shift}_{SS,FF}.sdc` | Constraints of each mode at each corner, without the sign-off script |
+| `griselinia_cs_spares.csv` | Spare map: every spare cell's group, master, lower-left corner, orientation and the flops' clock nets |
 
 ## Known limits
 
@@ -134,10 +190,23 @@ final netlist.
   it ends at 25 of 30, and the pending row and the stand-in proof cover it.
 - The SRAM views are typical only, so SRAM timing carries a 10% derate and
   the SRAM power, the full-load power and the static drop are estimates.
-- Full-load standard-cell power is 3.9% below release 1.1.1's, against a
-  target of 5%.
-- The SRAM inputs are no longer padded, but 916 hold cells remain, 413 of
-  them on scan links and 301 on paths from the ports, whose minimum input
-  delay of 0 counts from the mean clock arrival.
+- Full-load standard-cell power, a target of release 1.2, was to fall 5%
+  below release 1.1.1's; it is 2.8% below in release 1.3 (14.896 mW, 1.2%
+  above release 1.2's 14.726 mW).
+- 906 hold cells remain, none on SRAM inputs, 414 on scan links and 336 on
+  paths from the ports, whose minimum input delay of 0 counts from the mean
+  clock arrival.
+- The idle figure of release 1.3 meets its bar by 2.6 uW. The clock tree
+  builder's root tree follows the placement, and the spare groups changed it:
+  without the smaller delay pads, idle power was 0.850 mW, and other trials
+  ran from 0.890 to 1.027 mW.
+- No fix has yet been made with the spares. The spare map and the kit's LEF
+  give what such a fix needs; sign-off's `frozen` check is for the fix
+  itself.
+- Decap leakage is in no power figure.
+- The locked limits plan 108,000 cells where the specification gives about
+  54,000 placed cells. The size check passes on either figure; the item is
+  a row of the project's own in `signoff/pending`, added after the release
+  runs.
 - The scan chains' inversion parity follows the layout and is given in the
   integration notes for this layout.
