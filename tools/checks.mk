@@ -6,6 +6,7 @@ NETLIST    ?= build/flow/final/griselinia_cs.v
 DEF        ?= build/flow/final/griselinia_cs.def
 SPEF       ?= $(wildcard build/flow/final/griselinia_cs.spef)
 STITCH_LOG ?= build/flow/logs/4_2_stitched.log
+BENCH_TB   ?= tb/griselinia_cs_tb.sv
 
 CHECKS     := build/checks
 CELL_LIST  := $(CHECKS)/models/cells.f
@@ -71,7 +72,7 @@ own-scan: $(CELL_LIST)
 
 own-power: $(CELL_LIST)
 	@mkdir -p $(CHECKS)/power
-	tools/power_activity.sh $(NETLIST) $(DEF) $(CELL_LIST) $(CHECKS)/power $(SPEF)
+	BENCH_TB=$(BENCH_TB) tools/power_activity.sh $(NETLIST) $(DEF) $(CELL_LIST) $(CHECKS)/power $(SPEF)
 	python3 scripts/power_ratios.py $(CHECKS)/power --report $(CHECKS)/power/power.json
 
 # ============================================================================

@@ -7,6 +7,7 @@ set -euo pipefail
 netlist=$1
 stages=$2
 folder=$3
+rtl=${4:-rtl}
 top=griselinia_cs
 
 # eqcheck refuses paths through links and inputs beside its job file, so it
@@ -27,7 +28,7 @@ done
 
 # Scan outputs exist in the RTL only as tied ports, so they leave both sides.
 gatesyn ref --top "$top" "${library_words[@]}" --remove-port scan_out \
-    --findings "$folder/in/findings.txt" -o "$folder/in/reference.v" rtl/*.sv
+    --findings "$folder/in/findings.txt" -o "$folder/in/reference.v" "$rtl"/*.sv
 
 # ============================================================================
 # Candidate

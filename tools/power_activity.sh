@@ -3,16 +3,17 @@
 # power_activity.sh : testbench activity and typical power per run
 # ============================================================================
 
-# Usage: tools/power_activity.sh NETLIST DEF CELL_LIST FOLDER [SPEF]
+# Usage: [BENCH_TB=TESTBENCH] tools/power_activity.sh NETLIST DEF CELL_LIST FOLDER [SPEF]
 set -u
 netlist=$1
 def=$2
 cells=$3
 folder=$4
 spef=${5:-}
+bench=${BENCH_TB:-tb/griselinia_cs_tb.sv}
 scope=power_activity_tb/bench/dut
 
-for file in "$netlist" "$def" "$cells" constraints/func.sdc; do
+for file in "$netlist" "$def" "$cells" "$bench" constraints/func.sdc; do
     if [ ! -f "$file" ]; then
         echo "POWER FAIL missing $file"
         exit 1
@@ -22,7 +23,7 @@ mkdir -p "$folder"
 rm -f "$folder"/*.power.log "$folder"/*.instances.txt
 
 simulate() {
-    timeout 600 poppy sim --threads 2 -f "$cells" rtl/macros/*.sv "$netlist" tb/griselinia_cs_tb.sv \
+    timeout 600 poppy sim --threads 2 -f "$cells" rtl/macros/*.sv "$netlist" "$bench" \
         tests/own/power_activity_tb.sv --top power_activity_tb -nospecify "$@"
 }
 

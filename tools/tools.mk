@@ -32,8 +32,8 @@ layout = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 \
 # Equivalence
 # ============================================================================
 
-# $(call equivalence,netlist,stages,folder)
-equivalence = tools/equivalence.sh $(1) $(2) $(3)
+# $(call equivalence,netlist,stages,folder[,rtl folder])
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4)
 
 # $(call compare_proof,bit,folder): the update datapath with one bit of its
 # lower-limit compare held at 1, proved against the original both ways
