@@ -22,7 +22,7 @@ export FLOW_NETLIST := $(FLOW)/synth/$(DESIGN).v
 
 .DEFAULT_GOAL := place
 
-.PHONY: FORCE test model-test bench compare-proof compare-proof-fails synth floorplan pdn scan_swap global stitch place congestion picture \
+.PHONY: FORCE test model-test bench eco1-bench compare-proof compare-proof-fails synth floorplan pdn scan_swap global stitch place congestion picture \
 	cts grt route eco final hold-causes views routed-picture signoff signoff-timing \
 	check-place equivalence check-floorplan check-floorplan-placed check-floorplan-fails \
 	signoff-early ci-flow clean-flow
@@ -49,7 +49,7 @@ FORCE:
 # ============================================================================
 
 # The test command of the README, run by continuous integration
-test: model-test bench compare-proof compare-proof-fails ci-flow
+test: model-test bench eco1-model-test eco1-bench compare-proof compare-proof-fails ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -135,10 +135,17 @@ $(FLOW)/7_1_shift.odb: $(call stamp,flow/eco.tcl) $(call stamp,$(SETTINGS)) $(ca
 $(FLOW)/7_2_eco.odb: $(call stamp,flow/eco.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/7_1_shift.odb
 	$(call layout,flow/eco.tcl,$(LOGS)/7_2_eco.log)
 
-# The final database, DEF, netlist and SPEF
+# The final database, DEF, netlist and SPEF. A make of an ECO's layout
+# (LAYOUT=eco1) reaches only the views, GDS and checks of the ECO's final
+# DEF, which the ECO's own stages make.
+ifeq ($(LAYOUT),)
 $(FINAL)/$(DESIGN).def: $(call stamp,flow/finish.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/7_2_eco.odb
 	@mkdir -p $(FINAL)
 	$(call layout,flow/finish.tcl,$(LOGS)/8_1_final.log)
+else
+$(FINAL)/$(DESIGN).def:
+	@echo "$@ is missing: make eco1-final makes it"; exit 1
+endif
 
 # The GDS, merged by KLayout from the final DEF and the cells' layouts with the
 # flow scripts' own merge. The SRAM abstracts have no layout and stay empty
@@ -250,13 +257,15 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 $(VIEWS)/$(DESIGN)_spares.csv: $(FINAL)/$(DESIGN).def $(call stamp,scripts/check_spares.py) $(call stamp,flow/settings.tcl)
 	@mkdir -p $(@D)
 	python3 scripts/check_spares.py $(FINAL)/$(DESIGN).def --settings flow/settings.tcl \
-		--report $(VIEWS)/spares.json --map $@
+		--report $(VIEWS)/spares.json --map $@ $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # The abstract and the timing models are committed, and sign-off compares
 # them with the ones just built.
+COMMITTED_DIR ?= views
+
 committed-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED_DIR)
+	cp $^ $(COMMITTED_DIR)/
 
 # The hand-off files read back in the layout tool: the abstract with the
 # kit's technology LEF, each mode's constraints on each corner's functional
@@ -312,11 +321,18 @@ doc/img/routed.png: $(call stamp,flow/picture.tcl) $(call stamp,scripts/ppm_to_p
 
 -include tools/checks.mk
 
-# The whole sign-off of the final layout, then the project's own checks,
-# which run even when sign-off fails; either failure fails the target.
+# The whole sign-off of release 1.3's final layout and then of ECO 1's, each
+# followed by the project's own checks on that layout. Every step runs even
+# when an earlier one fails, and any failure fails the target.
 signoff: $(FINAL)/$(DESIGN).gds views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS); \
-		status=$$?; $(MAKE) own-checks && exit $$status
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) || failed="$$failed release"; \
+	$(MAKE) own-checks || failed="$$failed release-own-checks"; \
+	$(MAKE) eco1-views || failed="$$failed eco1-layout"; \
+	signoff run signoff/$(DESIGN)_eco1.toml --out build/signoff/$(DESIGN)_eco1 -j $(THREADS) || failed="$$failed eco1"; \
+	$(MAKE) eco1-own-checks || failed="$$failed eco1-own-checks"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET PASS: release 1.3 and ECO 1"
 
 # Slack, limits and clocks alone, between layouts
 signoff-timing: $(FINAL)/$(DESIGN).def
@@ -327,14 +343,15 @@ signoff-timing: $(FINAL)/$(DESIGN).def
 # ============================================================================
 
 # Kinds, ties, reach and area share of the spare groups in the final DEF
-SPARES_CHECK := build/checks/spares
+SPARES_CHECK = $(CHECKS)/spares
+SPARES_USED  ?=
 
 .PHONY: own-spares own-spares-fails
 
 own-spares:
 	@mkdir -p $(SPARES_CHECK)
 	python3 scripts/check_spares.py $(FINAL)/$(DESIGN).def --settings flow/settings.tcl \
-		--report $(SPARES_CHECK)/spares.json
+		--report $(SPARES_CHECK)/spares.json $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # The same check on a DEF without one group's exclusive-OR and with one NAND
 # input cut from its tie cell, and on settings whose reach is 5 um, which
@@ -398,6 +415,128 @@ cell-kinds-fails:
 		> $(KINDS_WRONG)/missing.log
 	grep -qx "FAIL cell kinds: missing $(KINDS_WRONG)/7_1_shift.added" $(KINDS_WRONG)/missing.log
 	@echo "cell kinds failed with a hold cell left out of its list and with a stage's list missing, as it must"
+
+# ============================================================================
+# ECO 1: patched copy and its synthesis
+# ============================================================================
+
+# Release 1.3 stays as committed. The patches of eco/eco1 are applied in
+# name order to a copy of the RTL, testbench, model and cases, and the copy's
+# RTL is synthesized with the release's script and constraints. That netlist
+# is the reference of the metal-only change.
+ECO1         := build/eco1
+ECO1_SRC     := $(ECO1)/src
+ECO1_FLOW    := $(ECO1)/flow
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_BASE    := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/models/*.sv model/*.py \
+	tests/cases/* tests/model/*.py tests/own/*.sv)) design.json
+ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(RTL))
+ECO1_BENCH   := $(ECO1_SRC)/tb/griselinia_cs_tb.sv
+
+.PHONY: eco1-source eco1-synth eco1-model-test
+
+eco1-source: $(ECO1_SRC)/patched
+eco1-synth: $(ECO1)/synth/$(DESIGN).v
+
+$(ECO1_SRC)/patched: $(call stamp,$(ECO1_BASE)) $(call stamp,$(ECO1_PATCHES))
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_BASE) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO1)/synth/$(DESIGN).v: $(ECO1_SRC)/patched $(call stamp,constraints/func.sdc) $(call stamp,$(SYNTH_SCRIPT)) $(call stamp,flow/settings.tcl)
+	@mkdir -p $(ECO1)/synth
+	$(call synthesize,$(DESIGN),$(ECO1)/synth,constraints/func.sdc,$(ECO1_RTL)) > $(ECO1)/synth/synth.log 2>&1 \
+		|| { tail -n 40 $(ECO1)/synth/synth.log; exit 1; }
+	python3 scripts/cell_counts.py $@ > $(ECO1)/synth/units.txt
+	cat $(ECO1)/synth/units.txt
+
+eco1-model-test: $(ECO1_SRC)/patched
+	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/tests/model
+
+# The patched copy's bench, coverage and mutants, on the copy's RTL
+eco1-bench: $(ECO1_SRC)/patched
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-eco1
+
+# ============================================================================
+# ECO 1: metal-only change on the release's final database
+# ============================================================================
+
+# The logic goes onto spare cells of the release's final database, and the
+# patched netlist is proved against the resynthesized RTL before any wire is
+# drawn. The changed nets alone are then routed and copied into the patched
+# database, and the final netlist is proved again. The final DEF must equal
+# the patched DEF with the routed nets spliced in, so that no other wire has
+# moved. The ECO's views, GDS and own checks come from a make of its own
+# layout.
+ECO1_LOGS  := $(ECO1_FLOW)/logs
+ECO1_FINAL := $(ECO1_FLOW)/final
+ECO1_GATES := $(ECO1_FLOW)/reports/9_1_spares.gates
+ECO1_MAKE   = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) LAYOUT=eco1 SPARES_USED=$(ECO1_GATES) \
+	NETLIST=$(ECO1_FINAL)/$(DESIGN).v DEF=$(ECO1_FINAL)/$(DESIGN).def SPEF=$(ECO1_FINAL)/$(DESIGN).spef \
+	COMMITTED_DIR=views/eco1 CHECKS=build/eco1/checks BENCH_TB=$(ECO1_BENCH) \
+	STITCH_LOG=$(LOGS)/4_2_stitched.log SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
+
+# $(call eco1_layout,script,log)
+eco1_layout = FLOW_BUILD=$(ECO1_FLOW) ECO_RELEASE_BUILD=$(FLOW) $(call layout,$(1),$(2))
+
+.PHONY: eco1-spares eco1-route eco1-final eco1-views eco1-committed-views eco1-own-checks eco1-spares-fails
+
+# The ECO's own make, which reaches its views and checks, sees none of these
+# rules, in which its final DEF would depend on itself.
+ifeq ($(LAYOUT),)
+
+eco1-spares: $(ECO1_FLOW)/equivalence_spares.passed
+eco1-route:  $(ECO1_FLOW)/9_2_route.scratch.def
+eco1-final:  $(ECO1_FLOW)/equivalence_final.passed $(ECO1_FINAL)/$(DESIGN).gds
+
+$(ECO1_FLOW)/9_1_spares.odb: $(call stamp,eco/eco1/spares.tcl) $(call stamp,$(SETTINGS)) $(FINAL)/$(DESIGN).def
+	@mkdir -p $(ECO1_FLOW)/reports $(ECO1_LOGS)
+	$(call eco1_layout,eco/eco1/spares.tcl,$(ECO1_LOGS)/9_1_spares.log)
+	cat $(ECO1_GATES)
+
+$(ECO1_FLOW)/equivalence_spares.passed: $(ECO1_FLOW)/9_1_spares.odb $(ECO1)/synth/$(DESIGN).v $(call stamp,tools/equivalence.sh)
+	@rm -f $@
+	$(call equivalence,$(ECO1_FLOW)/9_1_spares.v,$(ECO1)/synth/stages,$(ECO1_FLOW)/equivalence_spares,$(ECO1_SRC)/rtl) \
+		> $(ECO1_LOGS)/equivalence_spares.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/equivalence_spares.log; exit 1; }
+	grep Verdict $(ECO1_LOGS)/equivalence_spares.log
+	touch $@
+
+$(ECO1_FLOW)/9_2_route.scratch.def: $(call stamp,eco/eco1/route.tcl) $(ECO1_FLOW)/equivalence_spares.passed
+	$(call eco1_layout,eco/eco1/route.tcl,$(ECO1_LOGS)/9_2_route.log)
+
+$(ECO1_FINAL)/$(DESIGN).def: $(call stamp,eco/eco1/finish.tcl) $(call stamp,scripts/splice_nets.py) $(ECO1_FLOW)/9_2_route.scratch.def
+	@mkdir -p $(ECO1_FINAL)
+	$(call eco1_layout,eco/eco1/finish.tcl,$(ECO1_LOGS)/8_1_final.log)
+	python3 scripts/splice_nets.py $(ECO1_FLOW)/9_1_spares.def $(ECO1_FLOW)/9_2_route.scratch.def \
+		--nets $(ECO1_FLOW)/reports/9_1_spares.nets --out $(ECO1_FLOW)/9_2_route.spliced.def
+	cmp $(ECO1_FLOW)/9_2_route.spliced.def $@ \
+		|| { echo "FAIL the final DEF differs from the patched DEF with the routed nets spliced in"; rm -f $@; exit 1; }
+
+$(ECO1_FLOW)/equivalence_final.passed: $(ECO1_FINAL)/$(DESIGN).def
+	@rm -f $@
+	$(call equivalence,$(ECO1_FINAL)/$(DESIGN).v,$(ECO1)/synth/stages,$(ECO1_FLOW)/equivalence_final,$(ECO1_SRC)/rtl) \
+		> $(ECO1_LOGS)/equivalence_final.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/equivalence_final.log; exit 1; }
+	grep Verdict $(ECO1_LOGS)/equivalence_final.log
+	touch $@
+
+$(ECO1_FINAL)/$(DESIGN).gds: $(ECO1_FINAL)/$(DESIGN).def
+	@mkdir -p $(ECO1_LOGS)
+	$(ECO1_MAKE) $@
+
+eco1-views: eco1-final
+	$(ECO1_MAKE) views
+
+eco1-committed-views: eco1-views
+	$(ECO1_MAKE) committed-views
+
+eco1-own-checks: eco1-views
+	$(ECO1_MAKE) own-checks
+
+endif
 
 # ============================================================================
 # Flow checks
