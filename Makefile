@@ -534,7 +534,23 @@ eco1-committed-views: eco1-views
 	$(ECO1_MAKE) committed-views
 
 eco1-own-checks: eco1-views
-	$(ECO1_MAKE) own-checks
+	@status=0; \
+	$(ECO1_MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-spares-fails || status=1; \
+	exit $$status
+
+# The spare check on the ECO layout without the used list, and with one used
+# spare left off it, which must both fail
+eco1-spares-fails: $(ECO1_FINAL)/$(DESIGN).def
+	@mkdir -p build/eco1/checks/wrong
+	! python3 scripts/check_spares.py $(ECO1_FINAL)/$(DESIGN).def --settings flow/settings.tcl \
+		--report build/eco1/checks/wrong/unlisted.json > build/eco1/checks/wrong/unlisted.log
+	grep -q "^FAIL spare_02_and0/Y is not open: it drives eco1_malformed_keep$$" build/eco1/checks/wrong/unlisted.log
+	grep -v "^spare_01_inv0 " $(ECO1_GATES) > build/eco1/checks/wrong/gates
+	! python3 scripts/check_spares.py $(ECO1_FINAL)/$(DESIGN).def --settings flow/settings.tcl \
+		--report build/eco1/checks/wrong/short.json --used build/eco1/checks/wrong/gates > build/eco1/checks/wrong/short.log
+	grep -q "^FAIL spare_01_inv0/Y is not open: it drives eco1_read_bit9$$" build/eco1/checks/wrong/short.log
+	@echo "spare check failed on the ECO layout without its used list and with one used spare unlisted, as it must"
 
 endif
 

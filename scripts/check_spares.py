@@ -11,6 +11,10 @@
 # file lies within the reach of a spare of each kind. The spare area must lie
 # within its share of the standard-cell area. With --map, it also writes the
 # spare map of the hand-off set.
+#
+# After a metal-only ECO, --used names the spares that carry its logic. Each
+# of them must have every input and output connected, and no other spare may.
+# The reach of the spares left is then reported and not held to the limit.
 
 import argparse
 import collections
@@ -149,7 +153,21 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     parser.add_argument("--report", required=True, help="JSON report")
     parser.add_argument("--map", help="spare map to write")
+    parser.add_argument("--used", help="gate list of a metal-only ECO, its first column the used spares")
     arguments = parser.parse_args()
+
+    used = set()
+    if arguments.used:
+        try:
+            with open(arguments.used) as handle:
+                lines = [line.split() for line in handle if line.strip()]
+        except OSError as error:
+            print(f"FAIL spares: {error}")
+            return 1
+        used = {words[0] for words in lines[1:]}
+        if not used:
+            print(f"FAIL spares: {arguments.used} names no spare")
+            return 1
 
     try:
         rows, reach = read_settings(arguments.settings)
@@ -190,6 +208,8 @@ def main():
             failures.append(f"{name}: a spare name of no group")
     if not groups:
         failures.append("no spare groups in the layout")
+    for name in sorted(used - set(cells)):
+        failures.append(f"{name} is listed as used and is no cell of the layout")
 
     for group, members in sorted(groups.items()):
         for slot, cell in expected.items():
@@ -221,6 +241,17 @@ def main():
                     tie_nets[net] = members[slot]
         for slot, name in sorted(members.items()):
             cell = cells[name]
+            if name in used:
+                logic_pins = 0
+                for pin, direction in sorted(masters[cell["cell"]]["pins"].items()):
+                    net = pins.get((name, pin))
+                    if net is None:
+                        failures.append(f"{name}/{pin} is open, though the spare is used")
+                    elif net not in tie_nets:
+                        logic_pins += 1
+                if logic_pins < 2:
+                    failures.append(f"{name} is listed as used but carries no logic")
+                continue
             for pin, direction in sorted(masters[cell["cell"]]["pins"].items()):
                 net = pins.get((name, pin))
                 if slot.startswith("tie"):
@@ -266,7 +297,7 @@ def main():
     all_logic = numpy.array([place for places in logic.values() for place in places] or [(0.0, 0.0)])
     for kind, pattern in REQUIRED.items():
         spots = [centre(cells[name], masters) for members in groups.values() for name in members.values()
-                 if pattern.match(cells[name]["cell"])]
+                 if pattern.match(cells[name]["cell"]) and name not in used]
         if not spots:
             failures.append(f"reach: no spare {kind} in the layout")
             continue
@@ -281,7 +312,7 @@ def main():
                 distance = numpy.minimum(distance, numpy.abs(places[:, 0] - x) + numpy.abs(places[:, 1] - y))
             far = int(numpy.argmax(distance))
             worst = max(worst, float(distance[far]))
-            if distance[far] > reach:
+            if distance[far] > reach and not used:
                 beyond = int(numpy.sum(distance > reach))
                 failures.append(f"reach: {beyond} logic cells of the {unit} lie beyond {reach:g} um of a spare "
                                 f"{kind}, the farthest {distance[far]:.2f} um at ({places[far][0]:.2f}, {places[far][1]:.2f})")
@@ -312,17 +343,25 @@ def main():
             handle.write("# Spare map of griselinia_cs, written by scripts/check_spares.py from the final DEF.\n")
             handle.write("# Places are the lower-left corners in um; every input is tied to the group's\n")
             handle.write("# tie cells and every output is open, but each flop's clock pin, on the net given.\n")
-            handle.write("group,instance,cell,x_um,y_um,orient,clock_net\n")
+            if used:
+                handle.write("# Spares marked used carry metal-only ECO logic, on the nets of the ECO record.\n")
+                handle.write("group,instance,cell,x_um,y_um,orient,clock_net,use\n")
+            else:
+                handle.write("group,instance,cell,x_um,y_um,orient,clock_net\n")
             for group, members in sorted(groups.items()):
                 for name in sorted(members.values(), key=lambda name: (cells[name]["y"], cells[name]["x"])):
                     cell = cells[name]
-                    handle.write(f"spare_{group},{name},{cell['cell']},{cell['x']:.3f},{cell['y']:.3f},"
-                                 f"{cell['orient']},{flop_clocks.get(name, '')}\n")
+                    line = (f"spare_{group},{name},{cell['cell']},{cell['x']:.3f},{cell['y']:.3f},"
+                            f"{cell['orient']},{flop_clocks.get(name, '')}")
+                    if used:
+                        line += ",used" if name in used else ",free"
+                    handle.write(line + "\n")
 
     report = {
         "def": arguments.def_file, "groups": len(groups), "spare_cells": sum(len(m) for m in groups.values()),
         "spare_area_um2": round(spare, 3), "standard_cell_area_um2": round(standard, 3),
-        "spare_share_pct": round(share, 3), "reach_um": reach, "farthest_um": reach_figures,
+        "spare_share_pct": round(share, 3), "reach_um": None if used else reach, "farthest_um": reach_figures,
+        "used": sorted(used),
         "logic_cells": {unit: len(places) for unit, places in logic.items()},
         "failures": failures, "pass": not failures,
     }
@@ -332,13 +371,16 @@ def main():
 
     print(f"spare groups: {len(groups)}, {report['spare_cells']} cells, {spare:.2f} um2, "
           f"{share:.2f}% of {standard:.2f} um2")
-    print("farthest logic cell from a spare of each kind: "
+    if used:
+        print(f"used spares: {len(used)}, {', '.join(sorted(used))}")
+    print(f"farthest logic cell from a {'free ' if used else ''}spare of each kind: "
           + ", ".join(f"{kind} {value:.2f} um" for kind, value in reach_figures.items()))
     for failure in failures[:40]:
         print(f"FAIL {failure}")
     if len(failures) > 40:
         print(f"FAIL {len(failures) - 40} more findings")
-    print(f"{'FAIL' if failures else 'PASS'} spares: {len(groups)} groups, reach {reach:g} um, "
+    held = "reach reported only" if used else f"reach {reach:g} um"
+    print(f"{'FAIL' if failures else 'PASS'} spares: {len(groups)} groups, {held}, "
           f"{share:.2f}% of the standard-cell area")
     return 1 if failures else 0
 
