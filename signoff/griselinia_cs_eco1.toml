@@ -1,0 +1,142 @@
+# ============================================================================
+# griselinia_cs_eco1.toml : sign-off configuration of metal-only ECO 1
+# ============================================================================
+
+include = "signoff/griselinia_cs_eco1.limits.toml"
+design  = "build/eco1/src/design.json"
+
+# The accepted run is the longest gate-level simulation. One start of it on
+# the final netlist took 42.4 min (2,546 s) by hand beside the four starts of
+# the gatesim check, which took 42.3 min each (2,536 to 2,541 s), and the whole
+# gatesim check took 48.5 min. A time-out of 5 x 20 = 100 min is 2.4 times the
+# slowest start, so a busier machine still fits.
+patience = 5
+
+# The reference is the patched RTL's own synthesis. The layout is release
+# 1.3's final database with the ECO's spare gates wired in metal.
+[files]
+synth = "build/eco1/synth/griselinia_cs.v"
+def   = "build/eco1/flow/final/griselinia_cs.def"
+gds   = "build/eco1/flow/final/griselinia_cs.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen base layers
+# ----------------------------------------------------------------------------
+
+# V7 and V8 are the vias that reach the supply straps on M8 and M9.
+[frozen]
+start  = "build/flow/final/griselinia_cs.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "a metal-only change on the base layers of release 1.3, whose supply straps stay as they are"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The ECO script lists 16 nets whose connections it changes (reports of its
+# spare stage): the 5 new nets of the spare gates, the 9 register-file nets
+# that gain or lose a pin, and the 2 tie nets that lose the used spare
+# inputs. Every other net keeps its wires, since the router sees them as
+# fixed shapes, so no further net is added to the bound.
+[[goal]]
+figure = "nets_rerouted"
+max    = 16
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/eco1/src/rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["build/eco1/src/rtl/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp*", "s_axil_rresp*"]
+reason = "every register access is answered OKAY, as the interface datasheet states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+          "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+          "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+          "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no writable register field lies above bit 15, so the upper two data bytes and their strobes are read by nothing"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract, timing models and spare map of the ECO layout. The GDS,
+# netlist, SPEF and constraints are built and read back by make views-check.
+[[rebuilt]]
+committed = "views/eco1/griselinia_cs.lef"
+built     = "build/eco1/flow/views/griselinia_cs.lef"
+
+[[rebuilt]]
+committed = "views/eco1/griselinia_cs_SS.lib"
+built     = "build/eco1/flow/views/griselinia_cs_SS.lib"
+
+[[rebuilt]]
+committed = "views/eco1/griselinia_cs_FF.lib"
+built     = "build/eco1/flow/views/griselinia_cs_FF.lib"
+
+[[rebuilt]]
+committed = "views/eco1/griselinia_cs_shift_SS.lib"
+built     = "build/eco1/flow/views/griselinia_cs_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/eco1/griselinia_cs_shift_FF.lib"
+built     = "build/eco1/flow/views/griselinia_cs_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/eco1/griselinia_cs_spares.csv"
+built     = "build/eco1/flow/views/griselinia_cs_spares.csv"
