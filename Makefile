@@ -49,7 +49,8 @@ FORCE:
 # ============================================================================
 
 # The test command of the README, run by continuous integration
-test: model-test bench eco1-model-test eco1-bench compare-proof compare-proof-fails ci-flow
+test: model-test bench eco1-model-test eco1-bench eco1-bench-fails-on-release eco1-locked-bench-fails-on-eco1 \
+	compare-proof compare-proof-fails ci-flow
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -454,6 +455,10 @@ $(ECO1)/synth/$(DESIGN).v: $(ECO1_SRC)/patched $(call stamp,constraints/func.sdc
 	python3 scripts/cell_counts.py $@ > $(ECO1)/synth/units.txt
 	cat $(ECO1)/synth/units.txt
 
+# Each release's testbench on the other release's RTL, against committed
+# lists of the error lines
+include eco/eco1/bench.mk
+
 eco1-model-test: $(ECO1_SRC)/patched
 	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/tests/model
 
@@ -483,7 +488,7 @@ ECO1_MAKE   = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) LAYOUT=eco1 SPARES_
 # $(call eco1_layout,script,log)
 eco1_layout = FLOW_BUILD=$(ECO1_FLOW) ECO_RELEASE_BUILD=$(FLOW) $(call layout,$(1),$(2))
 
-.PHONY: eco1-spares eco1-route eco1-final eco1-views eco1-committed-views eco1-own-checks eco1-spares-fails
+.PHONY: eco1-spares eco1-route eco1-final eco1-views eco1-committed-views eco1-own-checks eco1-spares-fails eco1-changes-fails
 
 # The ECO's own make, which reaches its views and checks, sees none of these
 # rules, in which its final DEF would depend on itself.
@@ -491,7 +496,7 @@ ifeq ($(LAYOUT),)
 
 eco1-spares: $(ECO1_FLOW)/equivalence_spares.passed
 eco1-route:  $(ECO1_FLOW)/9_2_route.scratch.def
-eco1-final:  $(ECO1_FLOW)/equivalence_final.passed $(ECO1_FINAL)/$(DESIGN).gds
+eco1-final:  $(ECO1_FLOW)/equivalence_final.passed $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_FLOW)/reports/eco_changes.txt
 
 $(ECO1_FLOW)/9_1_spares.odb: $(call stamp,eco/eco1/spares.tcl) $(call stamp,$(SETTINGS)) $(FINAL)/$(DESIGN).def
 	@mkdir -p $(ECO1_FLOW)/reports $(ECO1_LOGS)
@@ -516,6 +521,13 @@ $(ECO1_FINAL)/$(DESIGN).def: $(call stamp,eco/eco1/finish.tcl) $(call stamp,scri
 	cmp $(ECO1_FLOW)/9_2_route.spliced.def $@ \
 		|| { echo "FAIL the final DEF differs from the patched DEF with the routed nets spliced in"; rm -f $@; exit 1; }
 
+# Nets rerouted and masks changed against the release, for the ECO record
+$(ECO1_FLOW)/reports/eco_changes.txt: $(ECO1_FINAL)/$(DESIGN).def $(call stamp,scripts/eco_changes.py)
+	python3 scripts/eco_changes.py $(FINAL)/$(DESIGN).def $(ECO1_FINAL)/$(DESIGN).def \
+		--report $(ECO1_FLOW)/reports/eco_changes.json > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -n 13 $@
+
 $(ECO1_FLOW)/equivalence_final.passed: $(ECO1_FINAL)/$(DESIGN).def
 	@rm -f $@
 	$(call equivalence,$(ECO1_FINAL)/$(DESIGN).v,$(ECO1)/synth/stages,$(ECO1_FLOW)/equivalence_final,$(ECO1_SRC)/rtl) \
@@ -537,6 +549,7 @@ eco1-own-checks: eco1-views
 	@status=0; \
 	$(ECO1_MAKE) own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-spares-fails || status=1; \
+	$(MAKE) --no-print-directory eco1-changes-fails || status=1; \
 	exit $$status
 
 # The spare check on the ECO layout without the used list, and with one used
@@ -551,6 +564,16 @@ eco1-spares-fails: $(ECO1_FINAL)/$(DESIGN).def
 		--report build/eco1/checks/wrong/short.json --used build/eco1/checks/wrong/gates > build/eco1/checks/wrong/short.log
 	grep -q "^FAIL spare_01_inv0/Y is not open: it drives eco1_read_bit9$$" build/eco1/checks/wrong/short.log
 	@echo "spare check failed on the ECO layout without its used list and with one used spare unlisted, as it must"
+
+# The change report on an ECO DEF with one spare gate moved by a site, which
+# must fail
+eco1-changes-fails: $(ECO1_FINAL)/$(DESIGN).def
+	@mkdir -p build/eco1/checks/wrong
+	sed 's/^\(    - spare_02_and0 .* FIXED ( \)1944 /\12160 /' $(ECO1_FINAL)/$(DESIGN).def > build/eco1/checks/wrong/moved.def
+	! python3 scripts/eco_changes.py $(FINAL)/$(DESIGN).def build/eco1/checks/wrong/moved.def \
+		--report build/eco1/checks/wrong/changes.json > build/eco1/checks/wrong/changes.log
+	grep -q "^FAIL eco changes: COMPONENTS differ$$" build/eco1/checks/wrong/changes.log
+	@echo "change report failed on an ECO layout with a moved spare gate, as it must"
 
 endif
 
