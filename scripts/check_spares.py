@@ -341,12 +341,15 @@ def main():
         os.makedirs(os.path.dirname(os.path.abspath(arguments.map)), exist_ok=True)
         with open(arguments.map, "w") as handle:
             handle.write("# Spare map of griselinia_cs, written by scripts/check_spares.py from the final DEF.\n")
-            handle.write("# Places are the lower-left corners in um; every input is tied to the group's\n")
-            handle.write("# tie cells and every output is open, but each flop's clock pin, on the net given.\n")
             if used:
-                handle.write("# Spares marked used carry metal-only ECO logic, on the nets of the ECO record.\n")
+                handle.write("# Places are the lower-left corners in um. A free spare has every input tied to\n")
+                handle.write("# the group's tie cells and every output open, but each flop's clock pin, on the\n")
+                handle.write("# net given. A used spare carries metal-only ECO logic, whose nets the final\n")
+                handle.write("# netlist gives.\n")
                 handle.write("group,instance,cell,x_um,y_um,orient,clock_net,use\n")
             else:
+                handle.write("# Places are the lower-left corners in um; every input is tied to the group's\n")
+                handle.write("# tie cells and every output is open, but each flop's clock pin, on the net given.\n")
                 handle.write("group,instance,cell,x_um,y_um,orient,clock_net\n")
             for group, members in sorted(groups.items()):
                 for name in sorted(members.values(), key=lambda name: (cells[name]["y"], cells[name]["x"])):
