@@ -17,3 +17,21 @@ griselinia_cs,setup_slack_ns,0.048382
 griselinia_cs,synth_cells,35803
 griselinia_cs,timed_endpoints,75156
 griselinia_cs,wire_length_um,311096
+griselinia_cs_eco1,bench_lanes,4
+griselinia_cs_eco1,bench_slice_cycles,3854
+griselinia_cs_eco1,bench_slice_interval_cycles,963
+griselinia_cs_eco1,bench_window_end_ns,18475
+griselinia_cs_eco1,bench_window_start_ns,7604
+griselinia_cs_eco1,cell_area_um2,8243.71
+griselinia_cs_eco1,core_area_um2,19727.1
+griselinia_cs_eco1,die_area_um2,19727.1
+griselinia_cs_eco1,excepted_endpoints,0
+griselinia_cs_eco1,exceptions,1
+griselinia_cs_eco1,hold_slack_ns,0.011849
+griselinia_cs_eco1,lane_slice_interval_cycles,3852
+griselinia_cs_eco1,period_ns,0.941
+griselinia_cs_eco1,power_mw,41.4948
+griselinia_cs_eco1,setup_slack_ns,0.048382
+griselinia_cs_eco1,synth_cells,35785
+griselinia_cs_eco1,timed_endpoints,75156
+griselinia_cs_eco1,wire_length_um,311197
