@@ -14,11 +14,16 @@ concrete cases through it. A second reading added cases 13 and 14, and a
 reading of the routed layout added cases 15 and 16, the power and hold
 work of release 1.2 added cases 17 to 21, and the spare cells and decap fill
 of release 1.3 added cases 22 to 30, of which 26 to 30 are faults found in
-that work. Each finding
-below was fixed in the plan, and the last column names the test or run that
-covers it. Every test and run named there exists and was run on the design,
-with the results given in the flow records. Figures marked as estimates are
-hand calculations, not runs.
+that work. The review of the plan of ECO 1, the metal-only change of release
+1.4, added cases 31 to 35, and cases 36 to 40 are faults found in building
+it. Each finding below was fixed in the plan, or the row gives the reason for
+no fix, and the last column names the test or run that covers it. Every test
+and run named for cases 1 to 30 exists and was run on the design, with the
+results given in the flow records. Cases 31 to 40 name the ECO's own make
+targets and checks of its sign-off configuration, whose results the
+specification (section 8.3), the testbench notes (section 8) and the release
+notes of release 1.4 give. Figures marked as estimates are hand calculations,
+not runs.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +275,99 @@ hand calculations, not runs.
      - The breakdown has a spare row; the kinds name a branch by its sinks
        other than spare flops.
      - ``make power-record`` and ``make cell-kinds`` on run 9
+   * - 31
+     - A patched testbench in the copy would still read the locked vectors, since
+       the testbench reads ``tests/cases`` from the repository root. The locked
+       ``config`` case writes 0 to ``ITERATIONS`` and expects 1, and every run
+       checks ``ID`` version 0x01, so the bench, coverage, mutant and gate-level
+       checks of the ECO configuration would fail. The own power runs named the
+       locked testbench.
+     - high
+     - The bench patch points the copy's testbench and design file at the copy's
+       vectors, and the own simulation checks take the testbench from the make
+       variable ``BENCH_TB``.
+     - ``make eco1-bench`` (bench 15 of 15 items passed, on the copy's vectors);
+       the own power check on the ECO layout with the copy's testbench
+   * - 32
+     - The committed views of the ECO would have included the GDS, the netlist
+       and the parasitics, which the project does not commit.
+     - high
+     - The ECO's abstract, four timing models and spare map are committed in
+       ``views/eco1`` under the configuration's ``rebuilt`` tables. The GDS,
+       netlist, parasitics and constraints are built by make and read back by the
+       views check.
+     - ``make eco1-views`` and the views check in ``make eco1-own-checks``;
+       sign-off ``rebuilt`` of the ECO configuration
+   * - 33
+     - "Fails on each change and nothing else" could not be judged from a
+       failing testbench. The twelve runs each stop at 20 errors, and a slice
+       solved at 1 iteration where 16 are expected gives up to 96 errors, so a
+       change could hide behind another's errors.
+     - high
+     - Each seen-to-fail target compares every run's error lines with a committed
+       list, and fails on a missing or an unlisted line. Each new check is placed
+       so that it is reached before the error limit.
+     - ``make eco1-bench-fails-on-release`` (39 listed lines) and ``make
+       eco1-locked-bench-fails-on-eco1`` (34 lines), both in ``make test``
+   * - 34
+     - A bound on ``nets_rerouted`` taken from the run that it judges cannot
+       fail.
+     - high
+     - The spare stage writes the list of nets whose connections it changes (16),
+       and that count is the bound. A further net may be added only when the
+       goal's reason names it with the router's error code. None was needed.
+     - The spare stage's net list; sign-off ``frozen`` on the first ECO layout
+       (``nets_rerouted`` = 16, every other item 0)
+   * - 35
+     - The pending row of the mutant check's proof limit named release 1.3's
+       configuration alone, so it would not cover the ECO configuration, whose
+       draw holds the same mutant 23.
+     - high
+     - The row is widened to ``griselinia_cs*:mutants:all``, and the own proof
+       (``make compare-proof``) stands in for both configurations, since ECO 1
+       leaves the update datapath as it is.
+     - ``signoff/pending``; ``make compare-proof`` and ``make
+       compare-proof-fails`` in ``make test``; mutant check of ``make
+       eco1-bench``
+   * - 36
+     - The first ECO make handed its GDS to a sub-make in which the rule of the
+       same target was the ECO rule itself, so make recursed without end.
+     - medium
+     - The ECO's layout rules are seen only by the top make. The sub-make of the
+       ECO's layout reaches its views, GDS and checks alone.
+     - ``make eco1-final`` from an empty ECO folder
+   * - 37
+     - A final database read back from the spliced DEF listed the supply ports
+       first, so the order of the abstract's pins differed from release 1.3's, an
+       interface change to the top.
+     - high
+     - The finish stage copies the routed nets' wires into the patched database,
+       which keeps every other object and the port order.
+     - Sign-off ``rebuilt`` of the ECO configuration; the ECO's abstract
+       compared byte for byte with release 1.3's (equal)
+   * - 38
+     - The first ECO finish stage read the constraints before the parasitics, so
+       the port delays were set on ideal clocks, and the flow's report read -255 ps
+       setup and -313 ps hold.
+     - medium
+     - The constraints follow the parasitics, as in every routed stage.
+     - The ECO's final timing report (+36.0 ps setup, +11.9 ps hold, the figures
+       of release 1.3's flow)
+   * - 39
+     - Under the project's simulator the locked testbench's ``reset`` run fails
+       even on release 1.3's RTL: its reset operation drops the register request
+       valids at the clock edge itself. Verilator, which sign-off uses, passes it.
+     - low
+     - No fix in release 1.4, since the testbench is locked. The line is listed,
+       and marked, in both cross-run lists, and the fix is left for a later
+       release of the testbench.
+     - ``make eco1-bench-fails-on-release`` and ``make
+       eco1-locked-bench-fails-on-eco1``; sign-off ``bench`` of both
+       configurations
+   * - 40
+     - The twelve testbench runs take 43 to 60 s against the bench's aim of
+       40 s (43 to 44 s already in release 1.3), which slows the gate-level and
+       mutant checks.
+     - low
+     - None. Sign-off notes the time and does not fail on it.
+     - ``make eco1-bench`` (60 s)

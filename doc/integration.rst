@@ -81,6 +81,10 @@ The hand-off constraints give the same budgets with the mean arrival of each
 corner folded in (input delay plus the arrival, output delay less it), so
 that they read on the Liberty model as well as on the netlist.
 
+Release 1.4 keeps the clock tree of release 1.3, which its frozen check holds
+unchanged, and the same constraints. Its timing models differ from release
+1.3's by at most 0.88 ps at SS and 0.36 ps at FF (section 11).
+
 3 Register clock phase
 ======================
 
@@ -133,6 +137,11 @@ workload's power of 41.5 mW, an estimate. The 35,714 decap cells of the fill
 figures, since the kit has no model of them. The top's grid must hold the drop at
 the M9 pins within the chip's budget less that 3%, since the two add.
 
+In release 1.4 the own power check at TT gives 0.842123 mW for the standard
+cells at idle, against 0.842001 mW in release 1.3 (+0.01%), with the idle and
+one-lane ratios of release 1.3 (5.65% and 28.43% of full load). The other
+figures of the table are those of run 9.
+
 6 Test
 ======
 
@@ -156,7 +165,8 @@ Chain    Flops    Inverters  ``scan_out`` after N shifts
 =======  =======  =========  =================================
 
 The 42 spare flops are on no chain; their scan and data inputs are tied low
-and their outputs open.
+and their outputs open. ECO 1 rewires no flop pin and uses no spare flop, so
+release 1.4 has the chains and parity above.
 
 The clock gates' test enables are ``scan_en``, so every gated flop shifts.
 In functional mode ``scan_en`` must be held low.
@@ -170,6 +180,13 @@ written in a session with that corner alone. The layout of run 9 made the
 committed abstract, models and spare map in ``views/``, and sign-off compares
 them with the ones that ``make views`` builds. The abstract is that of
 release 1.2.
+
+Release 1.4 has the same set of files. ``make eco1-views`` builds it into
+``build/eco1/flow/views/`` from the final layout of ECO 1, and its committed
+abstract, timing models and spare map are in ``views/eco1/``, which the ECO's
+sign-off compares in the same way. The GDS, netlist, parasitics and
+constraints are built by make and read back by the views check. The abstract
+of release 1.4 is byte for byte that of release 1.3.
 
 ==============================================  ===============================================
 File                                            Contents
@@ -215,6 +232,12 @@ limit stays listed as pending against the sign-off command, as in releases
 ``SIGNOFF OPEN``. The sign-off figures that the top needs (port budgets,
 clock arrival, static drop) are those of flow run 9.
 
+Release 1.4 has a sign-off configuration of its own with the same limits, a
+frozen table against release 1.3's final layout and the ECO's own targets
+(section 11). ``make signoff`` runs the sign-off of release 1.3 and then of
+ECO 1, each with the project's own checks. The release notes give the
+commit of release 1.4 and its sign-off results.
+
 10 Spare cells
 ==============
 
@@ -222,13 +245,85 @@ Each of the eight instances carries 42 spare groups for fixes made in metal
 alone. A group holds an ``SDFHx1`` scan flop, two ``INVx1``, two
 ``NAND2x1``, two ``NOR2x1``, an ``AND2x2``, an ``AOI21x1``, an ``OAI22x1``,
 an ``XOR2x2``, a ``BUFx4`` and its ``TIEHIx1`` and ``TIELOx1``, named
-``spare_NN_KINDi``. Every logic cell of the lanes, the ingest, the packer and
-the register file lies within 25 um of a spare of each kind (23.1 um at
-most). The inputs of the NAND and AND gates are tied to the group's TIEHI
-and all others to its TIELO; a fix cuts the inputs it uses from the tie net
-and leaves the rest tied. Every output is open. Each spare flop is clocked
+``spare_NN_KINDi``. In release 1.3, every logic cell of the lanes, the
+ingest, the packer and the register file lies within 25 um of a spare of each
+kind (23.1 um at most). The inputs of the NAND and AND gates are tied to the
+group's TIEHI and all others to its TIELO; a fix cuts the inputs it uses from
+the tie net and leaves the rest tied. Every output is open. Each spare flop is clocked
 from a gated branch that is closed while the block is idle: a lane's
 configuration gate, the slice header gate or the configuration register
 gate, by column. A fix that needs a flop on another clock must rewire its
 clock pin in metal too. The spare map in the hand-off set gives each cell's
 place, which is the same in every instance before mirroring.
+
+In release 1.4, ECO 1 uses five spares of two groups on the west edge, listed
+in section 11, and the spare map's last column marks each spare ``used`` or
+``free``. The free spares still reach every logic cell within 23.14 um for
+every kind but NAND2, for which the reach is 25.08 um, since both NAND2 of
+``spare_02`` are used. The spare check reports this reach for a layout with
+used spares and does not hold it to 25 um.
+
+11 Release 1.4
+==============
+
+Release 1.4 is release 1.3 with ECO 1, a change of function made in metal on
+spare cells of release 1.3's base layers. The eight instances share one mask
+set, so every instance gets the same change. What the top sees against
+release 1.3 is listed below.
+
+==========================  ====================================================
+Item                        Release 1.4 against release 1.3
+==========================  ====================================================
+Outline, pins, pin order    Unchanged. The abstract equals release 1.3's, byte
+                            for byte.
+Constraints, port budgets   Unchanged
+Timing models               Moved by at most 0.88 ps (SS) and 0.36 ps (FF),
+                            since the new wires add a little capacitance near
+                            the register file
+Masks                       11 changed: M1 to M6 and V1 to V5. M7, V6, V7, M8,
+                            V8, M9 and every base layer are unchanged.
+Cells                       None added, removed, moved or resized. Five spares
+                            carry the new logic.
+Register behaviour          ``ID`` version 0x02, a changed ``ITERATIONS`` write
+                            of 0 and ``CONTROL.clear`` (interface datasheet,
+                            sections 5.1, 5.2 and 5.4)
+Hand-off views              Committed in ``views/eco1/``, built into
+                            ``build/eco1/flow/views/``
+==========================  ====================================================
+
+Software tells the two releases apart by ``ID`` bits [15:8], which read 0x02
+in release 1.4 and 0x01 in releases 1.0 to 1.3. A driver that writes 0 to
+``ITERATIONS`` or relies on ``CONTROL.clear`` leaving ``STATUS.malformed``
+set must check the version first.
+
+The spares used are listed below, with the lower-left corner of each cell.
+The specification gives their connections (section 8.3).
+
+==================  =======  =============  ==============================
+Spare               Cell     Place (um)     Function
+==================  =======  =============  ==============================
+``spare_02_nand1``  NAND2x1  0.540, 56.970  ``ITERATIONS`` write of 0
+``spare_02_nand0``  NAND2x1  0.216, 56.970  ``ITERATIONS`` bit 4
+``spare_02_and0``   AND2x2   1.944, 56.700  ``STATUS.malformed`` hold term
+``spare_01_nor1``   NOR2x1   1.188, 33.480  ``ID`` read data bit 9
+``spare_01_inv0``   INVx1    2.592, 33.210  ``ID`` read data bit 9
+==================  =======  =============  ==============================
+
+The frozen check of the ECO's sign-off compares the final layout with release
+1.3's final layout. On the first ECO layout it found no change to the base
+layers, pins, pin order, outline, ports, clock tree or the supply layers M8,
+M9, V7 and V8, no cell added, removed, resized or moved, and 16 nets
+rerouted, the bound of its goal.
+
+The known limits of release 1.4 are listed below.
+
+* The clock arrival, port-register, static drop and power figures of
+  sections 2 and 5 are those of run 9, save the idle power of release 1.4.
+  The release notes give release 1.4's sign-off figures.
+* The reach of the free NAND2 spares is 25.08 um, above the 25 um that the
+  spare groups were placed for.
+* The twelve testbench runs of the ECO configuration took 60 s in its
+  sign-off bench check, against the bench's aim of 40 s (43 to 44 s already
+  in release 1.3). Sign-off notes this and does not fail on it.
+* The mutant check's proof limit stays pending against the sign-off command
+  for both configurations, as in release 1.3.

@@ -222,14 +222,19 @@ Offset   Register             Access  Reset      Fields
 0x1C     ``RETIRED``          RO      0x0        [31:0] trailers sent
 0x20     ``MALFORMED``        RO      0x0        [31:0] malformed slices dropped
 0x24     ``RESULTS``          RO      0x0        [31:0] result words sent, trailers excluded
-0x28     ``ID``               RO      see 5.2    [31:16] 0x4743, [15:8] version 0x01, [7:0] lane count
+0x28     ``ID``               RO      see 5.4    [31:16] 0x4743, [15:8] version, [7:0] lane count
 =======  ===================  ======  =========  =================================================
 
 The iteration count is taken from bits [4:0] of a write whose byte 0 strobe is
-set. A value of 0 stores 1, and values from 17 to 31 store 16, so the register
-never holds an illegal count. The counters count modulo 2^32 and are
-cleared by writing 1 to ``CONTROL.clear``. A count and a clear in the same core
-cycle leave the counter at 0.
+set. Values from 1 to 16 are stored as written and values from 17 to 31 store
+16, so the register never holds an illegal count. A value of 0 stores 16 from
+version 0x02 and stores 1 in version 0x01.
+
+The counters count modulo 2^32 and are cleared by writing 1 to
+``CONTROL.clear``. From version 0x02 the same write also clears
+``STATUS.malformed``, in the same core cycle as the counters. In version 0x01
+it leaves that bit alone. A count and a clear in the same core cycle leave the
+counter at 0.
 
 5.2 Status
 ----------
@@ -245,8 +250,9 @@ Bits     Field               Access  Meaning
 [8]      ``malformed``       W1C     A malformed slice was dropped (sticky)
 =======  ==================  ======  ==========================================
 
-A malformed slice and a write of 1 to bit 8 in the same core cycle leave the
-bit set.
+The malformed bit is cleared by a write of 1 to bit 8 and, from version 0x02,
+by a write of 1 to ``CONTROL.clear``. A malformed slice in the same core cycle
+as either clear leaves the bit set. Section 7 gives the counter's outcome.
 
 5.3 Access rules
 ----------------
@@ -259,6 +265,22 @@ next ``reg_clk`` cycle. A read and a write may be accepted in the same cycle. If
 they name the same register, the read returns the value from before the write.
 Each write reaches the core logic as a pulse of exactly one core cycle, so a
 counter is cleared once and a sticky bit is cleared once.
+
+5.4 Versions
+------------
+
+``ID`` bits [15:8] give the version of the register behaviour, so software
+can tell the releases apart. Besides ``ID`` itself, the two versions differ
+only in the value stored by an ``ITERATIONS`` write of 0 (section 5.1) and in
+the clear of ``STATUS.malformed`` by ``CONTROL.clear`` (sections 5.1 and 5.2).
+``ID`` reads as below with four lanes.
+
+=======  ==============  ===============
+Version  Releases        ``ID``
+=======  ==============  ===============
+0x01     1.0 to 1.3      0x4743_0104
+0x02     1.4             0x4743_0204
+=======  ==============  ===============
 
 6 Clocks and reset
 ==================
@@ -311,16 +333,20 @@ the register interface on ``reg_clk`` edges.
 Where two requests can meet on one address or resource, the outcome is fixed
 or the order is stated to be free, as below.
 
-====================================  ==============================================================
-Meeting                               Outcome
-====================================  ==============================================================
-Staging SRAM: lane load and ingest    The load read wins. The ingest write waits with
-                                      ``s_axis_tready`` low, so a load is never stretched.
-Lane SRAM: read and write, one word   Never issued. A pass that reads crossings after an update
-                                      waits until the update's write of each crossing is issued.
-Register: read and write together     The read returns the value from before the write.
-Register write while lanes are busy   Slices already dispatched keep their copy (section 4.3).
-Counter: count and clear together     The counter is 0 afterwards.
-Status bit: set and clear together    The bit stays set.
-Free lanes at dispatch                The lowest-numbered free lane takes the slice.
-====================================  ==============================================================
+========================================  ==============================================================
+Meeting                                   Outcome
+========================================  ==============================================================
+Staging SRAM: lane load and ingest        The load read wins. The ingest write waits with
+                                          ``s_axis_tready`` low, so a load is never stretched.
+Lane SRAM: read and write, one word       Never issued. A pass that reads crossings after an update
+                                          waits until the update's write of each crossing is issued.
+Register: read and write together         The read returns the value from before the write.
+Register write while lanes are busy       Slices already dispatched keep their copy (section 4.3).
+Counter: count and clear together         The counter is 0 afterwards.
+Malformed slice and ``STATUS`` W1C        In one core cycle, the bit stays set and ``MALFORMED``
+                                          counts the slice.
+Malformed slice and ``CONTROL.clear``     In one core cycle, the bit stays set and ``MALFORMED`` is 0,
+                                          in both versions. From version 0x02 the clear acts on the
+                                          bit, and the slice sets it again.
+Free lanes at dispatch                    The lowest-numbered free lane takes the slice.
+========================================  ==============================================================

@@ -129,6 +129,9 @@ no cell has been added to reach it. ``LANES`` stays at 4, because it is nearest
 the planned size (three lanes would give about 28,600 cells) and because the
 one-lane power target needs an idle ratio within 20% at four lanes but within
 10% at three. After scan, repair and taps the placed block has 38,244 cells.
+The locked ``cells`` setting of 108,000 is a bound on synthesis and not the
+planned size, since with the size check's ratio of 1.5 it allows 162,000
+synthesized logic cells, three times the planned 54,000.
 
 SRAMs and clock gates are instantiated only through the wrappers
 ``sram_sp_256x64``, ``sram_1r1w_128x64`` and ``clock_gate``.
@@ -313,7 +316,9 @@ the idle window: a lane's configuration gate, the slice header gate in the
 centre column, the configuration register gate in the register file's column.
 The spares are on no scan chain, repair neither uses nor resizes them, and
 they take 0.5% to 2% of the standard-cell area, counted in it. The spare map
-of the hand-off set gives each group's place and cells.
+of the hand-off set gives each group's place and cells. A spare stays tied
+and open until a fix in metal uses it, and section 8.3 gives the spares that
+ECO 1 uses.
 
 8.2 Fill
 --------
@@ -322,6 +327,139 @@ Every gap in the rows is filled, decap cells of the kit first, largest first,
 wherever they fit, then fillers, in both flavours. Decaps are counted apart
 from the standard-cell area and power; the kit's Liberty has no decap model,
 so their leakage is not in any power figure.
+
+8.3 ECO 1
+---------
+
+ECO 1 is the first change of function after release 1.3, made in metal on the
+spare cells of section 8.1, and it gives release 1.4. It changes three register
+behaviours, which the interface datasheet gives with the version that has each
+(sections 5.1, 5.2 and 5.4): the value stored by an ``ITERATIONS`` write of 0,
+the clear of ``STATUS.malformed`` by ``CONTROL.clear``, and the ``ID`` version.
+The ports, pins, constraints and every other function are those of release
+1.3.
+
+The base layers of release 1.3 are frozen. Its RTL, constraints and flow
+scripts stay as committed, so make still rebuilds the layout of release 1.3.
+The change is kept as three patches in ``eco/eco1``, applied by make in name
+order to a copy of the sources: the register file, then the model with its
+case generator and model tests, then the testbench with its cases and the
+design file of the copy. The copy's RTL is synthesized with the release's
+synthesis script and constraints. That netlist has the same 14,492 registers
+under the same names, and it is the reference of the ECO's equivalence proofs
+and of its sign-off.
+
+The ECO runs as three stages on release 1.3's final database, in under a
+minute with the synthesis of the copy excluded.
+
+1. Spares. The stage finds the input cones of the five changed registers by
+   query, takes the nearest spare group to each change and rewires it. It
+   lists the nets whose connections it changes and the spare gates that it
+   uses. The patched netlist is proved equivalent to the resynthesized RTL
+   before any wire is drawn.
+2. Routing. A session is started from the patched DEF in which every other
+   net (42,394) is a special net, whose shapes the router avoids and never
+   moves. The 16 changed nets alone are routed, global and detailed, with 0
+   violations.
+3. Finish. The routed nets' wires are copied into the patched database, which
+   keeps every other object, the port order included, so the abstract equals
+   release 1.3's. The stage reads the parasitics before the constraints, as
+   every routed stage does, and writes the final DEF, netlist, parasitics and
+   constraints. The final DEF must equal the patched DEF with the routed nets
+   spliced in, and the final netlist is proved equivalent again.
+
+The same proof of release 1.3's final netlist against the patched RTL fails,
+as it must. It finds a difference at ``s_axil_rdata[8]``, and its five
+undecided points are exactly configuration bits 36 and 40 (``ITERATIONS``
+bits 0 and 4), read data bits 8 and 9 and the malformed flag.
+
+The spare cells used are listed below. Places are the lower-left corners of
+the cells, and the nets named are those of the register file.
+
+==================  =======  ==============  ==========================================  =====================================
+Spare               Cell     Place (um)      Inputs                                      Output
+==================  =======  ==============  ==========================================  =====================================
+``spare_02_nand1``  NAND2x1  0.540, 56.970   A: written bits 3 to 1 all 0 (``_0547_``)   ``eco1_iterations_zero_n``, low when
+                                             B: written bit 0 inverted (``_0003_``)      written bits 3 to 0 are all 0
+``spare_02_nand0``  NAND2x1  0.216, 56.970   A: written bit 4 inverted (``_0007_``)      ``eco1_iterations_bit4``, written bit
+                                             B: ``eco1_iterations_zero_n``               4 or bits 3 to 0 all 0
+``spare_02_and0``   AND2x2   1.944, 56.700   A: status clear pulse inverted              ``eco1_malformed_keep``, the hold term
+                                             (``_0291_``)                                of the malformed flag
+                                             B: control clear pulse inverted
+                                             (``_0285_``)
+``spare_01_nor1``   NOR2x1   1.188, 33.480   A: other sources of read data bit 9         ``eco1_read_bit9_n``
+                                             (``_0652_``)
+                                             B: ``ID`` address decode (``_0608_``)
+``spare_01_inv0``   INVx1    2.592, 33.210   A: ``eco1_read_bit9_n``                     ``eco1_read_bit9``
+==================  =======  ==============  ==========================================  =====================================
+
+The inputs of five existing cells of the register file are rewired as below.
+No cell is added, removed, moved or resized.
+
+==========  =====  ====================  ===  ======================  ========================================
+Cell        Kind   Function              Pin  Before                  After
+==========  =====  ====================  ===  ======================  ========================================
+``_1465_``  OA211  ``ITERATIONS`` bit 0  A2   zero test of written    written bit 4 (``_0506_``). The gate's
+                                              bits 3 to 1             own inverted bit 4 input then cancels
+                                                                      the OR term, which gives d[0] and not
+                                                                      d[4].
+``_1478_``  AO221  ``ITERATIONS`` bit 4  B1   written bit 4           ``eco1_iterations_bit4``
+``_2044_``  AO32   malformed flag        A3   status clear pulse      ``eco1_malformed_keep``
+                                              inverted
+``_1564_``  NOR2   read data bit 8       A    ``ID`` address decode   the net of its input B (``_0646_``),
+                                                                      so that it inverts that alone
+``_1572_``  OA21   read data bit 9       A1   ``_0652_``              ``eco1_read_bit9``
+==========  =====  ====================  ===  ======================  ========================================
+
+Two groups on the west edge are used: ``spare_02`` (north, at x 0.2 um and
+y 56.7 um) gives both NAND2 and the AND2, and ``spare_01`` (middle, y 33.2 um)
+a NOR2 and an inverter. That is 5 of the 588 spare cells. The other 40 groups
+are untouched and every spare flop stays free, since no flop was needed and
+no clock pin is rewired. The tie net ``spare_02_high`` loses all six of its
+loads and keeps its TIEHI driver alone, and ``spare_01_low`` loses the inputs
+of the NOR2 and the inverter. Every unused spare input stays tied.
+
+Sixteen nets are rerouted, the nets of the spare stage's list: the five
+new nets, nine register-file nets that gain or lose a pin (``_0003_``,
+``_0007_``, ``_0285_``, ``_0291_``, ``_0506_``, ``_0547_``, ``_0608_``,
+``_0646_`` and ``_0652_``) and the two tie nets. They add 183 um of wire and
+157 vias. Eleven masks change (M1 to M6 and V1 to V5). M7, V6, V7, M8, V8, M9
+and every base layer are unchanged. M5 and M6 change because three of the
+rerouted register-file nets (``_0007_``, ``_0646_`` and ``_0652_``) ran on
+them in release 1.3, and a net that is routed again loses its old shapes,
+while the new wiring of two nets also uses them.
+
+The ECO has its own sign-off configuration, with the locked limits of release
+1.3. It takes the design, testbench and cases from the patched copy and the
+resynthesized netlist as reference. Its frozen table holds the base layers,
+pins, pin order, outline, ports, clock tree and the supply layers M8, M9, V7
+and V8 to release 1.3's final DEF. Its goals hold cells added, removed,
+resized and moved to 0, and nets rerouted to at most 16, the count of the
+spare stage's list. A further net may join that bound only where the goal's
+reason names it with the router's error code. None was needed. The frozen
+check on the first ECO layout found 0 changes in every frozen item and every
+cell goal, and 16 nets rerouted.
+
+The flow's final timing of the ECO layout is +36.0 ps setup and +11.9 ps hold,
+the figures of release 1.3's final stage. The paths through the spares are
+given below, from the same reports (ps).
+
+=================  ============  =========  =========  ========  ========
+Spares             Clock         Setup SS   Setup FF   Hold SS   Hold FF
+=================  ============  =========  =========  ========  ========
+NAND2 pair         ``reg_clk``   +1,473.6   +1,679.8   +155.8    +66.8
+AND2               ``core_clk``  +690.9     +807.6     +140.3    +61.6
+NOR2 and inverter  ``reg_clk``   +546.1     +741.1     +172.2    +72.1
+=================  ============  =========  =========  ========  ========
+
+The spare check of a layout with used spares takes the ECO's gate list. Each
+listed spare must have every pin connected and carry logic, every other spare
+must stay tied and open, and the reach of the free spares is reported and no
+longer held to 25 um. On the ECO layout the free spares reach every logic cell
+within 23.14 um for every kind but NAND2, whose free spares lie within 25.08
+um, since both NAND2 of ``spare_02`` are used. Standard-cell power at idle (TT, testbench
+activity) is 0.842123 mW against 0.842001 mW in release 1.3 (+0.01%), and the
+idle and one-lane ratios are 5.65% and 28.43% of full load, as in release 1.3.
 
 9 Clock tree, power grid and power
 ==================================
@@ -452,6 +590,11 @@ accepted       65,538 empty slices at one word per cycle, so that ACCEPTED and R
 The sign-off limits hold ``bench_slice_cycles`` and
 ``bench_slice_interval_cycles * bench_lanes`` to at most 4,100.
 
+The testbench is locked and is the same in release 1.4. The ECO 1 patch
+changes a copy of it, whose ``config``, ``malformed`` and ``counters`` runs
+check the behaviour of version 0x02 (testbench notes, section 8). Two make
+targets show that each release's testbench fails on the other release's RTL.
+
 The mutant check of the sign-off command needs 26 of 30 mutants of its main
 draw caught. Four survivors change no port in any run, and the testbench notes
 give the reason for each. Mutant 23, a stuck bit of the update datapath's
@@ -459,6 +602,9 @@ lower-limit compare, changes no output; the check counts it as proved only
 where its proof ends within 20 CPU seconds, and the draw otherwise ends at 25
 of 30. An own equivalence proof of that mutant on the module, with a failing
 case on a bit that does change the compare, runs in ``make test`` in its place.
+ECO 1 leaves the update datapath as it is, so the pending row of the proof
+limit covers the sign-off configurations of release 1.3 and of ECO 1, and the
+own proof stands in for both.
 
 13 Flow
 =======
@@ -466,9 +612,11 @@ case on a bit that does change the compare, runs in ``make test`` in its place.
 The flow is the project's own Tcl, one script for each stage, each saving a
 checkpoint: synthesis, floorplan (outline, macros, pins, taps, spare cells),
 grid, scan swap, placement with scan stitching, clock tree, routing, ECO, and
-finishing (decap and filler fill, GDS, views, spare map). Make drives it and Python does the analysis. The tools that
-run each step, with their versions, are listed in the tool notes of the
-repository.
+finishing (decap and filler fill, GDS, views, spare map). ECO 1 adds a spare
+stage, a routing stage of the changed nets and its own finishing stage on the
+final database (section 8.3). Make drives the flow and Python does the
+analysis. The tools that run each step, with their versions, are listed in the
+tool notes of the repository.
 
 14 RTL freeze
 =============
@@ -490,7 +638,9 @@ Cells at placement, taps excluded           38,244
 ==========================================  =================================
 
 From here on, an RTL change needs a reason from a report, a review or a
-failing test, and that reason is recorded in the flow records.
+failing test, and that reason is recorded in the flow records. A change of
+function after release 1.3 leaves ``rtl/`` as it is and is made as an ECO, with
+its RTL change as a patch applied to a copy (section 8.3).
 
 15 Closing layout
 =================
@@ -503,8 +653,11 @@ are BUFx2 (section 9.1). Release 1.3 is commit 7bab1da. The mutant check's
 proof limit stays pending against the sign-off command, as in release 1.1.1
 (section 12), and a machine that cannot prove mutant 23 within it ends
 ``SIGNOFF OPEN``. The whole sign-off takes about 40 to 60 minutes, most of it
-the gate-level simulation of the ``accepted`` run. The size of the closing
-layout is given below.
+the gate-level simulation of the ``accepted`` run, and ``make signoff`` runs it
+for release 1.3 and then for ECO 1. Release 1.4 is this layout with ECO 1
+(section 8.3), which adds, removes, moves and resizes no cell, so every placed
+figure below holds for release 1.4 as well. The size of the closing layout is
+given below.
 
 ==========================================  =================================
 Item                                        Value
