@@ -85,7 +85,8 @@ Run                    Main  Control
 ``mixed``              0     1
 ``accepted``           1     0
 =====================  ====  =======
- The four main
+
+The four main
 survivors and control survivor 103 change no output in any cycle of the
 eleven earlier runs (``scripts/mutant_ports.py``, release 1.0). They are a
 result stage's data reload while its valid is low, a power-only read-clock
