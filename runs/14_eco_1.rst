@@ -132,6 +132,20 @@ AND2 (core clock)           +690.9 / +807.6 ps      +140.3 / +61.6 ps
 NOR2 and INV (register)     +546.1 / +741.1 ps      +172.2 / +72.1 ps
 ==========================  ======================  ====================
 
+The five registers that the ECO changes keep their margins. Their worst
+slack, from the flow's timing of each final layout with extracted wires, is
+below (ps), release 1.3 first and ECO 1 second.
+
+=====================  ===============  ===============  ===============  ===============
+Register               Setup SS         Setup FF         Hold SS          Hold FF
+=====================  ===============  ===============  ===============  ===============
+ITERATIONS bit 0       +419.6 / +418.6  +675.4 / +674.9  +116.5 / +116.5  +52.5 / +52.4
+ITERATIONS bit 4       +410.4 / +409.4  +669.1 / +668.7  +125.3 / +125.4  +55.7 / +55.7
+Malformed flag         +486.9 / +486.5  +717.0 / +716.9  +105.0 / +120.6  +45.1 / +54.0
+Read data bit 8        +545.4 / +530.1  +742.4 / +732.6  +107.7 / +107.7  +45.0 / +44.9
+Read data bit 9        +531.4 / +530.6  +735.5 / +735.2  +140.3 / +157.4  +57.1 / +68.5
+=====================  ===============  ===============  ===============  ===============
+
 The own power check at TT, with the patched testbench's activity on the ECO
 layout, gave 0.842123 mW of standard-cell power at idle against release
 1.3's 0.842001 mW (+0.01%), and 14.89607 mW at full load against 14.89595 mW
