@@ -317,13 +317,13 @@ rerouted, the bound of its goal.
 
 The known limits of release 1.4 are listed below.
 
-* The clock arrival, port-register, static drop and power figures of
-  sections 2 and 5 are those of run 9, save the idle power of release 1.4.
-  The release notes give release 1.4's sign-off figures.
+* The whole sign-off of release 1.4 gave the clock arrival, port-register
+  offset, static drop and power of sections 2 and 5 unchanged from run 9
+  (power +0.0001 mW). The release notes give its figures.
 * The reach of the free NAND2 spares is 25.08 um, above the 25 um that the
   spare groups were placed for.
-* The twelve testbench runs of the ECO configuration took 60 s in its
-  sign-off bench check, against the bench's aim of 40 s (43 to 44 s already
+* The twelve testbench runs of the ECO configuration took 51 to 60 s in its
+  sign-off bench checks, against the bench's aim of 40 s (43 to 44 s already
   in release 1.3). Sign-off notes this and does not fail on it.
 * The mutant check's proof limit stays pending against the sign-off command
   for both configurations, as in release 1.3.
