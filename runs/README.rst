@@ -48,6 +48,7 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
                                                                                              ``06_power.rst``
 9    GDS, whole sign-off         +48.4     0         +11.8      0         0      10,772      ``13_release_1_3.rst``
 E1   ECO 1, whole sign-off       +48.4     0         +11.8      --        0      10,772      ``14_eco_1.rst``
+E1   ECO 1, whole sign-off       +48.4     0         +11.8      --        0      10,772      ``15_release_1_4.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
@@ -73,4 +74,5 @@ row is the whole sign-off of release 1.3's clean checkout. Run E1 is ECO 1,
 the metal-only change of release 1.4 on run 9's final database: five spare
 gates wired in metal and 16 nets routed again with every other net held, so
 no global route of the whole design ran (overflow --). Its row is the whole
-sign-off of its working build with ``--record``.
+sign-off of its working build with ``--record``, and the last row that of
+release 1.4's clean checkout, which signed off release 1.3 as well.

@@ -13,67 +13,100 @@ macros, and the ASIC carries eight copies.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture shows the routed block of flow run 9 (314.9 x 62.6 um): lane SRAMs
-along the north edge, the two staging SRAMs on the south edge either side of
-the slice input pins, and the four lanes, two on each side of the ingest and
-packer. The 42 spare groups and the decap fill are too small to see at this
-scale; the spare map gives their places.
+The picture shows the routed block of flow run 9 (314.9 x 62.6 um), the base
+layers of releases 1.3 and 1.4: lane SRAMs along the north edge, the two
+staging SRAMs on the south edge either side of the slice input pins, and the
+four lanes, two on each side of the ingest and packer. The 42 spare groups,
+the decap fill and the 183 um of ECO 1 wiring are too small to see at this
+scale; the spare maps give the groups' places.
 
-**Where the block stands.** Release 1.3 (commit 7bab1da) has the layout of
-flow run 9: release 1.2 with 42 groups of spare cells in the base layers for
-metal-only fixes, the kit's decap cells in the fill, and the root clock
-tree's delay pads made smaller, with the RTL, the constraints, the outline,
-the pins and the testbench of release 1.2. The whole sign-off of its working
-build gave `SIGNOFF PASS` (29 passed, every own check passing), and a clean
-checkout of it gave `SIGNOFF PASS` (30 passed) in `make signoff`, with every
-own check passing, and in the `--release` run (`runs/13_release_1_3.rst`).
-Every target of release 1.3 is met. The full-load target of release 1.2 stays
-missed as it was: full-load standard-cell power fell 3.9% from release
-1.1.1's, against 5% asked. The mutant check stops each proof at 20 CPU
-seconds, and the proof that mutant 23 changes no output took 27 CPU seconds
-on a 2.00 GHz Xeon. On the AMD EPYC machine of 15 cores used here it took
-10.8 and 9.9 CPU seconds in the clean-checkout runs of release 1.3 (15.6
-and 16.1 at release 1.2), so the margin there is about 1.8 times. That limit
-is listed in `signoff/pending` as a fault of the sign-off command (`tool:`),
-and an own proof stands in for it (`make compare-proof`, in `make test`). A
-machine whose check decides mutant 23 in time gives `SIGNOFF PASS`, with a
-note on the row; by the command's rule for pending rows a slower one gives
-`SIGNOFF OPEN`. Where the locked limits are not beside the checkout, as in
-CI, `lock` is N/A and one check fewer is counted. The RTL is frozen at commit
-ffa8644 (outline 314.928 x 62.640 um, 35,803 cells at synthesis).
+**Where the block stands.** Release 1.4 (commit 3887dc2) is release 1.3
+with ECO 1, three changes of register behaviour made in metal on spare cells
+of release 1.3's base layers: a write of 0 to `ITERATIONS` stores 16,
+`CONTROL.clear` also clears `STATUS.malformed`, and `ID` reads version 0x02.
+Release 1.3's RTL, constraints and flow scripts stay as committed, so make
+rebuilds release 1.3 and then ECO 1 on its final database, from the patches
+and stage scripts of `eco/eco1/` (`runs/14_eco_1.rst`). Five spare gates of
+two groups carry the change, no cell was added, removed, moved or resized,
+16 nets were routed again and 11 masks changed (M1 to M6, V1 to V5). Both
+the patched and the final netlist are proved equivalent to the patched RTL.
+The whole sign-off of the ECO's working build with `--record` gave `SIGNOFF
+PASS` (30 passed), and a clean checkout of 3887dc2 gave `SIGNOFF PASS` for
+both configurations in `make signoff` (30 passed for release 1.3, 31 for
+ECO 1, every own check passing on both layouts) and in
+the `--release` run of each (`runs/15_release_1_4.rst`). Every target of release 1.4 and of the specification is met. The
+full-load target of release 1.2 stays missed as it was: full-load
+standard-cell power fell 3.9% from release 1.1.1's, against 5% asked. The
+mutant check stops each proof at 20 CPU seconds, and the proof that mutant 23
+changes no output took 27 CPU seconds on a 2.00 GHz Xeon. On the AMD EPYC
+machine of 15 cores used here it took 9.5 to 12.1 CPU seconds in the record and
+clean-checkout runs of release 1.4, and 16.0 and 17.9 in CI run beside a
+whole sign-off. That limit is listed in
+`signoff/pending`, for both configurations, as a fault of the sign-off
+command (`tool:`), and an own proof stands in for it (`make compare-proof`,
+in `make test`). A machine whose check decides mutant 23 in time gives
+`SIGNOFF PASS`, with a note on the row; by the command's rule for pending
+rows a slower one gives `SIGNOFF OPEN`. Where the locked limits are not
+beside the checkout, as in CI, `lock` is N/A and one check fewer is counted.
+The RTL of release 1.3 is frozen at commit ffa8644 (outline 314.928 x 62.640
+um, 35,803 cells at synthesis).
 
 ## Targets and results
 
-The figures below come from the whole sign-off of flow run 9 with `--record`
-and the project's own checks on the same layout, from the sources of commit
-6dcacec (`runs/12_spares_and_decaps.rst`); `runs/signoff.csv` (commit
-7bab1da) holds them. Figures that rest on the SRAMs' typical-only views are
-estimates.
+The release 1.3 column comes from the whole sign-off of flow run 9 with
+`--record` and the project's own checks on the same layout, from the sources
+of commit 6dcacec (`runs/12_spares_and_decaps.rst`). The release 1.4 column
+comes from the whole sign-off of ECO 1's working build with `--record`
+(commit 3887dc2 holds its figures in `runs/signoff.csv`) and the own checks on
+the ECO layout (`runs/14_eco_1.rst`). Figures that rest on the SRAMs'
+typical-only views are estimates.
 
-| Target | Limit | Result |
-|---|---|---|
-| Setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, at least +20 ps kept | +48.4 ps worst slack |
-| Hold at SS and FF, both modes, 8 ps uncertainty | at least +5 ps kept | +11.8 ps worst slack (FF) |
-| Port budgets, skew at port registers | 30 ps of the mean arrival | 22.5 ps (clock skew 34.7 ps) |
-| Full slice in one lane (`bench_slice_cycles`) | at most 4,100 cycles | 3,854 |
-| Slice interval times lanes | at most 4,100 cycles | 963 x 4 = 3,852 |
-| Outline | 5:1, 52% start utilization, at most 19,727.1 um2 | 314.928 x 62.640 um (5.03:1, 19,727.1 um2), 51.9% at start, 55.0% final |
-| Signal routing | M1 to M7, M8 and M9 for power | M2 to M7 used, 0 router violations, 0 DRC markers |
-| Static IR drop (SRAMs at 1.5 and 2.5 mW added) | at most 3% per rail | 1.56% (10.9 mV) (estimate) |
-| SLVT share | at most 35% | 0% |
-| Idle power, typical corner | at most 15% of full load | 5.7% |
-| One lane of four busy | at most 40% of full load | 28.4% |
-| Flops behind clock gates | at least 90% | 99.5% (of 14,534, the 42 spare flops among them) |
-| Cells (planned estimate about 54,000) | no bar | 35,803 synthesized, 41,544 placed |
-| Coverage | 90% of lines and branches | 98.9% and 98.6% |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 where mutant 23's proof ends within the check's limit; 25 of 30 where it does not |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed with `--record`, run 9; 30 passed from the clean checkout of 7bab1da, AMD EPYC) |
-| Release | `--release` passes | passes (30 passed, clean checkout of 7bab1da, AMD EPYC) |
+| Target | Limit | Release 1.3 | Release 1.4 |
+|---|---|---|---|
+| Setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, at least +20 ps kept | +48.4 ps worst slack | +48.4 ps |
+| Hold at SS and FF, both modes, 8 ps uncertainty | at least +5 ps kept | +11.8 ps worst slack (FF) | +11.8 ps (FF) |
+| Port budgets, skew at port registers | 30 ps of the mean arrival | 22.5 ps (clock skew 34.7 ps) | 22.5 ps (34.7 ps) |
+| Full slice in one lane (`bench_slice_cycles`) | at most 4,100 cycles | 3,854 | 3,854 |
+| Slice interval times lanes | at most 4,100 cycles | 963 x 4 = 3,852 | 963 x 4 = 3,852 |
+| Outline | 5:1, 52% start utilization, at most 19,727.1 um2 | 314.928 x 62.640 um (5.03:1, 19,727.1 um2), 51.9% at start, 55.0% final | the same |
+| Signal routing | M1 to M7, M8 and M9 for power | M2 to M7 used, 0 router violations, 0 DRC markers | the same, 311,197 um of wire (+101 um) |
+| Static IR drop (SRAMs at 1.5 and 2.5 mW added) | at most 3% per rail | 1.56% (10.9 mV) (estimate) | 1.56% (10.9 mV) (estimate) |
+| SLVT share | at most 35% | 0% | 0% |
+| Idle power, typical corner | at most 15% of full load | 5.7% | 5.7% |
+| One lane of four busy | at most 40% of full load | 28.4% | 28.4% |
+| Flops behind clock gates | at least 90% | 99.5% (of 14,534, the 42 spare flops among them) | 99.5% (of 14,534) |
+| Cells (planned estimate about 54,000) | no bar | 35,803 synthesized, 41,544 placed | 35,785 in the resynthesized reference, 41,544 placed |
+| Coverage | 90% of lines and branches | 98.9% and 98.6% | 98.9% and 98.6% |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 where mutant 23's proof ends within the check's limit; 25 of 30 where it does not | 26 of 30, 19 of 20 (mutant 23 proved in 12.1 CPU s) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed with `--record`, run 9; 30 passed from the clean checkout of 7bab1da, AMD EPYC) | SIGNOFF PASS (30 passed with `--record`; 31 passed from the clean checkout of 3887dc2, AMD EPYC) |
+| Release | `--release` passes | passes (30 passed, clean checkout of 7bab1da, AMD EPYC) | passes (30 passed for release 1.3 and 31 for ECO 1, clean checkout of 3887dc2, AMD EPYC) |
 
 The idle and one-lane ratios count standard cells only, with the SRAMs apart,
 over the testbench's full-load window, in which all four lanes are busy. The
 power record (`runs/06_power.rst`) breaks each workload of run 9 down by
 unit.
+
+**Release 1.4 targets**, against release 1.3, each from its own run:
+sign-off with `--record` for timing, the frozen layers and the ECO's goals,
+the own power check at TT with the patched testbench for power, and `make
+eco1-final` for nets and masks.
+
+| Figure | Release 1.3 | Release 1.4 | Target | Met |
+|---|---|---|---|---|
+| `frozen`: base layers, pins, pin order, outline, ports, clock tree, M8, M9, V7, V8 | -- | 0 changes in each | unchanged against release 1.3's final database | yes |
+| Cells added, removed, resized, moved | -- | 0, 0, 0, 0 | 0 each | yes |
+| Setup at SS | +48.4 ps | +48.4 ps | at least +20 ps | yes |
+| Hold | +11.8 ps | +11.8 ps | at least +5 ps | yes |
+| Idle, standard cells, TT | 0.842001 mW | 0.842123 mW (+0.01%) | within 1% | yes |
+| Full load, standard cells, TT | 14.89595 mW | 14.89607 mW (+0.001%) | within 1% | yes |
+| Nets rerouted | -- | 16 | at most 16, the nets that the ECO script changes | yes |
+| Masks changed | -- | 11: M1 to M6 and V1 to V5 | stated | |
+| Spare cells used | -- | 5 of 588 (2 NAND2, AND2, NOR2, INV), in groups 01 and 02 on the west edge | -- | |
+
+The LEF abstract equals release 1.3's, and the timing models moved by at
+most 0.88 ps at SS and 0.36 ps at FF. The free spares still reach every logic
+cell within 25.08 um (NAND2) and 23.14 um (every other kind); on the ECO
+layout that reach is reported and not held to 25 um.
 
 **Release 1.3 targets**, against release 1.2, each from its own run: sign-off
 for timing, area and clock arrival, the own power check at TT and `make
@@ -103,15 +136,12 @@ of `runs/12_spares_and_decaps.rst`).
 ## Closed and open
 
 One item is pending: the mutant check's proof time limit, as a fault of the
-sign-off command. A second row of `signoff/pending` is the project's own
-(`limits:cells`): the locked limits plan 108,000 cells, where the
-specification gives about 54,000 placed cells. The size check passes on
-either figure, and that row was added after the release runs; the sign-off
-command takes rows under other keys as the project's own, and no `--release`
-run has been made with it. Every target of release 1.3 is met. One target of release
+sign-off command, in both configurations. Every target of release 1.4 and
+of release 1.3 is met. One target of release
 1.2 stays missed, as listed there: full-load standard-cell power was to fall
 5% below release 1.1.1's (15.326 mW), to 14.560 mW; release 1.2 reached
-14.726 mW (3.9%) and release 1.3, with the spares, 14.896 mW (2.8%). Flop
+14.726 mW (3.9%) and releases 1.3 and 1.4, with the spares, 14.896 mW
+(2.8%). Flop
 internal power is 6.9 mW of it and follows the flops and clock gating of the
 frozen RTL; smaller tree buffers, slew aims, fewer repair buffers, threshold
 recovery, RVT-only flops and placement density gave no more, and the best
@@ -123,7 +153,20 @@ area, idle and full-load power, clock arrival), the cell-count bar, coverage,
 gate-level simulation, equivalence and the RTL match with the spares, the
 hand-off views with the spare map, and the own checks (power ratios, gated
 share, SLVT share, utilization, four-state, scan shift, spares, hand-off
-read-back, and the stand-in proof of mutant 23).
+read-back, and the stand-in proof of mutant 23). For release 1.4 also the
+ECO's frozen layers and cell goals, the nets-rerouted bound, both equivalence
+proofs of the ECO, the tests of the three changes and their cross-runs, and
+the same own checks on the ECO layout.
+
+Known weaknesses of release 1.4: the twelve testbench runs take 51 to 57 s
+in the sign-off bench check against its aim of 40 s (43 to 44 s at release
+1.3), which sign-off notes without failing. Under the project's simulator
+the locked testbench's `reset` run fails even on release 1.3's RTL, since its
+reset operation drops the register request valids at the clock edge itself;
+Verilator, which sign-off uses, passes it, and the line is listed in both
+cross-run lists. On a loaded machine (a whole sign-off and CI side by side)
+the check's proof of mutant 23 took 16.0 and 17.9 CPU s, close to its limit
+of 20.
 
 The mutant check was open at release 1.0 (25 of 30). The `accepted` run
 catches mutant 17, the carry compare of `ACCEPTED` off by one, on the read
@@ -150,6 +193,17 @@ SRAMs' typical-only views, so they are estimates.
 
 A release is named by its commit. Tags made on a work machine are not
 carried with main.
+
+Release 1.4 is commit 3887dc2. It is release 1.3's layout with ECO 1, made
+in metal on five spare gates: `ITERATIONS` stores 16 for a write of 0,
+`CONTROL.clear` also clears `STATUS.malformed`, and `ID` reads version 0x02.
+The base layers, pins, outline, constraints and abstract are those of release
+1.3, and 11 masks change (M1 to M6, V1 to V5).
+Its clean checkout gave `SIGNOFF PASS` for both configurations in `make
+signoff THREADS=8` (76 minutes, release 1.3 and then ECO 1, every own check
+passing) and in the `--release` run of each (35 and 34 minutes), recorded in
+`runs/15_release_1_4.rst`. The same checkout rebuilds release 1.3's final
+netlist byte for byte, so release 1.3 stays buildable and signed off.
 
 Release 1.3 is commit 7bab1da. It adds 42 spare groups (a scan flop,
 inverters, NAND, NOR, AND, AOI21, OAI22, XOR2, BUFx4 and tie cells in each)
@@ -207,8 +261,9 @@ alone (`runs/07_closing_run.rst`).
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface datasheet, integration notes, review findings |
+| `eco/` | ECO 1: the patches of the RTL, model and testbench, the stage scripts on release 1.3's final database, and the cross-runs of both testbenches |
 | `runs/` | Table of flow runs and a record of each run that decided something |
-| `views/` | Hand-off LEF abstract, Liberty models and spare map, generated by `make committed-views` from the final layout |
+| `views/` | Hand-off LEF abstract, Liberty models and spare map of release 1.3, generated by `make committed-views` from the final layout; `views/eco1/` holds those of release 1.4, from `make eco1-committed-views` |
 
 ## Building and testing
 
@@ -217,21 +272,28 @@ The test command is
     make test
 
 It runs the model tests, the testbench, coverage and mutants under the sign-off
-command, the stand-in proof of mutant 23 and its failing case (a few seconds),
-and the flow through placement with its checks, in about 7 minutes (395 s
-from a clean checkout of commit d031d42 on 15 cores): constraints that
-match nothing, unconstrained endpoints, illegal macros and unconnected supplies,
-equivalence of the stitched netlist to the RTL, the floorplan and scan targets,
-and the sign-off command's early run. `make place` builds the placed design,
-`make final` the routed GDS, and `make signoff` rebuilds everything from a clean
-checkout and runs the whole sign-off and the project's own checks. `make views`
-writes the hand-off set (GDS, netlist, LEF abstract, Liberty models of both
-modes at SS and FF, SPEF at each corner, constraints of both modes at SS and FF,
-spare map) into `build/flow/views/`, and `make views-check` reads it back.
-`make own-spares` checks the spare groups on the final DEF. `make hold-causes`
-sorts the hold misses and buffers by kind, `make power-record` breaks power
-down by unit, and `make cell-kinds` sorts the final netlist's cells into
-kinds with their area and power.
+command, for release 1.3 and for the patched copy of ECO 1, the model tests of
+the patched copy, each release's testbench on the other release's RTL against
+the committed lists of error lines, the stand-in proof of mutant 23 and its
+failing case, and the flow through placement with its checks, in about
+11 minutes (662 s from a clean checkout of commit 5c58559 on 15 cores, beside
+a whole sign-off): constraints that match nothing, unconstrained endpoints, illegal
+macros and unconnected supplies, equivalence of the stitched netlist to the
+RTL, the floorplan and scan targets, and the sign-off command's early run.
+`make place` builds the placed design, `make final` the routed GDS, and `make
+signoff` rebuilds everything from a clean checkout, release 1.3 and then ECO
+1, and runs the whole sign-off and the project's own checks on both layouts.
+`make views` writes the hand-off set (GDS, netlist, LEF abstract, Liberty
+models of both modes at SS and FF, SPEF at each corner, constraints of both
+modes at SS and FF, spare map) into `build/flow/views/`, and `make
+views-check` reads it back. `make eco1-final` runs ECO 1 (patched copy,
+synthesis, spare stage, both equivalence proofs, routing, finish and GDS into
+`build/eco1/flow/`), `make eco1-views` writes its hand-off set into
+`build/eco1/flow/views/`, and `make eco1-own-checks` runs the own checks on
+its layout. `make own-spares` checks the spare groups on the final DEF. `make
+hold-causes` sorts the hold misses and buffers by kind, `make power-record`
+breaks power down by unit, and `make cell-kinds` sorts the final netlist's
+cells into kinds with their area and power.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator,

@@ -1,18 +1,150 @@
-# Griselinia-CS release 1.3
+# Griselinia-CS release 1.4
 
-Release 1.3 is the flat ASAP7 hard macro of the three-plane charge solver at
-941 ps, with four region lanes and six SRAM macros, from the RTL frozen at
-commit ffa8644 and the layout of flow run 9. A release is named by its
-commit: release 1.3 is commit 7bab1da.
+Release 1.4 is release 1.3 with ECO 1, a change of function made in metal on
+spare cells of release 1.3's base layers. It is the flat ASAP7 hard macro of
+the three-plane charge solver at 941 ps, with four region lanes and six SRAM
+macros, built from the RTL frozen at commit ffa8644, the layout of flow run 9
+and the patches and stage scripts of `eco/eco1/`. A release is named by its
+commit: release 1.4 is commit 3887dc2.
 
-**Where it stands.** The whole sign-off of the working build of run 9 gave
-`SIGNOFF PASS` (29 passed) with every own check passing, and wrote
-`runs/signoff.csv`. A clean checkout of 7bab1da beside the locked limits, on the AMD EPYC machine of 15 cores, gave `SIGNOFF PASS` in `make signoff THREADS=8` (30 passed, every own check passing, 41 minutes) and in the `--release` run (30 passed, 32 minutes), each with a note on the pending row (`runs/13_release_1_3.rst`). The check proved mutant 23 in 10.8 and 9.9 CPU seconds there. As in releases 1.1.1 and 1.2, the
-mutant check stops each proof at 20 CPU seconds, which `signoff/pending`
-lists as a fault of the sign-off command with an own proof in its place, so
-a machine that cannot prove mutant 23 within the limit ends `SIGNOFF OPEN`.
+**Where it stands.** ECO 1 is built on release 1.3's final database, and make
+still rebuilds release 1.3 from the same checkout. The patched netlist and
+the final netlist of the ECO are each proved equivalent to the resynthesized
+RTL of the patched copy. Sign-off's `frozen` check on the first ECO layout
+found no change to the base layers, pins, pin order, outline, ports, clock
+tree or supply layers, no cell added, removed, resized or moved, and 16 nets
+rerouted, the bound of its goal. The sign-off bench check of the ECO
+configuration passed (15 of 15 items). The whole sign-off of the ECO's
+working build with `--record` gave `SIGNOFF PASS` (30 passed, 41 minutes),
+with every figure of release 1.3's record unchanged but power (+0.0001 mW),
+wire length (+101 um) and the reference's synthesized cells (35,785, 18
+fewer), and the own checks on the ECO layout passed (`runs/14_eco_1.rst`). As
+in releases 1.1.1 to
+1.3, the mutant check stops each proof at 20 CPU seconds, which
+`signoff/pending` lists as a fault of the sign-off command for both
+configurations with an own proof in its place, so a machine that cannot prove
+mutant 23 within the limit ends `SIGNOFF OPEN`. A clean checkout of 3887dc2
+beside the locked limits, on the AMD EPYC machine of 15 cores, gave `SIGNOFF
+PASS` for both configurations in `make signoff THREADS=8` (30 passed for
+release 1.3 and 31 for ECO 1, every own check passing, 76 minutes) and in the
+`--release` run of each (35 and 34 minutes), and the check proved mutant 23
+in 9.5 to 10.8 CPU seconds there (`runs/15_release_1_4.rst`).
+
+## Changes of release 1.4 since release 1.3
+
+Release 1.4 changes three register behaviours, each given with its version
+in the interface datasheet (sections 5.1, 5.2 and 5.4):
+
+- A write of 0 to `ITERATIONS` stores 16, where release 1.3 stored 1. Values
+  from 1 to 16 are stored as written and values from 17 to 31 store 16, as
+  before.
+- `CONTROL.clear` also clears `STATUS.malformed`, in the same core cycle as
+  the four event counters. A malformed slice in that cycle leaves the bit
+  set, as with a write of 1 to `STATUS` bit 8, which still clears it.
+- `ID` reads 0x4743_0204 (version 0x02), where release 1.3 read 0x4743_0104.
+
+No other function, port, pin or constraint changes. The figures below are
+from the flow reports of the ECO's final stage, sign-off's `frozen` check on
+the first ECO layout, the own power check at TT with the copy's testbench,
+the spare check and a comparison of the committed views with release 1.3's.
+
+| Figure | Release 1.3 | Release 1.4 | Target | Met |
+|---|---|---|---|---|
+| Cells added, removed, resized, moved | -- | 0, 0, 0, 0 | 0 each | yes |
+| Nets rerouted | -- | 16 | at most 16, the spare stage's list | yes |
+| Base layers, pins, pin order, outline, ports, clock tree, M8, M9, V7, V8 | -- | 0 changes | 0 changes | yes |
+| Spare cells used | 0 of 588 | 5 of 588, in 2 groups | -- | |
+| Masks changed | -- | 11 (M1 to M6, V1 to V5) | -- | |
+| New wiring | -- | 183 um, 157 vias | -- | |
+| Worst setup and hold slack, flow's final stage | +36.0 ps, +11.9 ps | +36.0 ps, +11.9 ps | -- | |
+| Port registers from the mean, flow's measure | 15.3 ps | 15.2 ps | -- | |
+| LEF abstract | -- | equal to release 1.3's | -- | |
+| Timing models, largest change | -- | 0.88 ps (SS), 0.36 ps (FF) | -- | |
+| Idle, standard cells, TT | 0.842001 mW | 0.842123 mW (+0.01%) | -- | |
+| Idle over full load | 5.65% | 5.65% | at most 15% | yes |
+| One lane over full load | 28.43% | 28.43% | at most 40% | yes |
+| Free spares' reach | 23.14 um | 25.08 um (NAND2), 23.14 um (others) | reported only | |
+| Twelve testbench runs, sign-off bench check | 43 to 44 s | 51 to 60 s | aim of 40 s, noted only | no |
+
+The whole sign-off of the ECO's working build with `--record` gave these
+figures against release 1.3's record.
+
+| Figure | Release 1.3 | Release 1.4 | Target | Met |
+|---|---|---|---|---|
+| Worst setup slack, SS | +48.4 ps | +48.4 ps | at least +20 ps | yes |
+| Worst hold slack | +11.8 ps | +11.8 ps | at least +5 ps | yes |
+| Port registers from the mean arrival | 22.5 ps | 22.5 ps | at most 30 ps | yes |
+| Static IR drop | 1.56% | 1.56% | at most 3% | yes |
+| Full load, standard cells, TT (own power check) | 14.89595 mW | 14.89607 mW (+0.001%) | within 1% | yes |
+| Wire length | 311,096 um | 311,197 um | -- | |
+| Mutant 23's proof in the mutant check | 10.8 and 9.9 CPU s | 12.1 CPU s | within 20 CPU s | yes |
+
+- **Patches.** Release 1.3's RTL, constraints and flow scripts stay as
+  committed. Make applies the three patches of `eco/eco1/` in name order to
+  a copy under `build/eco1/src` (the register file, then the model with its
+  case generator and tests, then the testbench with its vectors and the
+  copy's design file) and synthesizes the copy's RTL with the release's
+  synthesis script and constraints. That
+  netlist has the same 14,492 registers under the same names and is the
+  reference of the ECO.
+- **Spare gates.** The spare stage finds the input cones of the five changed
+  registers by query and uses the nearest spare group to each change: two
+  NAND2 and the AND2 of `spare_02` and a NOR2 and an inverter of `spare_01`,
+  both on the west edge. Five existing cells of the register file have one
+  input each moved. No flop was needed and no clock pin is rewired. The
+  specification lists the gates and their connections (section 8.3).
+- **Routing.** A session from the patched DEF holds every other net (42,394)
+  as a special net, whose shapes the router only avoids, and routes the 16
+  changed nets alone with 0 violations. The finish stage copies their wires
+  into the patched database, so the port order and the abstract stay those
+  of release 1.3. The final DEF must equal the patched DEF with the routed
+  nets spliced in. The whole ECO takes under a minute, the synthesis of the
+  copy excluded.
+- **Equivalence.** The patched netlist before routing and the final netlist
+  are both proved equivalent to the resynthesized RTL. Release 1.3's final
+  netlist against the patched RTL is not equivalent (difference at
+  `s_axil_rdata[8]`), as it must be.
+- **Sign-off configuration.** `signoff/griselinia_cs_eco1.toml` has the
+  same locked limits as release 1.3, takes the design, testbench and vectors from
+  the patched copy, freezes the base layers, pins, pin order, outline, ports,
+  clock tree and M8, M9, V7 and V8 against release 1.3's final DEF, and holds
+  cells added, removed, resized and moved to 0 and nets rerouted to the 16
+  nets of the spare stage's list. `make signoff` runs release 1.3's sign-off
+  and then ECO 1's, each with the own checks.
+- **Testbench.** The locked testbench is unchanged. The copy's testbench
+  checks version 0x02 in the `config`, `malformed` and `counters` runs, with
+  a new operation that meets a malformed slice with each clear in one core
+  cycle. `make eco1-bench-fails-on-release` and `make
+  eco1-locked-bench-fails-on-eco1` hold the error lines of each release's
+  testbench on the other release's RTL to committed lists of 39 and 34
+  lines, in `make test`. The testbench notes give both (section 8).
+- **Views.** `make eco1-views` builds release 1.4's hand-off set into
+  `build/eco1/flow/views/`. Its abstract, four timing models and spare map
+  are committed in `views/eco1/` and compared by the ECO's sign-off. The
+  spare map marks each spare `used` or `free`, and the spare check takes the
+  ECO's gate list and reports the free spares' reach without holding it to
+  25 um.
+- **Pending list.** The mutant row is widened to `griselinia_cs*:mutants:all`
+  and so covers the ECO configuration, whose draw holds the same mutant 23.
+  The project's own `limits:cells` row is removed. The specification now
+  states that the locked `cells` setting (108,000) is a bound on synthesis,
+  not the planned size (section 4).
+
+**Interface change.** Only the register behaviour changes, and software tells
+the releases apart by the `ID` version. The outline, the pins, the abstract,
+the constraints and the port budgets are those of release 1.3. The timing
+models moved by at most 0.88 ps at SS and 0.36 ps at FF, since the new wires
+add a little capacitance near the register file. Eleven masks change (M1 to
+M6 and V1 to V5), the same in every instance.
 
 ## Changes of release 1.3 since release 1.2
+
+Release 1.3 is commit 7bab1da. A clean checkout of it beside the locked
+limits, on the AMD EPYC machine of 15 cores, gave `SIGNOFF PASS` in `make
+signoff THREADS=8` (30 passed, every own check passing, 41 minutes) and in
+the `--release` run (30 passed, 32 minutes), each with a note on the pending
+row (`runs/13_release_1_3.rst`). The check proved mutant 23 in 10.8 and 9.9
+CPU seconds there.
 
 Release 1.3 puts spare cells for metal-only fixes and decap cells into the
 base layers, with the RTL, the constraints, the testbench, the outline and
@@ -160,13 +292,17 @@ final netlist.
 - Constraints of the functional and shift modes
 - Layout scripts from synthesis to GDS, and the sign-off configuration
 - The committed LEF abstract, Liberty models of both modes at SS and FF and the spare map in `views/`
+- ECO 1: its patches and stage scripts in `eco/eco1/`, its sign-off configuration, and the committed abstract, Liberty models and spare map of release 1.4 in `views/eco1/`
 - Datasheet, specification, integration notes and flow run records in `doc/`
   and `runs/`
 
 ## Hand-off views
 
-`make views` rebuilds the layout if needed and writes the hand-off set into
-`build/flow/views/`, and `make views-check` reads it back.
+`make views` rebuilds the layout of release 1.3 if needed and writes its
+hand-off set into `build/flow/views/`, and `make views-check` reads it back.
+`make eco1-views` writes release 1.4's set, with the same files, into
+`build/eco1/flow/views/` from the final layout of ECO 1, and `make
+eco1-own-checks` reads it back among the own checks.
 
 | File | Contents |
 |---|---|
@@ -177,17 +313,19 @@ final netlist.
 | `griselinia_cs_shift_SS.lib`, `griselinia_cs_shift_FF.lib` | Timing models, shift mode, with the arcs of `scan_en` and the scan ports |
 | `griselinia_cs_{SS,TT,FF}.spef` | Parasitics, one RC set for every corner |
 | `griselinia_cs_{func,shift}_{SS,FF}.sdc` | Constraints of each mode at each corner, without the sign-off script |
-| `griselinia_cs_spares.csv` | Spare map: every spare cell's group, master, lower-left corner, orientation and the flops' clock nets |
+| `griselinia_cs_spares.csv` | Spare map: every spare cell's group, master, lower-left corner, orientation and the flops' clock nets; in release 1.4 also `used` or `free` |
 
 ## Known limits
 
 - A whole sign-off takes about an hour, most of it the gate-level
   simulation of the `accepted` run, which needs 42 minutes from each start
-  on the final netlist.
+  on the final netlist. `make signoff` runs it for release 1.3 and then for
+  ECO 1.
 - Four mutants of the main draw and one of the control draw survive. They
   change no output in any cycle of the twelve runs. The main draw meets its
   bar only where the check proves mutant 23 within 20 CPU seconds; elsewhere
-  it ends at 25 of 30, and the pending row and the stand-in proof cover it.
+  it ends at 25 of 30, and the pending row and the stand-in proof cover it,
+  for release 1.3 and for ECO 1.
 - The SRAM views are typical only, so SRAM timing carries a 10% derate and
   the SRAM power, the full-load power and the static drop are estimates.
 - Full-load standard-cell power, a target of release 1.2, was to fall 5%
@@ -200,13 +338,24 @@ final netlist.
   builder's root tree follows the placement, and the spare groups changed it:
   without the smaller delay pads, idle power was 0.850 mW, and other trials
   ran from 0.890 to 1.027 mW.
-- No fix has yet been made with the spares. The spare map and the kit's LEF
-  give what such a fix needs; sign-off's `frozen` check is for the fix
-  itself.
+- ECO 1 uses five spares, both NAND2 of `spare_02` among them, so the free
+  NAND2 spares reach every logic cell within 25.08 um, above the 25 um that
+  the groups were placed for. The other kinds reach within 23.14 um. The
+  spare check reports the reach of a layout with used spares and does not
+  hold it to 25 um.
 - Decap leakage is in no power figure.
-- The locked limits plan 108,000 cells where the specification gives about
-  54,000 placed cells. The size check passes on either figure; the item is
-  a row of the project's own in `signoff/pending`, added after the release
-  runs.
+- The locked `cells` setting (108,000) is a bound on synthesis, not the
+  planned size. With the size check's ratio of 1.5 it allows 162,000
+  synthesized logic cells, three times the planned 54,000. The specification
+  states this, and the project's own row for it in `signoff/pending` is
+  removed.
+- Under the project's simulator the locked testbench's `reset` run fails on
+  release 1.3's RTL as well as on ECO 1's, because its reset operation drops
+  the register request valids at the clock edge itself. Verilator, which
+  sign-off uses, passes it. The line is listed and marked in both cross-run
+  lists, and the fix is left for a later release of the testbench.
+- The twelve testbench runs of the ECO configuration took 60 s against the
+  bench's aim of 40 s (43 to 44 s in release 1.3). Sign-off notes this and
+  does not fail on it.
 - The scan chains' inversion parity follows the layout and is given in the
   integration notes for this layout.
