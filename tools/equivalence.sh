@@ -15,7 +15,7 @@ top=griselinia_cs
 mkdir -p "$folder/in"
 folder=$(realpath "$folder")
 rm -rf "$folder/in/stages"
-libraries=$(tclsh <<<'source flow/settings.tcl; puts [join $liberty_slow "\n"]')
+libraries=$(tclsh <<<"source ${FLOW_SETTINGS:-flow/settings.tcl}; puts [join \$liberty_slow \"\\n\"]")
 
 # ============================================================================
 # Reference

@@ -2,7 +2,11 @@
 # synth.tcl : gatesyn synthesis at the slow corner
 # ============================================================================
 
-source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set output   $::env(SYNTH_OUTPUT)
 set sources  $::env(SYNTH_RTL)
