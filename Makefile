@@ -12,13 +12,24 @@ VIEWS    := $(FLOW)/views
 REPORTS  := $(FLOW)/reports
 LOGS     := $(FLOW)/logs
 
-RTL      := $(sort $(wildcard rtl/*.sv))
-SETTINGS := flow/settings.tcl flow/common.tcl
+RTL      ?= $(sort $(wildcard rtl/*.sv))
+RTL_DIR  ?=
 
-export FLOW_BUILD   := $(FLOW)
-export FLOW_THREADS := $(THREADS)
-export FLOW_SDC     := constraints/func.sdc
-export FLOW_NETLIST := $(FLOW)/synth/$(DESIGN).v
+# A speed grade's make sets its own settings, functional constraints and
+# design file, and the floorplan that it copies.
+SETTINGS_FILE    ?= flow/settings.tcl
+FUNC_SDC         ?= constraints/func.sdc
+FROZEN_FLOORPLAN ?=
+FLOORPLAN_CHECK  ?=
+CONFIG           ?= signoff/$(DESIGN).toml
+EARLY_OUT        ?= build/signoff-early
+SETTINGS         := $(sort flow/settings.tcl flow/common.tcl $(SETTINGS_FILE))
+
+export FLOW_BUILD    := $(FLOW)
+export FLOW_THREADS  := $(THREADS)
+export FLOW_SETTINGS := $(SETTINGS_FILE)
+export FLOW_SDC      := $(FUNC_SDC)
+export FLOW_NETLIST  := $(FLOW)/synth/$(DESIGN).v
 
 .DEFAULT_GOAL := place
 
@@ -76,9 +87,9 @@ compare-proof-fails:
 
 synth: $(FLOW)/synth/$(DESIGN).v
 
-$(FLOW)/synth/$(DESIGN).v: $(call stamp,$(RTL)) $(call stamp,constraints/func.sdc) $(call stamp,$(SYNTH_SCRIPT)) $(call stamp,flow/settings.tcl)
+$(FLOW)/synth/$(DESIGN).v: $(call stamp,$(RTL)) $(call stamp,$(FUNC_SDC)) $(call stamp,$(SYNTH_SCRIPT)) $(call stamp,$(SETTINGS))
 	@mkdir -p $(LOGS)
-	$(call synthesize,$(DESIGN),$(FLOW)/synth,constraints/func.sdc,$(RTL)) > $(LOGS)/0_synth.log 2>&1 \
+	$(call synthesize,$(DESIGN),$(FLOW)/synth,$(FUNC_SDC),$(RTL)) > $(LOGS)/0_synth.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/0_synth.log; exit 1; }
 	@mkdir -p $(REPORTS)
 	python3 scripts/cell_counts.py $@ > $(REPORTS)/0_synth.units
@@ -95,7 +106,8 @@ global:    $(FLOW)/4_1_global.odb
 stitch:    $(FLOW)/4_2_stitched.odb
 place:     $(FLOW)/4_3_placed.odb
 
-$(FLOW)/1_floorplan.odb: $(call stamp,flow/floorplan.tcl) $(call stamp,$(SETTINGS)) $(FLOW_NETLIST) $(call stamp,$(FLOW_SDC))
+$(FLOW)/1_floorplan.odb: $(call stamp,flow/floorplan.tcl) $(call stamp,$(SETTINGS)) $(FLOW_NETLIST) $(call stamp,$(FLOW_SDC)) \
+		$(call stamp,$(FROZEN_FLOORPLAN))
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(call layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
 
@@ -174,7 +186,7 @@ HOLD_STAGES := 5_0_tree:func 5_0_tree:shift 5_1_cts:func 6_1_grt:func 7_1_shift:
 hold-causes: $(FLOW)/7_2_eco.odb $(call stamp,flow/hold_causes.tcl)
 	@for entry in $(HOLD_STAGES); do \
 		stage=$${entry%%:*}; mode=$${entry##*:}; \
-		HOLD_STAGE=$$stage FLOW_SDC=constraints/$$mode.sdc \
+		HOLD_STAGE=$$stage FLOW_SDC=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo constraints/$$mode.sdc; fi) \
 			$(call layout,flow/hold_causes.tcl,$(LOGS)/hold_causes.$$stage.$$mode.log); \
 		cat $(REPORTS)/$$stage.$$mode.hold_causes; \
 	done
@@ -215,9 +227,13 @@ view = VIEW_KIND=$(1) VIEW_CORNER=$(view_corner_$(2)) FLOW_SDC=$(3) VIEW_OUTPUT=
 
 views: $(VIEW_FILES)
 
-$(addprefix $(VIEW_INPUTS)/,$(addsuffix .sdc,$(VIEW_MODES))): $(VIEW_INPUTS)/%.sdc: $(call stamp,constraints/%.sdc)
+$(VIEW_INPUTS)/func.sdc: $(call stamp,$(FUNC_SDC))
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' constraints/$*.sdc > $@
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEW_INPUTS)/shift.sdc: $(call stamp,constraints/shift.sdc)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/shift.sdc > $@
 
 $(VIEWS)/$(DESIGN).lef: $(VIEW_DEPS) $(VIEW_INPUTS)/func.sdc
 	@mkdir -p $(@D) $(LOGS)
@@ -578,29 +594,68 @@ eco1-changes-fails: $(ECO1_FINAL)/$(DESIGN).def
 endif
 
 # ============================================================================
+# Speed grade at 1,200 MHz
+# ============================================================================
+
+# Release 1.4's function at 833 ps in release 1.3's slot. The grade's make
+# runs the same stages in a folder of its own, on the ECO copy's RTL, with
+# its own settings, constraints and design file, and copies release 1.3's
+# die, macros, pins and supply straps from release 1.3's final DEF.
+G1200          := build/g1200
+G1200_FLOW     := $(G1200)/flow
+G1200_SETTINGS := flow/settings_1200.tcl
+G1200_SDC      := $(G1200)/constraints/func.sdc
+G1200_DESIGN   := $(G1200)/design.json
+G1200_FILES    := $(G1200)/files.made
+G1200_MAKE      = $(MAKE) --no-print-directory FLOW=$(G1200_FLOW) \
+	SETTINGS_FILE=$(G1200_SETTINGS) FUNC_SDC=$(G1200_SDC) FROZEN_FLOORPLAN=$(FINAL)/$(DESIGN).def \
+	RTL="$(ECO1_RTL)" RTL_DIR=$(ECO1_SRC)/rtl DESIGN_FILE=$(G1200_DESIGN) \
+	CONFIG=signoff/$(DESIGN)_1200.toml LIMITS=signoff/$(DESIGN)_1200.limits.toml \
+	FLOORPLAN_CHECK="--frozen-lef views/$(DESIGN).lef --max-start 0.55" \
+	NETLIST=$(G1200_FLOW)/final/$(DESIGN).v DEF=$(G1200_FLOW)/final/$(DESIGN).def \
+	SPEF=$(G1200_FLOW)/final/$(DESIGN).spef COMMITTED_DIR=views/g1200 CHECKS=$(G1200)/checks \
+	BENCH_TB=$(ECO1_BENCH) STITCH_LOG=$(G1200_FLOW)/logs/4_2_stitched.log \
+	EARLY_OUT=$(G1200)/signoff-early SIGNOFF_REPORT=build/signoff/$(DESIGN)_1200/report.json
+
+# The grade's constraints and design file, written from the release's and
+# the ECO copy's with the period of the grade's settings
+$(G1200_FILES): $(call stamp,$(G1200_SETTINGS) flow/settings.tcl constraints/func.sdc scripts/grade_files.py) \
+		$(ECO1_SRC)/patched
+	python3 scripts/grade_files.py --settings $(G1200_SETTINGS) \
+		--sdc constraints/func.sdc $(G1200_SDC) --design $(ECO1_SRC)/design.json $(G1200_DESIGN)
+	touch $@
+
+$(ECO1_RTL): $(ECO1_SRC)/patched ;
+
+# Any target of the flow for the grade: make g1200-place, g1200-final,
+# g1200-views, g1200-own-checks and so on
+g1200-%: $(G1200_FILES) $(FINAL)/$(DESIGN).def FORCE
+	$(G1200_MAKE) $*
+
+# ============================================================================
 # Flow checks
 # ============================================================================
 
 # Constraints of both modes, macros and supplies of the stitched global
 # placement
 check-place: $(FLOW)/4_2_stitched.odb flow/check_place.tcl
-	CHECK_STAGE=4_2_stitched FLOW_SDC=constraints/func.sdc \
+	CHECK_STAGE=4_2_stitched FLOW_SDC=$(FUNC_SDC) \
 		$(call layout,flow/check_place.tcl,$(LOGS)/check_place_func.log)
 	CHECK_STAGE=4_2_stitched FLOW_SDC=constraints/shift.sdc \
 		$(call layout,flow/check_place.tcl,$(LOGS)/check_place_shift.log)
 
 # The stitched netlist against the RTL, with scan_en held low
 equivalence: $(FLOW)/4_2_stitched.odb
-	$(call equivalence,$(FLOW)/4_2_stitched.v,$(FLOW)/synth/stages,$(FLOW)/equivalence)
+	$(call equivalence,$(FLOW)/4_2_stitched.v,$(FLOW)/synth/stages,$(FLOW)/equivalence,$(RTL_DIR))
 
 # Floorplan and scan targets, then the same check on a wrong copy of the
 # settings, which must fail
 check-floorplan: $(FLOW)/4_2_stitched.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) $(FLOORPLAN_CHECK) \
 		--start $(FLOW)/3_scan_swap.def --placed $(FLOW)/4_2_stitched.def
 
 check-floorplan-placed: $(FLOW)/4_3_placed.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --legal \
+	python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) $(FLOORPLAN_CHECK) --legal \
 		--start $(FLOW)/3_scan_swap.def --placed $(FLOW)/4_3_placed.def
 
 check-floorplan-fails: $(FLOW)/4_2_stitched.odb
@@ -615,7 +670,7 @@ check-floorplan-fails: $(FLOW)/4_2_stitched.odb
 	@echo "check_floorplan failed on the wrong settings, as it must"
 
 signoff-early: $(FLOW)/4_2_stitched.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW)/4_2_stitched.def --out build/signoff-early
+	signoff run $(CONFIG) --early $(FLOW)/4_2_stitched.def --out $(EARLY_OUT)
 
 ci-flow: check-place equivalence check-floorplan check-floorplan-fails signoff-early
 

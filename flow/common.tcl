@@ -2,7 +2,12 @@
 # common.tcl : reading views and writing stage checkpoints
 # ============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+# A speed grade's settings source these and change what differs.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source [file join [file dirname [info script]] settings.tcl]
+}
 
 set build    $::env(FLOW_BUILD)
 set threads  $::env(FLOW_THREADS)

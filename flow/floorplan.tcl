@@ -66,7 +66,21 @@ foreach inst [$block getInsts] {
 set height_step 2.160
 set width_step  0.432
 
-if {$die_width ne "" && $die_height ne ""} {
+# A frozen floorplan takes its die, macro places and pins from an earlier
+# release's layout, so that the block drops into the same slot.
+if {$frozen_floorplan ne ""} {
+    set handle [open $frozen_floorplan]
+    set frozen_text [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $frozen_text -> frozen_dbu] || $frozen_dbu != $dbu} {
+        error "floorplan: $frozen_floorplan is not in units of $dbu per um"
+    }
+    if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $frozen_text -> die_x die_y]} {
+        error "floorplan: no die in $frozen_floorplan"
+    }
+    set width  [expr {double($die_x) / $dbu}]
+    set height [expr {double($die_y) / $dbu}]
+} elseif {$die_width ne "" && $die_height ne ""} {
     set width  $die_width
     set height $die_height
 } else {
@@ -126,10 +140,6 @@ foreach lane [lreverse $east_lanes] {
 set centre_east $x
 dict set columns centre [list $centre_west $centre_east]
 
-dict for {name span} $columns {
-    puts [format "floorplan: column %-10s %8.3f to %8.3f um" $name {*}$span]
-}
-
 # ============================================================================
 # Macros
 # ============================================================================
@@ -182,6 +192,67 @@ foreach inst [srams_of fakeregfile_128x64] {
     }
 }
 
+# A frozen floorplan's macros stand where they stood, and the columns follow
+# their edges as in the release that froze them.
+if {$frozen_floorplan ne ""} {
+    set frozen_macros {}
+    foreach line [split $frozen_text "\n"] {
+        if {[regexp {^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;} $line -> name master x y orient]
+                && $master in $macro_names} {
+            dict set frozen_macros $name [list $x $y [dict get {N R0 FN MY S R180 FS MX} $orient]]
+        }
+    }
+    set edges {}
+    foreach inst [concat [srams_of fakeram_256x64] [srams_of fakeregfile_128x64]] {
+        set name [$inst getName]
+        if {![dict exists $frozen_macros $name]} {
+            error "floorplan: $name has no place in $frozen_floorplan"
+        }
+        lassign [dict get $frozen_macros $name] x y orient
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        dict set edges $name [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+    if {[dict size $frozen_macros] != [dict size $edges]} {
+        error "floorplan: $frozen_floorplan has [dict size $frozen_macros] macros, the netlist [dict size $edges]"
+    }
+
+    proc macro_edge {inst side} {
+        lindex [dict get $::edges [$inst getName]] [expr {$side eq "west" ? 0 : 1}]
+    }
+    set lane_srams {}
+    foreach inst [srams_of fakeregfile_128x64] {
+        dict set lane_srams [unit_of [$inst getName]] $inst
+    }
+    set columns {}
+    set x 0.0
+    set unit registers
+    foreach lane $west_lanes {
+        set edge [macro_edge [dict get $lane_srams lane$lane] west]
+        dict set columns $unit [list $x $edge]
+        set x $edge
+        set unit lane$lane
+    }
+    set centre_west [macro_edge $staging_west west]
+    set centre_east [macro_edge $staging_east east]
+    dict set columns $unit [list $x $centre_west]
+    dict set columns centre [list $centre_west $centre_east]
+    set x $centre_east
+    foreach lane $east_lanes {
+        set edge [expr {$lane eq [lindex $east_lanes end] ? $width : [macro_edge [dict get $lane_srams lane$lane] east]}]
+        dict set columns lane$lane [list $x $edge]
+        set x $edge
+    }
+    puts "floorplan: [dict size $edges] macros placed as in $frozen_floorplan"
+}
+
+dict for {name span} $columns {
+    puts [format "floorplan: column %-10s %8.3f to %8.3f um" $name {*}$span]
+}
+
 # ============================================================================
 # Taps
 # ============================================================================
@@ -197,16 +268,45 @@ proc port_names {patterns} {
     lsort -dictionary [lmap port [get_ports $patterns] { get_name $port }]
 }
 
-set centre [expr {($pin_field_west + $pin_field_east) / 2}]
-set field  [expr {min($pin_field_east - $pin_field_west, 40.0) / 2}]
-set span   [format "%.3f-%.3f" [expr {$centre - $field}] [expr {$centre + $field}]]
+# A frozen floorplan's signal pins are copied shape for shape.
+if {$frozen_floorplan eq ""} {
+    set centre [expr {($pin_field_west + $pin_field_east) / 2}]
+    set field  [expr {min($pin_field_east - $pin_field_west, 40.0) / 2}]
+    set span   [format "%.3f-%.3f" [expr {$centre - $field}] [expr {$centre + $field}]]
 
-set_io_pin_constraint -region bottom:$span -pin_names [port_names {s_axis_* clk}]
-set_io_pin_constraint -region top:$span    -pin_names [port_names {m_axis_*}]
-set_io_pin_constraint -region left:*       -pin_names [port_names {s_axil_* rst_n reg_clk_phase}]
-set_io_pin_constraint -region right:*      -pin_names [port_names {scan_*}]
+    set_io_pin_constraint -region bottom:$span -pin_names [port_names {s_axis_* clk}]
+    set_io_pin_constraint -region top:$span    -pin_names [port_names {m_axis_*}]
+    set_io_pin_constraint -region left:*       -pin_names [port_names {s_axil_* rst_n reg_clk_phase}]
+    set_io_pin_constraint -region right:*      -pin_names [port_names {scan_*}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    set tech [[ord::get_db] getTech]
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $frozen_text -> pins_text]} {
+        error "floorplan: no pins in $frozen_floorplan"
+    }
+    set frozen_pins 0
+    foreach entry [lrange [split [string map [list "\n    - " \x01] $pins_text] \x01] 1 end] {
+        if {[string match "*+ SPECIAL*" $entry]} continue
+        if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;\s*$} \
+                $entry -> name layer x0 y0 x1 y1 px py]} {
+            error "floorplan: unread pin in $frozen_floorplan: [string range $entry 0 60]"
+        }
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+            error "floorplan: $frozen_floorplan has pin $name, which the netlist lacks"
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [$tech findLayer $layer] \
+            [expr {$px + $x0}] [expr {$py + $y0}] [expr {$px + $x1}] [expr {$py + $y1}]
+        $pin setPlacementStatus PLACED
+        incr frozen_pins
+    }
+    if {$frozen_pins != [llength [$block getBTerms]]} {
+        error "floorplan: $frozen_pins pins copied for [llength [$block getBTerms]] ports"
+    }
+    puts "floorplan: $frozen_pins pins copied from $frozen_floorplan"
+}
 
 # ============================================================================
 # Spare cells

@@ -92,6 +92,10 @@ set die_aspect             5.0
 set die_width              ""
 set die_height             ""
 
+# A final DEF whose die, macro places and pins the floorplan copies; empty
+# while they follow the netlist
+set frozen_floorplan       ""
+
 set tap_master             TAPCELL_ASAP7_75t_R
 set tap_distance           25
 
