@@ -191,6 +191,20 @@ hold-causes: $(FLOW)/7_2_eco.odb $(call stamp,flow/hold_causes.tcl)
 		cat $(REPORTS)/$$stage.$$mode.hold_causes; \
 	done
 
+# Setup endpoints within CLASS_WINDOW ps by path class at each stage, for the
+# run records
+CLASS_STAGES := 4_3_placed 5_1_cts 6_1_grt 8_1_final
+CLASS_WINDOW ?= 100
+
+.PHONY: setup-classes
+
+setup-classes: $(FINAL)/$(DESIGN).def $(call stamp,flow/setup_classes.tcl)
+	@for stage in $(CLASS_STAGES); do \
+		CLASS_STAGE=$$stage CLASS_WINDOW=$(CLASS_WINDOW) \
+			$(call layout,flow/setup_classes.tcl,$(LOGS)/setup_classes.$$stage.log); \
+		cat $(REPORTS)/$$stage.classes; \
+	done
+
 # Overflow and wire timing of a trial global route, for the run records
 congestion: $(FLOW)/4_3_placed.odb flow/congestion.tcl
 	$(call layout,flow/congestion.tcl,$(LOGS)/congestion.log)
