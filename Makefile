@@ -36,7 +36,7 @@ export FLOW_NETLIST  := $(FLOW)/synth/$(DESIGN).v
 .PHONY: FORCE test model-test bench eco1-bench compare-proof compare-proof-fails synth floorplan pdn scan_swap global stitch place congestion picture \
 	cts grt route eco final hold-causes views routed-picture signoff signoff-timing \
 	check-place equivalence check-floorplan check-floorplan-placed check-floorplan-fails \
-	signoff-early ci-flow clean-flow
+	signoff-early ci-flow ci-flow-g1200 clean-flow
 
 # ============================================================================
 # Content stamps
@@ -61,7 +61,7 @@ FORCE:
 
 # The test command of the README, run by continuous integration
 test: model-test bench eco1-model-test eco1-bench eco1-bench-fails-on-release eco1-locked-bench-fails-on-eco1 \
-	compare-proof compare-proof-fails ci-flow
+	compare-proof compare-proof-fails ci-flow ci-flow-g1200
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -191,9 +191,10 @@ hold-causes: $(FLOW)/7_2_eco.odb $(call stamp,flow/hold_causes.tcl)
 		cat $(REPORTS)/$$stage.$$mode.hold_causes; \
 	done
 
-# Setup endpoints within CLASS_WINDOW ps by path class at each stage, for the
+# Setup endpoints within CLASS_WINDOW ps by path class after placement, the
+# tree and the final stage, on placement estimates before routing, for the
 # run records
-CLASS_STAGES := 4_3_placed 5_1_cts 6_1_grt 8_1_final
+CLASS_STAGES := 4_3_placed 5_1_cts 8_1_final
 CLASS_WINDOW ?= 100
 
 .PHONY: setup-classes
@@ -352,9 +353,10 @@ doc/img/routed.png: $(call stamp,flow/picture.tcl) $(call stamp,scripts/ppm_to_p
 
 -include tools/checks.mk
 
-# The whole sign-off of release 1.3's final layout and then of ECO 1's, each
-# followed by the project's own checks on that layout. Every step runs even
-# when an earlier one fails, and any failure fails the target.
+# The whole sign-off of release 1.3's final layout, then of ECO 1's and of the
+# 1,200 MHz grade's, each followed by the project's own checks on that
+# layout. Every step runs even when an earlier one fails, and any failure
+# fails the target.
 signoff: $(FINAL)/$(DESIGN).gds views
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) || failed="$$failed release"; \
@@ -362,8 +364,11 @@ signoff: $(FINAL)/$(DESIGN).gds views
 	$(MAKE) eco1-views || failed="$$failed eco1-layout"; \
 	signoff run signoff/$(DESIGN)_eco1.toml --out build/signoff/$(DESIGN)_eco1 -j $(THREADS) || failed="$$failed eco1"; \
 	$(MAKE) eco1-own-checks || failed="$$failed eco1-own-checks"; \
+	$(MAKE) g1200-views g1200-final || failed="$$failed g1200-layout"; \
+	signoff run signoff/$(DESIGN)_1200.toml --out build/signoff/$(DESIGN)_1200 -j $(THREADS) || failed="$$failed g1200"; \
+	$(MAKE) g1200-own-checks || failed="$$failed g1200-own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
-	echo "SIGNOFF TARGET PASS: release 1.3 and ECO 1"
+	echo "SIGNOFF TARGET PASS: release 1.3, ECO 1 and the 1,200 MHz grade"
 
 # Slack, limits and clocks alone, between layouts
 signoff-timing: $(FINAL)/$(DESIGN).def
@@ -687,6 +692,11 @@ signoff-early: $(FLOW)/4_2_stitched.odb
 	signoff run $(CONFIG) --early $(FLOW)/4_2_stitched.def --out $(EARLY_OUT)
 
 ci-flow: check-place equivalence check-floorplan check-floorplan-fails signoff-early
+
+# The grade's synthesis and flow through global placement, with the same
+# checks. Its floorplan check holds the frozen outline, the start utilization
+# and the placed pins to release 1.3's abstract.
+ci-flow-g1200: g1200-check-place g1200-equivalence g1200-check-floorplan g1200-signoff-early
 
 clean-flow:
 	rm -rf $(FLOW)
