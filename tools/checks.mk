@@ -8,14 +8,27 @@ SPEF       ?= $(wildcard build/flow/final/griselinia_cs.spef)
 STITCH_LOG ?= build/flow/logs/4_2_stitched.log
 BENCH_TB   ?= tb/griselinia_cs_tb.sv
 
+# The configuration: a speed grade's make sets its own
+DESIGN_FILE   ?= design.json
+FUNC_SDC      ?= constraints/func.sdc
+CONFIG        ?= signoff/griselinia_cs.toml
+LIMITS        ?= signoff/griselinia_cs.limits.toml
+SETTINGS_FILE ?= flow/settings.tcl
+REFERENCE_LEF ?= views/griselinia_cs.lef
+
+# Core clock period of the design file (ns)
+CORE_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+	$(DESIGN_FILE))
+
 CHECKS     := build/checks
 CELL_LIST  := $(CHECKS)/models/cells.f
-OWN_CHECKS := own-power own-gated own-slvt own-utilization own-fourstate own-scan own-spares views-check compare-proof
+OWN_CHECKS := own-power own-gated own-slvt own-utilization own-fourstate own-scan own-spares views-check own-abstract \
+	compare-proof
 
 # Sub-makes read the same makefiles as this one
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST)))
 
-.PHONY: own-checks own-checks-fails power-record $(OWN_CHECKS)
+.PHONY: own-checks own-checks-fails own-abstract-fails power-record $(OWN_CHECKS)
 
 # ============================================================================
 # All checks
@@ -47,6 +60,13 @@ own-utilization:
 	@mkdir -p $(CHECKS)
 	python3 scripts/utilization.py $(DEF) --report $(CHECKS)/utilization.json
 
+# Pins, supply straps and outline as release 1.3's abstract has them, and
+# obstructions that differ on implant layers alone
+own-abstract:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_abstract.py $(VIEWS)/griselinia_cs.lef --reference $(REFERENCE_LEF) \
+		--settings $(SETTINGS_FILE) --report $(CHECKS)/abstract.json
+
 # ============================================================================
 # Simulations
 # ============================================================================
@@ -72,7 +92,8 @@ own-scan: $(CELL_LIST)
 
 own-power: $(CELL_LIST)
 	@mkdir -p $(CHECKS)/power
-	BENCH_TB=$(BENCH_TB) tools/power_activity.sh $(NETLIST) $(DEF) $(CELL_LIST) $(CHECKS)/power $(SPEF)
+	BENCH_TB=$(BENCH_TB) DESIGN_FILE=$(DESIGN_FILE) FUNC_SDC=$(FUNC_SDC) \
+		tools/power_activity.sh $(NETLIST) $(DEF) $(CELL_LIST) $(CHECKS)/power $(SPEF)
 	python3 scripts/power_ratios.py $(CHECKS)/power --report $(CHECKS)/power/power.json
 
 # ============================================================================
@@ -141,5 +162,30 @@ own-checks-fails: $(CELL_LIST)
 	grep -q "FAIL power breakdown: workload: SRAM total power adds up to" $(WRONG)/breakdown.log
 	@echo "power breakdown failed with one SRAM's power taken out, as it must"
 
+	awk '$$1 == "create_clock" && $$3 == "core_clk" { $$5 += 100 } { print }' $(FUNC_SDC) > $(WRONG)/period.sdc
+	! DESIGN_FILE=$(DESIGN_FILE) FUNC_SDC=$(WRONG)/period.sdc tools/power_activity.sh $(NETLIST) $(DEF) $(CELL_LIST) \
+		$(WRONG)/period $(SPEF) > $(WRONG)/period.log
+	grep -q "^POWER FAIL bench period [0-9]* ps differs from core_clk period [0-9.]* ps in $(WRONG)/period.sdc$$" \
+		$(WRONG)/period.log
+	@echo "power check failed with a core_clk period 100 ps longer than the design file's, as it must"
+
 	$(CHECKS_MAKE) own-spares-fails
+	$(CHECKS_MAKE) own-abstract-fails
 	$(CHECKS_MAKE) views-check-fails
+
+# The abstract with rst_n moved by 5 um, a VDD strap on M8 moved by 10 um and
+# an SLVT implant added, of which only the implant may pass
+own-abstract-fails:
+	@mkdir -p $(WRONG)
+	awk '/^  PIN rst_n/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 5; $$4 += 5; moved = 0 } { print }' \
+		$(VIEWS)/griselinia_cs.lef > $(WRONG)/abstract.lef
+	sed -i -e '/^  PIN VDD/,/^  END VDD/ s/^\( *RECT  0 \)27.4 314.928 29 ;/\117.4 314.928 19 ;/' \
+		-e 's/^  OBS$$/&\n    LAYER SLVTN ;\n     RECT  0 0 314.928 62.64 ;/' $(WRONG)/abstract.lef
+	! python3 scripts/check_abstract.py $(WRONG)/abstract.lef --reference $(REFERENCE_LEF) \
+		--settings $(SETTINGS_FILE) --report $(WRONG)/abstract.json > $(WRONG)/abstract.log
+	grep -q "^FAIL abstract: pin rst_n lacks the reference's M4 0 43.2 0.084 43.224$$" $(WRONG)/abstract.log
+	grep -q "^FAIL abstract: pin rst_n has M4 5 43.2 5.084 43.224, which the reference lacks$$" $(WRONG)/abstract.log
+	grep -q "^FAIL abstract: pin VDD lacks the reference's M8 0 27.4 314.928 29$$" $(WRONG)/abstract.log
+	grep -q "^FAIL abstract: pin VDD has M8 0 17.4 314.928 19, which the reference lacks$$" $(WRONG)/abstract.log
+	grep -q "^ABSTRACT CHECK FAIL: 4 differences .*, implant layers differing: SLVTN$$" $(WRONG)/abstract.log
+	@echo "abstract check failed with a pin and an M8 strap moved and passed an SLVT implant, as it must"
