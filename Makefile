@@ -301,14 +301,18 @@ committed-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 
 # The hand-off files read back in the layout tool: the abstract with the
 # kit's technology LEF, each mode's constraints on each corner's functional
-# model, and the shift constraints on each corner's shift model
+# model, and the shift constraints on each corner's shift model. The tool
+# runs in a clean environment, and the functional period must be the
+# configuration's, since a chip top reads the constraints without make.
 views-check: $(VIEW_FILES)
 	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(FINAL)/$(DESIGN).def \
-		--out $(VIEW_CHECKS) --jobs $(THREADS) --tool $(LAYOUT_TOOL)
+		--out $(VIEW_CHECKS) --jobs $(THREADS) --tool $(LAYOUT_TOOL) --period $(CORE_PERIOD_NS) \
+		--settings $(SETTINGS_FILE) --config $(CONFIG) --limits $(LIMITS)
 
 # The same read-back on an abstract with one pin moved off its edge, on
-# constraints with one port's delays removed and on an SS shift model without
-# the arcs of scan_en, which must fail
+# constraints with one port's delays removed, on an SS shift model without
+# the arcs of scan_en, on FF constraints whose period is 100 ps longer and on
+# shift constraints whose period is read from the environment, which must fail
 views-check-fails: $(VIEW_FILES)
 	@rm -rf $(VIEW_CHECKS)/wrong
 	@mkdir -p $(VIEW_CHECKS)/wrong
@@ -317,14 +321,24 @@ views-check-fails: $(VIEW_FILES)
 		$(VIEWS)/$(DESIGN).lef > $(VIEW_CHECKS)/wrong/$(DESIGN).lef
 	sed -i '/m_axis_tready/d' $(VIEW_CHECKS)/wrong/$(DESIGN)_func_SS.sdc
 	sed -i '/^    pin("scan_en")/,/^    }/ { /^      timing()/,/^      }/d; }' $(VIEW_CHECKS)/wrong/$(DESIGN)_shift_SS.lib
-	! python3 scripts/check_views.py --views $(VIEW_CHECKS)/wrong --layout $(VIEWS) --design $(DESIGN) \
-		--def $(FINAL)/$(DESIGN).def --out $(VIEW_CHECKS)/wrong/check --tool $(LAYOUT_TOOL) \
+	awk '$$1 == "create_clock" && $$3 == "core_clk" { $$5 += 100 } { print }' \
+		$(VIEWS)/$(DESIGN)_func_FF.sdc > $(VIEW_CHECKS)/wrong/$(DESIGN)_func_FF.sdc
+	sed -i 's/^\(create_clock -name core_clk -period \)[0-9.]*/\1$$::env(SHIFT_PERIOD)/' \
+		$(VIEW_CHECKS)/wrong/$(DESIGN)_shift_FF.sdc
+	! env SHIFT_PERIOD=10000 python3 scripts/check_views.py --views $(VIEW_CHECKS)/wrong --layout $(VIEWS) \
+		--design $(DESIGN) --def $(FINAL)/$(DESIGN).def --out $(VIEW_CHECKS)/wrong/check --tool $(LAYOUT_TOOL) \
+		--period $(CORE_PERIOD_NS) --settings $(SETTINGS_FILE) --config $(CONFIG) --limits $(LIMITS) \
 		> $(VIEW_CHECKS)/wrong/check.log
 	grep -q "FAIL abstract: rst_n is not on the west edge" $(VIEW_CHECKS)/wrong/check.log
 	grep -q "FAIL func SS: m_axis_tready has no input delay" $(VIEW_CHECKS)/wrong/check.log
 	grep -q "FAIL shift model SS: scan_en has no setup arc from clk" $(VIEW_CHECKS)/wrong/check.log
 	grep -q "FAIL shift model SS: scan_en has no hold arc from clk" $(VIEW_CHECKS)/wrong/check.log
-	@echo "views check failed on a moved pin, a missing port delay and missing scan_en arcs, as it must"
+	grep -q "^FAIL func FF netlist: core_clk period [0-9.]* ps, not the configuration's [0-9.]* ps$$" \
+		$(VIEW_CHECKS)/wrong/check.log
+	grep -q "^FAIL shift FF constraints: line [0-9]* reads the environment: create_clock" $(VIEW_CHECKS)/wrong/check.log
+	grep -q "^FAIL shift FF netlist: $(LAYOUT_TOOL) exited with" $(VIEW_CHECKS)/wrong/check.log
+	@echo "views check failed on a moved pin, a missing port delay, missing scan_en arcs, a functional period" \
+		"other than the configuration's and a shift period read from the environment, as it must"
 
 # ============================================================================
 # Pictures
@@ -633,7 +647,7 @@ G1200_MAKE      = $(MAKE) --no-print-directory FLOW=$(G1200_FLOW) \
 	FLOORPLAN_CHECK="--frozen-lef views/$(DESIGN).lef --max-start 0.55" \
 	NETLIST=$(G1200_FLOW)/final/$(DESIGN).v DEF=$(G1200_FLOW)/final/$(DESIGN).def \
 	SPEF=$(G1200_FLOW)/final/$(DESIGN).spef COMMITTED_DIR=views/g1200 CHECKS=$(G1200)/checks \
-	BENCH_TB=$(ECO1_BENCH) STITCH_LOG=$(G1200_FLOW)/logs/4_2_stitched.log \
+	BENCH_TB=$(ECO1_BENCH) STITCH_LOG=$(G1200_FLOW)/logs/4_2_stitched.log KINDS_POWER=$(G1200)/checks/power \
 	EARLY_OUT=$(G1200)/signoff-early SIGNOFF_REPORT=build/signoff/$(DESIGN)_1200/report.json
 
 # The grade's constraints and design file, written from the release's and
@@ -668,7 +682,9 @@ equivalence: $(FLOW)/4_2_stitched.odb
 	$(call equivalence,$(FLOW)/4_2_stitched.v,$(FLOW)/synth/stages,$(FLOW)/equivalence,$(RTL_DIR))
 
 # Floorplan and scan targets, then the same check on a wrong copy of the
-# settings, which must fail
+# settings, and the frozen outline's check on a die 10% narrower and a pin
+# moved along its edge, which must fail. A grade with a frozen floorplan is
+# held to release 1.3's outline and pins, and to at most 55% at the start.
 check-floorplan: $(FLOW)/4_2_stitched.odb
 	python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) $(FLOORPLAN_CHECK) \
 		--start $(FLOW)/3_scan_swap.def --placed $(FLOW)/4_2_stitched.def
@@ -687,6 +703,16 @@ check-floorplan-fails: $(FLOW)/4_2_stitched.odb
 	grep -q "FAIL settings: starting utilization 0.70" $(FLOW)/wrong/check.log
 	grep -q "FAIL settings: signal_layers M2-M9" $(FLOW)/wrong/check.log
 	@echo "check_floorplan failed on the wrong settings, as it must"
+	awk '/^DIEAREA/ { $$7 = int(0.9 * $$7) } { print }' $(FLOW)/3_scan_swap.def > $(FLOW)/wrong/narrow.def
+	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } pins && $$1 == "-" && $$2 == "rst_n" { moved = 1 } \
+		moved && $$2 == "PLACED" { $$5 += 432; moved = 0 } { print }' $(FLOW)/4_2_stitched.def > $(FLOW)/wrong/moved.def
+	! python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) --frozen-lef $(REFERENCE_LEF) --max-start 0.55 \
+		--start $(FLOW)/wrong/narrow.def --placed $(FLOW)/wrong/moved.def > $(FLOW)/wrong/frozen.log
+	grep -q "^FAIL outline: start die 283.435 x 62.640 um, not the frozen 314.928 x 62.640$$" $(FLOW)/wrong/frozen.log
+	grep -q "^FAIL start: utilization [0-9.]*%, above 55% at the frozen outline$$" $(FLOW)/wrong/frozen.log
+	grep -q "^FAIL pins: rst_n lies off its frozen place: M4 0 43.632 0.084 43.656 um, the abstract's M4 0 43.2 0.084 43.224$$" \
+		$(FLOW)/wrong/frozen.log
+	@echo "check_floorplan failed on a die 10% narrower than the frozen one and a pin moved along its edge, as it must"
 
 signoff-early: $(FLOW)/4_2_stitched.odb
 	signoff run $(CONFIG) --early $(FLOW)/4_2_stitched.def --out $(EARLY_OUT)

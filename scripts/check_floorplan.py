@@ -10,6 +10,8 @@ import re
 import subprocess
 import sys
 
+from check_abstract import LefError, microns, read_abstract
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -42,7 +44,7 @@ def read_settings(path):
     names = [
         "core_utilization", "die_aspect", "signal_layers", "clock_layers", "scan_chains",
         "macro_halo_pins", "macro_halo_sides", "tech_lef", "cell_lefs", "macro_lefs",
-        "pin_layer_horizontal", "pin_layer_vertical",
+        "pin_layer_horizontal", "pin_layer_vertical", "liberty_slow", "liberty_fast",
     ]
     script = f"source {{{path}}}\n" + "".join(
         f'puts "{name}\\t[join [set {name}] {{ }}]"\n' for name in names
@@ -119,6 +121,34 @@ def read_def(path):
     return {"die": die, "components": components, "pins": pins, "nets": nets, "rows": rows}
 
 
+def read_pin_shapes(path):
+    """Shapes of each pin from the die's lower-left corner, in DEF units."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x0, y0 = (int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \)", text).groups())
+    pins = {}
+    for statement in def_statements(text, "PINS"):
+        name = re.match(r"- (\S+)", statement).group(1)
+        use = re.search(r"\+ USE (\S+)", statement)
+        shapes, problem = [], None
+        for port in re.split(r"\+ PORT\b", statement)[1:] or [statement]:
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not place:
+                problem = "is not placed"
+                continue
+            # Pins on the die's edges are placed N, and no other orientation is read
+            if place.group(3) != "N":
+                problem = f"is placed {place.group(3)}, not N"
+                continue
+            x, y = int(place.group(1)) - x0, int(place.group(2)) - y0
+            for layer, *box in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                left, bottom, right, top = (int(value) for value in box)
+                shapes.append((layer, x + min(left, right), y + min(bottom, top),
+                               x + max(left, right), y + max(bottom, top)))
+        pins[name] = (use.group(1) if use else "SIGNAL", sorted(shapes), problem)
+    return units, pins
+
+
 def layer_range(text):
     low, _, high = text.partition("-")
     return int(low.lstrip("M")), int((high or low).lstrip("M"))
@@ -157,17 +187,52 @@ def check_settings(checks, settings):
                       f"settings: {name} {settings[name]} lies above M{TOP_SIGNAL_LAYER}")
 
 
-def check_start(checks, start, sizes):
+def check_start(checks, start, sizes, max_start=None):
     x0, y0, x1, y1 = start["die"]
     width, height = x1 - x0, y1 - y0
     area = sum(sizes[master][0] * sizes[master][1]
                for master, _ in start["components"].values() if master in sizes)
     utilization = area / (width * height)
+    if max_start is not None:
+        checks.expect(utilization <= max_start, f"start: utilization {100 * utilization:.1f}%, "
+                                                f"above {100 * max_start:.0f}% at the frozen outline")
+        return utilization, width, height
     checks.expect(abs(utilization - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
                   f"start: utilization {100 * utilization:.1f}%, not {100 * START_UTILIZATION:.0f}%")
     checks.expect(abs(width / height - DIE_ASPECT) <= DIE_ASPECT * ASPECT_TOLERANCE,
                   f"start: die {width:.2f} x {height:.2f} um is not {DIE_ASPECT:.0f}:1")
     return utilization, width, height
+
+
+def check_frozen(checks, frozen, layouts, placed_path):
+    """Die and signal pins against a frozen abstract; the count of pins in place."""
+    units = frozen["units"]
+    width, _, height = frozen["header"]["SIZE"]
+    for label, layout in layouts:
+        x0, y0, x1, y1 = layout["die"]
+        checks.expect(round((x1 - x0) * units) == width and round((y1 - y0) * units) == height,
+                      f"outline: {label} die {x1 - x0:.3f} x {y1 - y0:.3f} um, not the frozen "
+                      f"{width / units:.3f} x {height / units:.3f}")
+
+    def_units, pins = read_pin_shapes(placed_path)
+    expected = {name: [(shape[0], *(round(value * def_units / units) for value in shape[1:]))
+                       for shape in pin["shapes"]]
+                for name, pin in frozen["pins"].items() if pin.get("USE", "SIGNAL") == "SIGNAL"}
+    in_place = 0
+    for name, (use, shapes, problem) in sorted(pins.items()):
+        if use != "SIGNAL":
+            continue
+        if name not in expected or problem:
+            checks.expect(False, f"pins: {name} {problem or 'is not in the frozen abstract'}")
+            continue
+        text = [", ".join(f"{layer} {' '.join(microns(value, def_units) for value in box)}" for layer, *box in entry)
+                for entry in (shapes, expected[name])]
+        checks.expect(shapes == sorted(expected[name]),
+                      f"pins: {name} lies off its frozen place: {text[0] or 'no shape'} um, the abstract's {text[1]}")
+        in_place += shapes == sorted(expected[name])
+    for name in sorted(set(expected) - set(pins)):
+        checks.expect(False, f"pins: {name} of the frozen abstract is not in the DEF")
+    return in_place, len(expected)
 
 
 def macro_boxes(placed, sizes):
@@ -339,7 +404,11 @@ def main():
     parser.add_argument("--placed", required=True, help="placed DEF with the chains stitched")
     parser.add_argument("--legal", action="store_true", help="the placed DEF is legalized")
     parser.add_argument("--json", help="figures as JSON")
+    parser.add_argument("--frozen-lef", help="abstract whose outline and pins the layout must keep")
+    parser.add_argument("--max-start", type=float, help="highest start utilization at the frozen outline")
     arguments = parser.parse_args()
+    if (arguments.frozen_lef is None) != (arguments.max_start is None):
+        parser.error("--frozen-lef and --max-start go together")
 
     settings = read_settings(arguments.settings)
     lefs = [settings["tech_lef"], *settings["cell_lefs"].split(), *settings["macro_lefs"].split()]
@@ -347,9 +416,19 @@ def main():
     start = read_def(arguments.start)
     placed = read_def(arguments.placed)
 
+    frozen = None
+    if arguments.frozen_lef:
+        try:
+            frozen = read_abstract(arguments.frozen_lef)
+        except (LefError, OSError) as error:
+            print(f"FAIL frozen abstract: {error}")
+            return 1
+
     checks = Checks()
     check_settings(checks, settings)
-    utilization, width, height = check_start(checks, start, sizes)
+    utilization, width, height = check_start(checks, start, sizes, arguments.max_start)
+    if frozen:
+        in_place, signal_pins = check_frozen(checks, frozen, [("start", start), ("placed", placed)], arguments.placed)
     boxes = check_macros(checks, placed, sizes, settings, arguments.legal)
     check_pins(checks, placed, boxes)
     lengths = check_chains(checks, placed)
@@ -361,12 +440,19 @@ def main():
         "checks_passed": checks.passes,
         "checks_failed": len(checks.failures),
     }
+    if frozen:
+        figures.update({"frozen_lef": arguments.frozen_lef,
+                        "max_start_utilization_pct": round(100 * arguments.max_start, 2),
+                        "signal_pins_in_place": in_place, "signal_pins_frozen": signal_pins})
     if arguments.json:
         with open(arguments.json, "w") as handle:
             json.dump(figures, handle, indent=2)
 
     print(f"die {width:.3f} x {height:.3f} um, start utilization {100 * utilization:.1f}%, "
           f"chains {lengths}")
+    if frozen:
+        print(f"frozen outline of {arguments.frozen_lef}: start utilization {100 * utilization:.1f}%, "
+              f"at most {100 * arguments.max_start:.0f}%, {in_place} of {signal_pins} signal pins in place")
     for failure in checks.failures:
         print(f"FAIL {failure}")
     print(f"{checks.passes} passed, {len(checks.failures)} failed")

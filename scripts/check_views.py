@@ -28,6 +28,9 @@ TOP = "griselinia_cs_top"
 INSTANCE = "u_block"
 TOOL_SECONDS = 900
 TOLERANCE_UM = 1e-4
+TOLERANCE_PS = 1e-3
+OBJECT_QUERIES = ("get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells",
+                  "all_inputs", "all_outputs", "all_clocks", "all_registers")
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
@@ -123,9 +126,12 @@ def write_wrapper(path, cell, ports):
 
 
 def run_tool(command, environment, log):
+    # The tool gets its named inputs and no other variable of the caller's
+    # environment, so that constraints which read one fail here as they
+    # would at the chip top.
+    clean = {"PATH": os.environ.get("PATH", ""), "HOME": "", **environment}
     try:
-        result = subprocess.run(command, env={**os.environ, **environment}, capture_output=True,
-                                text=True, timeout=TOOL_SECONDS)
+        result = subprocess.run(command, env=clean, capture_output=True, text=True, timeout=TOOL_SECONDS)
     except subprocess.TimeoutExpired:
         return None, f"timed out after {TOOL_SECONDS} s"
     except FileNotFoundError:
@@ -237,6 +243,39 @@ def check_abstract(checks, args, settings, bits, limits):
                or shape[3] > width + TOLERANCE_UM or shape[4] > height + TOLERANCE_UM]
     checks.expect(not outside, f"abstract: {len(outside)} obstructions reach outside the outline")
     checks.note(f"abstract: obstructions on {' '.join(layers)}")
+
+
+# ============================================================================
+# Hand-off constraints as text
+# ============================================================================
+
+
+def check_numbers(checks, label, path):
+    """Numbers and object queries only: no variable, command or file that
+    the chip top would have to supply."""
+    queried = set()
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        where = f"{label} constraints: line {number}"
+        if re.search(r"\benv\(|::env", text):
+            checks.expect(False, f"{where} reads the environment: {text}")
+            continue
+        if re.search(r"(^|[;{])\s*source\b", text):
+            checks.expect(False, f"{where} sources a file: {text}")
+        setting = re.match(r"set\s+(\S+)\s+(.*)$", text)
+        if setting:
+            query = re.match(r"\[(\w+)\b.*\]$", setting.group(2))
+            if checks.expect(query and query.group(1) in OBJECT_QUERIES,
+                             f"{where} sets {setting.group(1)} to a value: {text}"):
+                queried.add(setting.group(1))
+        for command in re.findall(r"(?<![\w\]*\\])\[\s*([^\s\[\]]+)", text):
+            checks.expect(command in OBJECT_QUERIES or command == "llength", f"{where} runs {command}: {text}")
+        for name in re.findall(r"\$(\{[^}]*\}|[\w:]+\(?)", text):
+            checks.expect(name in queried, f"{where} refers to variable {name}: {text}")
 
 
 # ============================================================================
@@ -425,13 +464,13 @@ def check_timing(checks, args, exceptions):
 # ============================================================================
 
 
-def check_netlist(checks, args, constant):
+def check_netlist(checks, args, settings, constant):
     sessions = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for tag in TAGS:
             for mode in MODES:
                 environment = {
-                    "VIEW_CORNER": {"SS": "slow", "FF": "fast"}[tag],
+                    "VIEW_LIBERTY": settings[{"SS": "liberty_slow", "FF": "liberty_fast"}[tag]],
                     "VIEW_NETLIST": os.path.join(args.layout, f"{args.design}.v"),
                     "VIEW_SPEF": os.path.join(args.layout, f"{args.design}_{tag}.spef"),
                     "VIEW_SDC": os.path.join(args.views, f"{args.design}_{mode}_{tag}.sdc"),
@@ -447,10 +486,27 @@ def check_netlist(checks, args, constant):
         if not checks.expect(lines is not None, f"{label}: {error}"):
             continue
         found = sections(lines)
-        for name in ("sdc", "check_setup", "ends max", "ends min"):
+        for name in ("sdc", "clocks", "check_setup", "ends max", "ends min"):
             checks.expect(name in found, f"{label}: no {name} report")
         for line in found.get("sdc", []):
             checks.expect(not re.match(r"^(Warning|Error)", line), f"{label}: {line}")
+
+        # The functional period is the configuration's, the shift period is
+        # the mode's own
+        periods = {}
+        for line in found.get("clocks", []):
+            words = line.split()
+            try:
+                periods[words[0]] = float(words[1])
+            except (IndexError, ValueError):
+                checks.expect(False, f"{label}: unparsed clock line: {line}")
+        period = periods.get("core_clk")
+        if checks.expect(period is not None, f"{label}: no core_clk period reported"):
+            if mode == "func":
+                wanted = 1000 * args.period
+                checks.expect(abs(period - wanted) < TOLERANCE_PS,
+                              f"{label}: core_clk period {period:g} ps, not the configuration's {wanted:g} ps")
+            checks.note(f"{label}: core_clk period {period:g} ps")
         check_setup_report(checks, label, found.get("check_setup", []), constant)
         for side, kind in (("max", "setup"), ("min", "hold")):
             ends = []
@@ -479,6 +535,7 @@ def main():
     parser.add_argument("--layout", help="folder of the netlist and SPEF, by default that of the views")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--tool", required=True, help="layout tool, which reads LEF and runs the timer")
+    parser.add_argument("--period", type=float, required=True, help="core clock period of the configuration (ns)")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--config", default="signoff/griselinia_cs.toml")
     parser.add_argument("--limits", default="signoff/griselinia_cs.limits.toml")
@@ -496,9 +553,14 @@ def main():
         if checks.expect(os.path.isfile(liberty), f"timing: no model {liberty}"):
             bits = read_liberty_ports(liberty)[2]
             break
+    for mode in MODES:
+        for tag in TAGS:
+            constraints = os.path.join(args.views, f"{args.design}_{mode}_{tag}.sdc")
+            if checks.expect(os.path.isfile(constraints), f"{mode} {tag}: no constraints {constraints}"):
+                check_numbers(checks, f"{mode} {tag}", constraints)
     check_abstract(checks, args, settings, bits, limits)
     check_timing(checks, args, exceptions)
-    check_netlist(checks, args, exceptions[0])
+    check_netlist(checks, args, settings, exceptions[0])
 
     print("VIEWS CHECK FAIL" if checks.failures else "VIEWS CHECK PASS")
     return 1 if checks.failures else 0

@@ -2,9 +2,7 @@
 # views_netlist.tcl : the final netlist read with hand-off constraints
 # ============================================================================
 
-source flow/settings.tcl
-
-foreach liberty [set liberty_$::env(VIEW_CORNER)] {
+foreach liberty $::env(VIEW_LIBERTY) {
     read_liberty $liberty
 }
 read_verilog $::env(VIEW_NETLIST)
@@ -14,6 +12,12 @@ read_spef $::env(VIEW_SPEF)
 puts "BEGIN sdc"
 read_sdc $::env(VIEW_SDC)
 puts "END sdc"
+
+puts "BEGIN clocks"
+foreach clock [all_clocks] {
+    puts "[get_name $clock] [get_property $clock period]"
+}
+puts "END clocks"
 
 # ============================================================================
 # Constraints
