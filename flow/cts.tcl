@@ -253,6 +253,41 @@ foreach net $trunk {
 hook trunk_layers [lmap net $trunk { $net getName }] $trunk_layers
 puts "cts: [llength $trunk] trunk nets"
 
+# ============================================================================
+# Early leaves
+# ============================================================================
+
+# In shift mode every flop is a port register, so a leaf whose registers all
+# arrive well before the mean breaks the port skew limit. Such a leaf gets a
+# buffer in front of its registers, which delays them by one stage.
+if {$early_leaf_limit ne ""} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set leaves {}
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals $arrival
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin $arrival]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set padded 0
+    record_added 5_1_cts tree {
+        dict for {net sinks} $leaves {
+            set latest [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 1 }]]
+            if {$latest > $mean - $early_leaf_limit} continue
+            insert_buffer -load_pins [lmap sink $sinks { lindex $sink 0 }] -buffer_cell $early_leaf_buffer \
+                -buffer_name early_leaf_$padded -net_name early_leaf_$padded
+            puts [format "cts: leaf %s of %d registers padded, latest %.1f ps against a mean of %.1f ps" \
+                $net [llength $sinks] $latest $mean]
+            incr padded
+        }
+    }
+    puts "cts: $padded early leaves padded"
+    unset_propagated_clock [all_clocks]
+}
+
 # The tree before repair, for the record of hold causes
 save_stage 5_0_tree
 

@@ -215,6 +215,12 @@ set trunk_rule             {width {M5 *1 M6 *1} spacing {M5 *2 M6 *2}}
 set clock_skew_limit       25
 set port_skew_limit        30
 
+# A leaf net whose every register arrives more than this (ps) before the
+# mean at SS gets a buffer in front of its registers; empty leaves the tree
+# as built
+set early_leaf_limit       ""
+set early_leaf_buffer      BUFx2_ASAP7_75t_R
+
 # Repair margins in ps. Sign-off read FF hold within 1 ps of the flow's own
 # extraction, so 5 ps is held in hand for hold before and after routing.
 set setup_margin           5
