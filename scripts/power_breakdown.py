@@ -30,9 +30,10 @@ SRAM_RULES = (
     (r"g_lane\[(\d)\]\.u_lane\.u_sram\.u_macro", "Lane SRAM {}"),
 )
 CELL_RULES = (
-    # clock gates, then the tree builder's buffers
+    # clock gates, then the tree builder's buffers and the pads of early leaves
     (r".*_gate\.u_cell", "Clock tree"),
     (r"clkbuf_.*", "Clock tree"),
+    (r"early_leaf_.*", "Clock tree"),
 
     # units of the RTL
     (r"g_lane\[(\d)\]\.u_lane\..*", "Lane {}"),
