@@ -217,9 +217,10 @@ set port_skew_limit        30
 
 # A leaf net whose every register arrives more than this (ps) before the
 # mean at SS gets a buffer in front of its registers; empty leaves the tree
-# as built
+# as built. A BUFx2 pad of 21 registers gave a clock slew of 62.5 ps at TT,
+# over the 60 ps limit.
 set early_leaf_limit       ""
-set early_leaf_buffer      BUFx2_ASAP7_75t_R
+set early_leaf_buffer      BUFx4_ASAP7_75t_R
 
 # Repair margins in ps. Sign-off read FF hold within 1 ps of the flow's own
 # extraction, so 5 ps is held in hand for hold before and after routing.
