@@ -49,6 +49,9 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 9    GDS, whole sign-off         +48.4     0         +11.8      0         0      10,772      ``13_release_1_3.rst``
 E1   ECO 1, whole sign-off       +48.4     0         +11.8      --        0      10,772      ``14_eco_1.rst``
 E1   ECO 1, whole sign-off       +48.4     0         +11.8      --        0      10,772      ``15_release_1_4.rst``
+G1   GDS, whole sign-off         +28.0     0         +11.8      0         0      10,838      ``16_grade_1200.rst``
+G2   GDS, stopped sign-off       --        --        --         0         0      --          ``16_grade_1200.rst``
+G3   GDS, whole sign-off         +31.9     0         +12.5      0         0      10,870      ``16_grade_1200.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
@@ -75,4 +78,9 @@ the metal-only change of release 1.4 on run 9's final database: five spare
 gates wired in metal and 16 nets routed again with every other net held, so
 no global route of the whole design ran (overflow --). Its row is the whole
 sign-off of its working build with ``--record``, and the last row that of
-release 1.4's clean checkout, which signed off release 1.3 as well.
+release 1.4's clean checkout, which signed off release 1.3 as well. Runs G1
+to G3 are the 1,200 MHz grade, timed at 833 ps, with release 1.3's die,
+macros and pins. G1 met timing but missed the port-register skew in shift
+mode (31.6 ps), G2 padded the early clock leaves with BUFx2 and failed the
+clock slew, and G3 pads them with BUFx4 and is the grade's closing layout,
+whose figures ``signoff.csv`` keeps.

@@ -17,6 +17,24 @@ griselinia_cs,setup_slack_ns,0.048382
 griselinia_cs,synth_cells,35803
 griselinia_cs,timed_endpoints,75156
 griselinia_cs,wire_length_um,311096
+griselinia_cs_1200,bench_lanes,4
+griselinia_cs_1200,bench_slice_cycles,3854
+griselinia_cs_1200,bench_slice_interval_cycles,963
+griselinia_cs_1200,bench_window_end_ns,16355
+griselinia_cs_1200,bench_window_start_ns,6731
+griselinia_cs_1200,cell_area_um2,8341.79
+griselinia_cs_1200,core_area_um2,19727.1
+griselinia_cs_1200,die_area_um2,19727.1
+griselinia_cs_1200,excepted_endpoints,0
+griselinia_cs_1200,exceptions,1
+griselinia_cs_1200,hold_slack_ns,0.012499
+griselinia_cs_1200,lane_slice_interval_cycles,3852
+griselinia_cs_1200,period_ns,0.833
+griselinia_cs_1200,power_mw,47.2145
+griselinia_cs_1200,setup_slack_ns,0.031865
+griselinia_cs_1200,synth_cells,36605
+griselinia_cs_1200,timed_endpoints,75156
+griselinia_cs_1200,wire_length_um,311285
 griselinia_cs_eco1,bench_lanes,4
 griselinia_cs_eco1,bench_slice_cycles,3854
 griselinia_cs_eco1,bench_slice_interval_cycles,963
