@@ -16,14 +16,21 @@ work of release 1.2 added cases 17 to 21, and the spare cells and decap fill
 of release 1.3 added cases 22 to 30, of which 26 to 30 are faults found in
 that work. The review of the plan of ECO 1, the metal-only change of release
 1.4, added cases 31 to 35, and cases 36 to 40 are faults found in building
-it. Each finding below was fixed in the plan, or the row gives the reason for
-no fix, and the last column names the test or run that covers it. Every test
-and run named for cases 1 to 30 exists and was run on the design, with the
-results given in the flow records. Cases 31 to 40 name the ECO's own make
-targets and checks of its sign-off configuration, whose results the
-specification (section 8.3), the testbench notes (section 8) and the release
-notes of release 1.4 give. Figures marked as estimates are hand calculations,
-not runs.
+it. The review of the plan of the 1,200 MHz grade (release 1.5) added cases
+41 to 45, and cases 46 to 53 are faults found in building it. Each finding
+below was fixed in the plan, or the row gives the reason for no fix, and the
+last column names the test or run that covers it. Every test and run named for
+cases 1 to 30 exists and was run on the design, with the results given in the
+flow records. Cases 31 to 40 name the ECO's own make targets and checks of its
+sign-off configuration, whose results the specification (section 8.3), the
+testbench notes (section 8) and the release notes of release 1.4 give. Cases
+41 to 53 name the grade's make targets (``make g1200-TARGET``) and checks of
+its sign-off configuration. The own checks, their failing cases, the setup
+classes and the whole sign-off were run on the grade's closing layout (flow
+run G3), with the results given in the specification (section 8.4). The
+floorplan check holds the placement, which G3 keeps from the grade's first
+layout (flow run G1). Figures marked as estimates are hand calculations, not
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +378,157 @@ not runs.
      - low
      - None. Sign-off notes the time and does not fail on it.
      - ``make eco1-bench`` (60 s)
+   * - 41
+     - The floorplan sizes each column from its unit's synthesized area, and
+       the stream pins are spread over the gap between the staging SRAMs. A
+       lane grown 3% by the synthesis at 833 ps widens its column by about
+       1.3 um, narrows the pin field from 36.4 to about 31 um and moves all
+       135 stream pins (estimate). Nothing before the whole sign-off compared
+       the pins.
+     - high
+     - With ``frozen_floorplan`` set, the floorplan copies the die, the six
+       macro places and the 252 signal pins, shape for shape, from release
+       1.3's final DEF, and the columns follow the macro edges. A macro may
+       move only for a cause that a report shows, and never moves a pin. None
+       was moved. CI compares the grade's placed pins with release 1.3's
+       abstract.
+     - ``make g1200-check-floorplan`` in CI (252 of 252 pins in place); ``make
+       g1200-check-floorplan-fails`` (``rst_n`` moved along its edge); sign-off
+       ``frozen`` of the grade (0 changes to pins, pin order, outline and
+       ports)
+   * - 42
+     - CI held the starting utilization to 52% within 1.5%, so about 4% of
+       growth at 833 ps would fail it at the frozen outline (estimate), while
+       the area target allows 10%. A die that followed the netlist would break
+       the frozen outline.
+     - high
+     - The grade keeps release 1.3's outline and states its starting
+       utilization, which the floorplan check holds to at most 55% there.
+     - ``make g1200-check-floorplan`` in CI (52.5%, and 52.2% for release 1.3
+       by the same check); ``make g1200-check-floorplan-fails`` (a die 10%
+       narrower starts at 58.4% and fails)
+   * - 43
+     - The views stage copies every constraint line that it does not
+       recognise into the hand-off constraints as text. A period held in a
+       variable read from the environment would reach the chip top unresolved
+       and be timed at 941 ps, and the read-back, which ran with make's
+       environment, passed. A port budget held in a variable breaks the
+       writer's arithmetic for every configuration.
+     - high
+     - The period is set once, as ``core_period`` in the grade's settings, and
+       ``scripts/grade_files.py`` writes it and the half-period budgets into
+       the grade's constraints as numbers. The hand-off constraints hold
+       numbers and object queries only. Their read-back runs in a clean
+       environment and fails unless the functional ``core_clk`` period equals
+       the design file's.
+     - The views check in ``make g1200-own-checks`` (833 ps at SS and FF) and
+       in release 1.3's own checks (941 ps); the views case of ``make
+       g1200-own-checks-fails`` (FF constraints with the period 100 ps longer,
+       and a shift period read from the environment)
+   * - 44
+     - The own power runs took the testbench's default period of 941 ps and
+       read the functional constraints by name, and the ratio script never
+       reads the period. The dynamic part is about 13% higher at 833 ps, so a
+       grade at 16.6 mW measured at 941 ps would be about 18.7 mW, over its
+       18.5 mW bar (estimate).
+     - high
+     - The power runs take the period from the configuration's design file
+       (``+period_ns``) and the constraints from ``FUNC_SDC``. They fail before
+       any simulation when the design file's period differs from the
+       constraints' ``core_clk``, and after a run that prints another period.
+     - The power check in ``make g1200-own-checks`` (runs at 833 ps, 17.212 mW
+       at full load); the wrong-period case of ``make g1200-own-checks-fails``
+       (``core_clk`` 100 ps longer than the design file's)
+   * - 45
+     - The top may route over the block on M8 and M9 between the block's
+       straps. The grid could change, no layer was frozen and the grade's
+       abstract was compared only with its own committed copy, so a halved M8
+       pitch would pass sign-off and short the top's wiring.
+     - high
+     - ``[frozen]`` holds the layers M8, M9 and V8 to release 1.3's final
+       DEF. ``scripts/check_abstract.py`` holds the grade's abstract to
+       release 1.3's pins, supply shapes, outline and origin, and lets the
+       obstructions differ on implant layers alone. The grade's abstract is
+       committed in ``views/g1200`` under ``[[rebuilt]]``.
+     - Sign-off ``frozen`` of the grade (0 changes on M8, M9 and V8); the
+       abstract check in ``make g1200-own-checks`` (254 pins, 18 VDD and 18
+       VSS shapes, outline and 11 obstructions equal); its case in ``make
+       g1200-own-checks-fails`` (``rst_n`` moved 5 um and a VDD strap on M8
+       moved 10 um fail, an SLVT implant passes); sign-off ``rebuilt`` of the
+       grade (the abstract equal)
+   * - 46
+     - The first floorplan of the grade stopped at the macro copy, because a
+       macro that is already FIRM cannot be moved.
+     - medium
+     - The copy sets each macro PLACED, moves it and sets it FIRM again.
+     - ``make g1200-floorplan`` (6 macros placed as in release 1.3's final
+       DEF); release 1.3's final DEF and netlist rebuilt byte for byte
+   * - 47
+     - The views read-back's netlist script sourced the flow settings, which
+       read the flow's home folder from the environment, so in the clean
+       environment of case 43 it would have failed for every configuration.
+     - medium
+     - The script takes the Liberty list of its corner as an input, which the
+       read-back reads from the configuration's settings.
+     - The views check of release 1.3 and of the grade, both in a clean
+       environment
+   * - 48
+     - A literal numbers-only rule for the hand-off constraints would fail
+       release 1.3's, which hold the port lists in variables.
+     - medium
+     - A variable is allowed only when the same file sets it from an object
+       query. Any read of the environment, ``source``, other ``set`` or
+       reference to another variable fails.
+     - The views check of release 1.3 and of the grade (pass); the views case
+       of ``make g1200-own-checks-fails`` (shift period read from the
+       environment)
+   * - 49
+     - The own utilization check prints "started at 52%", release 1.3's
+       planned start, for the grade too, whose start is 52.5%.
+     - low
+     - None. The check holds no bar on that figure, and the floorplan check
+       states the grade's real start.
+     - The utilization check in ``make g1200-own-checks`` (55.5%); ``make
+       g1200-check-floorplan`` (52.5%)
+   * - 50
+     - The grade has 65 hold cells on SRAM inputs, where release 1.3 has
+       none. The plan clocks each SRAM early so that it meets its hold time
+       without buffers.
+     - low
+     - None. The SRAMs' 50 ps hold time applies at every corner, and the
+       hold cells meet it. The count is stated in the specification (section
+       8.4).
+     - ``make g1200-cell-kinds`` (780 hold cells, 65 on SRAM inputs); hold
+       +12.6 ps at FF in the flow and +12.5 ps in sign-off
+   * - 51
+     - The first setup-class table listed the global-route stage, whose
+       database times on placement estimates, so it repeated the tree's
+       figures.
+     - low
+     - The stage is left out. The classes are reported after placement, the
+       clock tree and the final stage.
+     - ``make setup-classes`` and ``make g1200-setup-classes``
+   * - 52
+     - In shift mode every scan flop is a port register. On the grade's first
+       layout (run G1) a flop of the configuration stage arrived 31.6 ps
+       before the mean at SS, over the 30 ps limit. Sign-off passed it against
+       its own shift-mode bar of 0.5 ns, and the flow's report counts the
+       registers of the functional ports alone (7.2 ps).
+     - high
+     - The tree stage puts a buffer in front of the registers of every leaf
+       whose registers all arrive more than ``early_leaf_limit`` before the
+       mean, on its estimate at SS. The grade sets 30 ps, which pads the two
+       leaves of the configuration stage (42 flops). A limit of 25 ps also
+       padded 12 leaves of the output packer and took the flow's setup at SS
+       to +13.6 ps. The pad is a BUFx4 (case 53).
+     - Sign-off ``clocks`` of run G3 (13 of 13 items passed) and its port
+       skew figure (18.5 ps in shift mode at SS, 8.0 ps in functional mode);
+       the flow's final port-skew report (6.7 ps)
+   * - 53
+     - The first pads (run G2) were BUFx2, too weak for the 21 registers of a
+       leaf. Sign-off's clocks check read a clock slew of 62.5 ps at TT on 21
+       clock pins of the configuration stage, over its 60 ps.
+     - medium
+     - The pad is ``early_leaf_buffer``, a BUFx4, the tree's own leaf buffer.
+     - Sign-off ``clocks`` of run G2 (failed, 21 pins over) and of run G3
+       (36.6 ps at TT, no pin over)

@@ -39,7 +39,8 @@ M8     horizontal            VDD at y 5.8, 27.4 and 49.0 um; VSS at y 3.2, 24.8
 2 Clock
 =======
 
-The top supplies one clock, ``clk``, at 941 ps. The block derives its
+The top supplies one clock, ``clk``, at 941 ps (833 ps for the 1,200 MHz
+grade, section 12). The block derives its
 register clock ``reg_clk`` internally, so the top provides no second clock.
 The insertion delay from ``clk`` to the block's registers is given below as
 the mean arrival at the registers, midway between early and late, with 5%
@@ -169,7 +170,8 @@ and their outputs open. ECO 1 rewires no flop pin and uses no spare flop, so
 release 1.4 has the chains and parity above.
 
 The clock gates' test enables are ``scan_en``, so every gated flop shifts.
-In functional mode ``scan_en`` must be held low.
+In functional mode ``scan_en`` must be held low. The 1,200 MHz grade has a
+layout of its own, and section 12 gives the parity of its chains.
 
 7 Views
 =======
@@ -187,6 +189,16 @@ abstract, timing models and spare map are in ``views/eco1/``, which the ECO's
 sign-off compares in the same way. The GDS, netlist, parasitics and
 constraints are built by make and read back by the views check. The abstract
 of release 1.4 is byte for byte that of release 1.3.
+
+The 1,200 MHz grade has the same set of files as well. ``make g1200-views``
+builds it into ``build/g1200/flow/views/`` from the grade's final layout. Its
+committed abstract, four timing models and spare map are in ``views/g1200/``,
+listed under ``[[rebuilt]]`` in the grade's sign-off configuration, and its
+abstract is byte for byte that of release 1.3. The GDS, netlist, parasitics
+and constraints are built by make, never committed, and read back by the views
+check in a clean environment. On the grade's closing layout the read-back
+passed with a ``core_clk`` period of 833 ps in the functional constraints of
+both corners.
 
 ==============================================  ===============================================
 File                                            Contents
@@ -236,7 +248,8 @@ Release 1.4 has a sign-off configuration of its own with the same limits, a
 frozen table against release 1.3's final layout and the ECO's own targets
 (section 11). ``make signoff`` runs the sign-off of release 1.3 and then of
 ECO 1, each with the project's own checks. The release notes give the
-commit of release 1.4 and its sign-off results.
+commit of release 1.4 and its sign-off results. ``make signoff`` then runs the
+whole sign-off and the own checks of the 1,200 MHz grade (section 12).
 
 10 Spare cells
 ==============
@@ -327,3 +340,135 @@ The known limits of release 1.4 are listed below.
   in release 1.3). Sign-off notes this and does not fail on it.
 * The mutant check's proof limit stays pending against the sign-off command
   for both configurations, as in release 1.3.
+
+12 1,200 MHz grade
+==================
+
+The 1,200 MHz grade (release 1.5) is the function of release 1.4 in a
+full-layer layout of its own at 833 ps. It drops into the slot of release 1.4.
+The outline, the signal pins, the pin order, the port list and the M8 and M9
+supply straps are those of release 1.3, and the abstract is release 1.3's byte
+for byte, so the top's floorplan and its eight instances need no change.
+
+The figures of this section are those of the grade's closing layout (flow run
+G3). Its tree pads the two leaves of the configuration stage, which arrived
+too early in shift mode in the grade's first layout (specification, section
+8.4). What the top sees against release 1.4 is listed below.
+
+==========================  ====================================================
+Item                        1,200 MHz grade against release 1.4
+==========================  ====================================================
+Outline, pins, pin order,   Unchanged. The abstract equals release 1.3's, byte
+ports                       for byte.
+Supply straps               Unchanged (section 1). The grade's sign-off holds
+                            M8, V8 and M9 to release 1.3's layout.
+Signal layers               M1 to M7, blocked over the whole outline as before
+Clock                       ``clk`` at 833 ps, ``reg_clk`` at 1,666 ps. Shift
+                            mode stays at 10 ns.
+Port budgets                Unchanged on the streams and the register
+                            interface. ``rst_n``, ``scan_*`` and
+                            ``reg_clk_phase`` get 416.5 ps, half the period,
+                            instead of 470.5 ps.
+Mean clock arrival          Earlier at SS and FF, as given below
+Hand-off constraints        A period of 833 ps, and every port delay changed
+                            with the arrival and the reset, phase and scan
+                            budgets
+Timing models               The grade's own, in ``views/g1200/``
+Register behaviour          Unchanged, ``ID`` reads 0x4743_0204
+Scan chains                 The same lengths, with a parity of their own
+Spare cells                 The same 42 groups at the same places, none used
+==========================  ====================================================
+
+The mean clock arrival at the registers is given below, from an ideal edge at
+``clk`` with 5% derate, as the hand-off constraints state it. Release 1.4
+has release 1.3's clock tree and figures.
+
+=============  ======  ===========  ===============  ========
+Clock          Corner  Release 1.4  1,200 MHz grade  Change
+=============  ======  ===========  ===============  ========
+``core_clk``   SS      366.8 ps     352.3 ps         -14.5 ps
+``core_clk``   FF      195.8 ps     185.8 ps         -10.0 ps
+``reg_clk``    SS      358.6 ps     348.7 ps         -9.9 ps
+``reg_clk``    FF      193.1 ps     189.7 ps         -3.4 ps
+=============  ======  ===========  ===============  ========
+
+The core clock arrives 14.5 ps earlier at SS and 10.0 ps earlier at FF, which
+is an interface change. The top's tree balances the instances and their
+neighbours on these figures, so a top built for release 1.4 must take the
+grade's.
+
+With the BUFx4 driver of the specification on ``clk``, as sign-off measures
+it, the mean arrival of ``core_clk`` is given below.
+
+======  ===========  ===============
+Corner  Release 1.4  1,200 MHz grade
+======  ===========  ===============
+SS      393.9 ps     371.5 ps
+TT      273.6 ps     257.7 ps
+FF      205.5 ps     193.8 ps
+======  ===========  ===============
+
+In functional mode the registers on port paths arrive within 8.0 ps of the
+mean at every corner. In shift mode, where every scan flop is a port register,
+they arrive within 18.5 ps (22.5 ps in release 1.4), against the limit of
+30 ps.
+
+The hand-off constraints fold the arrival into the budgets, as in section 2.
+Their maximum delays for the grade are given below. Each differs from release
+1.4's by the change in arrival, and those of the reset, phase and scan ports
+by a further 54 ps, the change in their budget. The minimum delays are the
+arrival itself, added on inputs and taken off on outputs.
+
+==========================================  ===========  ===========  ===========  ===========
+Ports                                       SS input     SS output    FF input     FF output
+==========================================  ===========  ===========  ===========  ===========
+``s_axis_*``                                712.3 ps     7.7 ps       545.8 ps     174.2 ps
+``m_axis_*``                                682.3 ps     -22.3 ps     515.8 ps     144.2 ps
+``s_axil_*``                                1,198.7 ps   501.3 ps     1,039.7 ps   660.3 ps
+``rst_n``, ``scan_*``, ``reg_clk_phase``    768.8 ps     64.2 ps      602.3 ps     230.7 ps
+==========================================  ===========  ===========  ===========  ===========
+
+The chains of the grade have the lengths of section 6 and the parity below,
+as the scan check traced it on the grade's final netlist.
+
+=======  =======  =========  =================================
+Chain    Flops    Inverters  ``scan_out`` after N shifts
+=======  =======  =========  =================================
+0        1,812    16         ``scan_in`` unchanged
+1, 2     1,812    6          ``scan_in`` unchanged
+3        1,812    8          ``scan_in`` unchanged
+4, 7     1,811    0          ``scan_in`` inverted
+5        1,811    2          ``scan_in`` inverted
+6        1,811    4          ``scan_in`` inverted
+=======  =======  =========  =================================
+
+Power at the typical corner over the testbench's windows at 833 ps, on the
+grade's final netlist, is given below. The SRAM figures are estimates, as in
+section 5.
+
+====================================  ==========  ==========  ==========
+Power (mW)                            Idle        One lane    Full load
+====================================  ==========  ==========  ==========
+Standard cells                        0.962       4.750       17.212
+SRAMs (estimate)                      0.773       5.314       19.416
+Total (estimate)                      1.736       10.064      36.627
+====================================  ==========  ==========  ==========
+
+Leakage of the standard cells at idle is 15.3 uW. The grade's sign-off counts
+1.70 mW for each lane SRAM and 2.85 mW for each staging SRAM in the static
+drop, the figures of section 5 scaled to 1,200 MHz. At the workload's power of
+47.2 mW, an estimate, the drop is 1.42% (9.91 mV) on VDD and 1.76% (12.3 mV)
+on VSS, within the block's share of 3%.
+
+The known limits of the grade are listed below.
+
+* The whole sign-off of the grade's closing layout ended ``SIGNOFF PASS``,
+  with +31.9 ps setup at SS and +12.5 ps hold at FF, and its own checks
+  passed. It was run from the working build, and no clean-checkout run of the
+  grade is given here.
+* No check of the project fails on a shift-mode port-register offset over
+  30 ps. Sign-off's bar in shift mode is 0.5 ns, so the grade's figure is read
+  from its report.
+* The grade has 65 hold cells on SRAM inputs, where release 1.4 has none.
+* The mutant check's proof limit stays pending against the sign-off command
+  for the grade's configuration too.

@@ -16,7 +16,7 @@ every port of ``griselinia_cs``.
 =====================  =====  =====  ========  =======================================
 Port                   Dir    Width  Clock     Function
 =====================  =====  =====  ========  =======================================
-``clk``                in     1      --        Core clock, 941 ps
+``clk``                in     1      --        Core clock, 941 ps (833 ps, section 8)
 ``rst_n``              in     1      core_clk  Synchronous reset, active low
 ``reg_clk_phase``      out    1      core_clk  Register clock phase (section 6.3)
 ``s_axis_tdata``       in     64     core_clk  Slice stream data
@@ -279,8 +279,11 @@ the clear of ``STATUS.malformed`` by ``CONTROL.clear`` (sections 5.1 and 5.2).
 Version  Releases        ``ID``
 =======  ==============  ===============
 0x01     1.0 to 1.3      0x4743_0104
-0x02     1.4             0x4743_0204
+0x02     1.4, 1.5        0x4743_0204
 =======  ==============  ===============
+
+Release 1.5 is the 1,200 MHz grade of release 1.4 (section 8). It has the
+register behaviour of release 1.4, and ``ID`` reads 0x4743_0204 in both.
 
 6 Clocks and reset
 ==================
@@ -291,7 +294,9 @@ Version  Releases        ``ID``
 ``core_clk`` is the clock on port ``clk``, 941 ps. ``reg_clk`` is ``core_clk``
 passed by a clock gate in every second cycle, a divide-by-two with a 25% duty
 cycle (1,882 ps). Both clocks come from one source, so the block has no
-asynchronous crossing.
+asynchronous crossing. In the 1,200 MHz grade ``core_clk`` is 833 ps and
+``reg_clk`` 1,666 ps. Every time in this datasheet that is counted in core
+cycles holds for both.
 
 6.2 Reset
 ---------
@@ -350,3 +355,43 @@ Malformed slice and ``CONTROL.clear``     In one core cycle, the bit stays set a
                                           bit, and the slice sets it again.
 Free lanes at dispatch                    The lowest-numbered free lane takes the slice.
 ========================================  ==============================================================
+
+8 Timing and throughput
+=======================
+
+8.1 Port timing
+---------------
+
+The block is made in two speed grades with one set of ports: 1,062.5 MHz
+(releases 1.3 and 1.4) and 1,200 MHz (release 1.5). The port budgets of both
+are given below. Each budget is the maximum input delay and the maximum
+output delay of its ports in functional mode, counted from the mean clock
+arrival at the block's registers, and every minimum delay is 0. The stream and
+register budgets are set by the neighbours and are the same in both grades.
+The reset, phase and scan budgets are half the core period.
+
+==========================================  ============  ==============  ==============
+Ports                                       Clock         941 ps          833 ps
+==========================================  ============  ==============  ==============
+``s_axis_*``                                ``core_clk``  360 ps          360 ps
+``m_axis_*``                                ``core_clk``  330 ps          330 ps
+``s_axil_*``                                ``reg_clk``   850 ps          850 ps
+``rst_n``, ``scan_*``, ``reg_clk_phase``    ``core_clk``  470.5 ps        416.5 ps
+==========================================  ============  ==============  ==============
+
+In shift mode (10 ns) the budgets are 30% of the period in both grades.
+
+8.2 Throughput
+--------------
+
+Both grades take the same number of cycles. A lane solves a full slice (96
+crossings, 16 iterations) in 3,854 core cycles from its last input word to its
+trailer, and with four lanes busy a slice is retired every 963 cycles on
+average. The rates are given below.
+
+========================================  =======  ==================  ==================
+Figure                                    Cycles   1,062.5 MHz         1,200 MHz
+========================================  =======  ==================  ==================
+Full slices per second, one lane          3,854    275,700             311,400
+Full slices per second, four lanes        963      1.103 million       1.246 million
+========================================  =======  ==================  ==================

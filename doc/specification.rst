@@ -16,7 +16,8 @@ the upstream cell builder forms from them. It finds the non-negative charge at
 each crossing by L1-regularized least squares, run as a fixed number of
 projected gradient iterations. Four region lanes each solve one slice at a time.
 The ASIC carries eight instances of the block, one per anode-plane face, and
-each is hardened flat in ASAP7 at 1.0625 GHz (941 ps).
+each is hardened flat in ASAP7 at 1.0625 GHz (941 ps). A speed grade at
+1,200 MHz (833 ps) has the same function, outline and pins (section 8.4).
 
 The ports, word layouts, register map, reset behaviour and the outcome of every
 meeting of requests are given in the Griselinia-CS interface datasheet. This
@@ -33,6 +34,7 @@ Register clock                           ``reg_clk``, generated, 1,882 ps, ``fun
 Modes                                    ``func``, ``shift`` (scan shift at 100 MHz)
 Port prefixes                            ``s_axis_``, ``m_axis_``, ``s_axil_``, ``scan_``
 Sizing parameter                         ``LANES``, 4
+Configuration of the 1,200 MHz grade     ``griselinia_cs_1200``
 =======================================  ==========================================
 
 2 Data flow
@@ -95,7 +97,8 @@ shift      10 ns          not defined      free; every clock gate is held open b
 =========  =============  ===============  ================================================
 
 In ``shift`` every clock gate passes the clock, so all flops shift on one clock
-and no lockup latch is needed.
+and no lockup latch is needed. In the 1,200 MHz grade ``func`` has ``core_clk``
+at 833 ps and ``reg_clk`` at 1,666 ps, and ``shift`` is the same (section 8.4).
 
 4 Units
 =======
@@ -131,7 +134,9 @@ one-lane power target needs an idle ratio within 20% at four lanes but within
 10% at three. After scan, repair and taps the placed block has 38,244 cells.
 The locked ``cells`` setting of 108,000 is a bound on synthesis and not the
 planned size, since with the size check's ratio of 1.5 it allows 162,000
-synthesized logic cells, three times the planned 54,000.
+synthesized logic cells, three times the planned 54,000. The limits of the
+1,200 MHz grade keep the same setting. Its synthesis of release 1.4's RTL at
+833 ps gives 36,611 cells, of which 14,492 are flops, and 7,440 cells in a lane.
 
 SRAMs and clock gates are instantiated only through the wrappers
 ``sram_sp_256x64``, ``sram_1r1w_128x64`` and ``clock_gate``.
@@ -461,6 +466,147 @@ um, since both NAND2 of ``spare_02`` are used. Standard-cell power at idle (TT, 
 activity) is 0.842123 mW against 0.842001 mW in release 1.3 (+0.01%), and the
 idle and one-lane ratios are 5.65% and 28.43% of full load, as in release 1.3.
 
+8.4 1,200 MHz grade
+-------------------
+
+The 1,200 MHz grade (release 1.5) is the function of release 1.4 in a
+full-layer layout of its own, closed at 833 ps inside release 1.3's outline
+and behind its pins. It takes the place of release 1.4 at the chip top without
+any change to the top's floorplan. Its RTL is release 1.4's, unchanged:
+release 1.3's frozen RTL with the ECO 1 register-file patch, as make writes it
+into the copy in ``build/eco1/src``. ``ID`` therefore reads 0x4743_0204, as in
+release 1.4, and the grade runs release 1.4's testbench. Releases 1.3 and 1.4
+stay as they are, and their final DEF and netlist rebuild byte for byte with
+the flow scripts as changed for the grade.
+
+The period is set in one place, ``core_period`` in ``flow/settings_1200.tcl``
+(833 ps). That file sources the release's settings and changes only what
+differs. Make writes the grade's functional constraints and design file from
+release 1.3's constraints and the copy's design file with
+``scripts/grade_files.py``, which sets the ``core_clk`` period and scales the
+budgets that are a share of the period. Release 1.3's constraints keep 941 ps.
+The register clock is the same divide-by-two, and scan shift stays at 100 MHz.
+Uncertainty and derate are those of section 11. The clocks and port budgets of
+the grade are given below against release 1.4's.
+
+=====================================  ======================  ======================
+Item                                   Release 1.4             1,200 MHz grade
+=====================================  ======================  ======================
+``core_clk`` in ``func``               941 ps                  833 ps
+``reg_clk``                            1,882 ps                1,666 ps
+``core_clk`` in ``shift``              10 ns                   10 ns
+``s_axis_*``                           360 ps                  360 ps
+``m_axis_*``                           330 ps                  330 ps
+``s_axil_*``, to ``reg_clk``           850 ps                  850 ps
+``rst_n``, ``scan_*``,                 470.5 ps                416.5 ps
+``reg_clk_phase`` (``func``)
+=====================================  ======================  ======================
+
+The stream and register budgets are absolute times that the neighbours set, so
+they do not change with the period. The reset, phase and scan ports keep half
+the period, as in section 11.
+
+The grade keeps release 1.3's outline (314.928 x 62.640 um), macro places,
+signal pins, pin order, port list and M8 and M9 supply straps. The grade's
+settings name release 1.3's final DEF in ``frozen_floorplan``, and the
+floorplan script then copies the die, the six macro places and the 252 signal
+pins, shape for shape, instead of deriving them from the netlist. The unit
+columns follow the macro edges, and no macro was moved. The placement, the
+grid on M1 to M7 and the clock tree are the grade's own, and signals are routed
+on M2 to M7. The spare groups and the decap fill are placed by the rules of
+sections 8.1 and 8.2, and the 42 groups (588 cells, 63.07 um2) stand at
+release 1.3's places, so the grade can take a fix in metal as release 1.3
+did. They make up 0.76% of the grade's standard-cell area, and every logic
+cell lies within 22.63 um of a spare of each kind. The abstract of the grade
+is byte for byte that of release 1.3.
+
+The outline no longer follows the netlist, so the starting utilization is
+whatever the grade's synthesis gives at the frozen outline. The floorplan
+check measures 52.5% (52.2% for release 1.3 by the same check) and holds it to
+at most 55%.
+
+The sign-off configuration of the grade has its own limits, equal to release
+1.3's except for the two periods and the SRAM power of the drop analysis. That
+power is scaled by 1,200/1,062.5 and rounded up, to 1.70 mW for each
+``fakeregfile_128x64`` and 2.85 mW for each ``fakeram_256x64``. Its frozen
+table holds the pins, pin order, outline, ports and the layers M8, M9 and V8
+to release 1.3's final DEF.
+
+In shift mode every scan flop is a port register, so every flop of the block,
+not only those behind the functional ports, must arrive within 30 ps of the
+mean (section 9.1). The grade's settings therefore set ``early_leaf_limit`` to
+30 ps. After the tree is built, a leaf net whose registers all arrive more
+than that before the mean, on the tree stage's estimate at SS, gets a buffer
+in front of its registers. The buffer is ``early_leaf_buffer``, a BUFx4, the
+tree's own leaf buffer. In the grade this pads the two leaves of the
+configuration stage (``u_configuration_stage``, 42 flops). Release 1.3 leaves
+the limit empty.
+
+The pads were added after the grade's first layout (flow run G1). Its whole
+sign-off passed, yet in shift mode a flop of the configuration stage arrived
+31.6 ps before the mean at SS. Sign-off holds shift mode to a bar of its own
+(0.5 ns), and the flow's port-skew report counts the registers of the
+functional ports alone, so neither failed on it. A limit of 25 ps padded 14
+leaves, 12 of them in the output packer, and took the flow's setup at SS down
+to +13.6 ps, so the limit is 30 ps. The first pads were BUFx2 (run G2). A
+BUFx2 drives the 21 registers of a leaf too slowly, and sign-off's clocks
+check failed G2 on a clock slew of 62.5 ps at TT against its 60 ps. The
+grade's closing layout (run G3) has BUFx4 pads and the placement of G1.
+
+The closing layout of the grade is compared below with release 1.3's closing
+layout. Timing, offsets and drop are those of each layout's whole sign-off,
+with the grade's flow timing on its own extraction beside them. Power is that
+of the own check at TT over the testbench windows, at 833 ps for the grade.
+Cells at synthesis are counted as sign-off counts them.
+
+======================================  =========================  ===================================
+Item                                    Release 1.3                1,200 MHz grade
+======================================  =========================  ===================================
+Cells at synthesis                      35,803 at 941 ps           36,605 at 833 ps
+Placed cells, fill and taps excluded    41,544                     41,981
+Hold cells among them                   906, none on SRAM inputs   780, 65 on SRAM inputs
+Standard-cell area                      8,243.7 um2                8,341.8 um2 (limit 9,070 um2)
+Starting utilization (floorplan check)  52.2%                      52.5% (limit 55%)
+Final utilization                       55.0%                      55.5%
+Setup at SS                             +48.4 ps                   +26.7 ps flow, +31.9 ps sign-off
+Hold, worst of SS and FF                +11.8 ps                   +12.6 ps flow, +12.5 ps sign-off (FF)
+Port-register offset, worst             22.5 ps (shift, SS)        18.5 ps (shift, SS), limit 30 ps
+Static drop, worst rail                 1.56%                      1.76% (limit 3%)
+Full-load standard-cell power           14.896 mW                  17.212 mW (limit 18.5 mW)
+Idle and one-lane power over full load  5.7% and 28.4%             5.6% and 27.6%
+SLVT cells                              0%                         0%
+Gated flops                             99.5% of 14,534            99.5% of 14,534
+======================================  =========================  ===================================
+
+No setup endpoint failed at any stage of the flow. At 833 ps the accumulate
+loops hold the most endpoints within 100 ps of failing (4,783 on the final
+layout, the worst at +44.2 ps), while the update datapaths give the worst
+slack of the flow (+26.7 ps). Sign-off's worst setup path is an update
+datapath path too, from ``shift[1]`` of lane 3 to ``u_update.shifted_held[3]``
+(+31.9 ps). Full-load power is 2.3% above release 1.3's 14.896 mW scaled by
+the clock (16.83 mW), and leakage at idle is 15.3 uW. The static drop of 1.76%
+is that of VSS (12.3 mV) at the workload's power of 47.2 mW, with the SRAM
+power of the grade's limits, and is an estimate. Unlike release 1.3, the grade
+meets the SRAMs' 50 ps hold time on 65 SRAM inputs with hold cells, which
+section 9.1 avoids by clocking the SRAMs early. The hold time applies at every
+corner, since the SRAM views are typical only. The cycle counts of section 6
+are unchanged, and the interface datasheet gives the rates in slices per
+second (section 8).
+
+The registers on port paths arrive within 8.0 ps of the mean clock arrival in
+functional mode at every corner. In shift mode every scan flop is a port
+register, and the farthest, a flop of the output packer's order queue, arrives
+18.5 ps before the mean at SS, within the 30 ps of section 9.1. On the flow's
+extraction the padded configuration stage lies inside that spread. Sign-off's
+own bar in shift mode is 0.5 ns, so the 30 ps is read from its figure. The
+flow's port-skew report gives 6.7 ps for the registers of the functional
+ports.
+
+The grade runs the same flow scripts in ``build/g1200`` (``make g1200-TARGET``
+for any flow target), and ``make signoff`` runs its whole sign-off and own
+checks after those of release 1.3 and ECO 1. The whole sign-off of run G3
+ended ``SIGNOFF PASS`` with 30 checks passed, and its own checks passed.
+
 9 Clock tree, power grid and power
 ==================================
 
@@ -556,7 +702,8 @@ all                             shift  30%                30%                 BU
 
 Every minimum delay is 0. Timing is signed off at SS (0.63 V, 100 C) for setup
 and at SS and FF for hold. The block is flat, so the sign-off timing is its
-flat timing.
+flat timing. The 50% budgets follow the period (470.5 ps at 941 ps), and
+those of the 1,200 MHz grade are given in section 8.4.
 
 12 Verification
 ===============
@@ -604,7 +751,9 @@ of 30. An own equivalence proof of that mutant on the module, with a failing
 case on a bit that does change the compare, runs in ``make test`` in its place.
 ECO 1 leaves the update datapath as it is, so the pending row of the proof
 limit covers the sign-off configurations of release 1.3 and of ECO 1, and the
-own proof stands in for both.
+own proof stands in for both. The 1,200 MHz grade has the RTL of ECO 1, so
+mutant 23 stays in its draw too, and the same row and proof cover it. The grade
+runs the copy's testbench, whose patch is now locked as well.
 
 13 Flow
 =======
@@ -614,9 +763,10 @@ checkpoint: synthesis, floorplan (outline, macros, pins, taps, spare cells),
 grid, scan swap, placement with scan stitching, clock tree, routing, ECO, and
 finishing (decap and filler fill, GDS, views, spare map). ECO 1 adds a spare
 stage, a routing stage of the changed nets and its own finishing stage on the
-final database (section 8.3). Make drives the flow and Python does the
-analysis. The tools that run each step, with their versions, are listed in the
-tool notes of the repository.
+final database (section 8.3). The 1,200 MHz grade runs the same stages in a
+folder of its own, with its own settings and constraints (section 8.4). Make
+drives the flow and Python does the analysis. The tools that run each step,
+with their versions, are listed in the tool notes of the repository.
 
 14 RTL freeze
 =============
@@ -654,9 +804,9 @@ proof limit stays pending against the sign-off command, as in release 1.1.1
 (section 12), and a machine that cannot prove mutant 23 within it ends
 ``SIGNOFF OPEN``. The whole sign-off takes about 40 to 60 minutes, most of it
 the gate-level simulation of the ``accepted`` run, and ``make signoff`` runs it
-for release 1.3 and then for ECO 1. Release 1.4 is this layout with ECO 1
-(section 8.3), which adds, removes, moves and resizes no cell, so every placed
-figure below holds for release 1.4 as well. The size of the closing layout is
+for release 1.3, then for ECO 1 and then for the 1,200 MHz grade. Release 1.4
+is this layout with ECO 1 (section 8.3), which adds, removes, moves and
+resizes no cell, so every placed figure below holds for release 1.4 as well. The size of the closing layout is
 given below.
 
 ==========================================  =================================
