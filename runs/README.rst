@@ -52,6 +52,7 @@ E1   ECO 1, whole sign-off       +48.4     0         +11.8      --        0     
 G1   GDS, whole sign-off         +28.0     0         +11.8      0         0      10,838      ``16_grade_1200.rst``
 G2   GDS, stopped sign-off       --        --        --         0         0      --          ``16_grade_1200.rst``
 G3   GDS, whole sign-off         +31.9     0         +12.5      0         0      10,870      ``16_grade_1200.rst``
+G3   GDS, whole sign-off         +31.9     0         +12.5      0         0      10,870      ``17_release_1_5.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
@@ -83,4 +84,5 @@ to G3 are the 1,200 MHz grade, timed at 833 ps, with release 1.3's die,
 macros and pins. G1 met timing but missed the port-register skew in shift
 mode (31.6 ps), G2 padded the early clock leaves with BUFx2 and failed the
 clock slew, and G3 pads them with BUFx4 and is the grade's closing layout,
-whose figures ``signoff.csv`` keeps.
+whose figures ``signoff.csv`` keeps. The last row is the whole sign-off of
+release 1.5's clean checkout, which signed off releases 1.3 and 1.4 as well.

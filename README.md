@@ -9,7 +9,8 @@ Four region lanes solve four slices at once. Slices arrive on a 64-bit
 AXI4-Stream on the south edge, results leave on a 64-bit AXI4-Stream on the
 north edge, and an AXI4-Lite port on the west edge holds the configuration.
 The block is hardened flat in ASAP7 at 1.0625 GHz (941 ps) with six SRAM
-macros, and the ASIC carries eight copies.
+macros, and the ASIC carries eight copies. A 1,200 MHz speed grade (833 ps)
+of the same function fits the same outline and pins.
 
 ![Routed layout](doc/img/routed.png)
 
@@ -20,7 +21,24 @@ four lanes, two on each side of the ingest and packer. The 42 spare groups,
 the decap fill and the 183 um of ECO 1 wiring are too small to see at this
 scale; the spare maps give the groups' places.
 
-**Where the block stands.** Release 1.4 (commit 3887dc2) is release 1.3
+**Where the block stands.** Release 1.5 is the 1,200 MHz speed grade:
+release 1.4's RTL, unchanged, laid out in full at 833 ps in release 1.3's
+outline, behind its pins and under its M8 and M9 straps, for a derivative
+ASIC that clocks its core at 1,200 MHz (`runs/16_grade_1200.rst`). Its
+configuration is `griselinia_cs_1200`, and `make g1200-TARGET` builds any
+flow target of it in `build/g1200` with the grade's settings
+(`flow/settings_1200.tcl`). The first layout (run G1) met 833 ps at once but
+clocked the configuration stage 31.6 ps before the mean in shift mode; the
+closing layout (run G3) pads that early clock leaf with a BUFx4. Its whole
+sign-off with `--record` gave `SIGNOFF PASS` (30 passed) with +31.9 ps setup
+at SS, +12.5 ps hold at FF and 18.5 ps port-register skew, and its abstract
+equals release 1.3's byte for byte. Releases 1.3 and 1.4 rebuild byte for
+byte from the changed scripts and keep signing off. A clean checkout of 9fd28be gave `SIGNOFF PASS` for all three
+configurations in `make signoff THREADS=8` (30 passed for release 1.3, 31
+for ECO 1 and 31 for the grade, every own check passing, 119 minutes) and
+`SIGNOFF PASS` in the grade's `--release` run (31 passed, 35 minutes) (`runs/17_release_1_5.rst`).
+
+Release 1.4 (commit 3887dc2) is release 1.3
 with ECO 1, three changes of register behaviour made in metal on spare cells
 of release 1.3's base layers: a write of 0 to `ITERATIONS` stores 16,
 `CONTROL.clear` also clears `STATUS.malformed`, and `ID` reads version 0x02.
@@ -86,6 +104,37 @@ over the testbench's full-load window, in which all four lanes are busy. The
 power record (`runs/06_power.rst`) breaks each workload of run 9 down by
 unit.
 
+**Release 1.5 targets** (the 1,200 MHz grade, run G3), beside release 1.4,
+each from its own run: the whole sign-off with `--record` for timing, skew,
+drop, area and the frozen slot, the own checks (power at TT with the bench at
+833 ps, SLVT, gated share, spares, abstract, floorplan) and `make cell-kinds`
+for hold cells.
+
+| Figure | Target | Release 1.4, 941 ps | Release 1.5, 833 ps | Met |
+|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` at the locked limits | PASS (30 passed with `--record`, 31 from the clean checkout) | PASS (30 passed with `--record`, 31 from the clean checkout of 9fd28be) | yes |
+| `frozen`: pins, pin order, outline, ports, M8, M9, V8 | unchanged against release 1.3's final DEF | 0 changes (base layers too) | 0 changes in each | yes |
+| Abstract against release 1.3's | pins, supply shapes, outline equal | equal | equal, byte for byte | yes |
+| Start utilization at 314.928 x 62.640 um | at most 55%, stated | 52.2% (same check) | 52.5% | yes |
+| Setup at SS, 28 ps uncertainty, 5% OCV | at least 0 | +48.4 ps | +31.9 ps | yes |
+| Hold at SS and FF, 8 ps uncertainty | at least 0 | +11.8 ps | +12.5 ps (FF); 780 hold cells, 65 on SRAM inputs | yes |
+| Port-register skew | at most 30 ps of the mean arrival | 22.5 ps | 18.5 ps (shift); 8.0 ps functional | yes |
+| Mean clock arrival, ideal edge (BUFx4 driver) | stated | SS 366.8 ps (393.9), FF 195.8 ps (205.5) | SS 352.3 ps (371.5), FF 185.8 ps (193.8) | |
+| Static drop, SRAMs at 1.70 and 2.85 mW | at most 3% per rail | 1.56% (SRAMs at 1.5 and 2.5 mW) | 1.42% VDD, 1.76% VSS (estimate) | yes |
+| SLVT share | at most 35% | 0% | 0% | yes |
+| Idle, one lane, over full load, TT | at most 15% and 40% | 5.7%, 28.4% | 5.6%, 27.6% | yes |
+| Full-load standard-cell power, TT | at most 18.5 mW | 14.896 mW | 17.212 mW | yes |
+| Standard-cell area | at most 9,070 um2 | 8,243.7 um2 | 8,341.8 um2 | yes |
+| Gated flops | at least 90% | 99.5% | 99.5% | yes |
+| Spares | 0.5% to 2% of the area, 25 um reach | 0.77%, 23.14 um | 0.76%, 22.63 um | yes |
+| Throughput | 3,854 and 963 x 4 cycles | 3,854; 963 x 4 | 3,854; 963 x 4 | yes |
+| Slices per second, one lane and four lanes | stated | 275,700; 1.103 M | 311,400; 1.246 M | |
+| Releases 1.3 and 1.4 | final DEF and netlist rebuilt byte for byte, signed off | -- | same checksums before and after | yes |
+
+No SLVT cell was needed, since no path fell short with RVT and LVT, and no
+RTL change was needed. The idle leakage at TT is 15.3 uW. Release 1.4's drop
+was analysed with the SRAM power of its own limits.
+
 **Release 1.4 targets**, against release 1.3, each from its own run:
 sign-off with `--record` for timing, the frozen layers and the ECO's goals,
 the own power check at TT with the patched testbench for power, and `make
@@ -136,8 +185,8 @@ of `runs/12_spares_and_decaps.rst`).
 ## Closed and open
 
 One item is pending: the mutant check's proof time limit, as a fault of the
-sign-off command, in both configurations. Every target of release 1.4 and
-of release 1.3 is met. One target of release
+sign-off command, in all three configurations. Every target of release 1.5,
+release 1.4 and release 1.3 is met. One target of release
 1.2 stays missed, as listed there: full-load standard-cell power was to fall
 5% below release 1.1.1's (15.326 mW), to 14.560 mW; release 1.2 reached
 14.726 mW (3.9%) and releases 1.3 and 1.4, with the spares, 14.896 mW
@@ -156,7 +205,10 @@ share, SLVT share, utilization, four-state, scan shift, spares, hand-off
 read-back, and the stand-in proof of mutant 23). For release 1.4 also the
 ECO's frozen layers and cell goals, the nets-rerouted bound, both equivalence
 proofs of the ECO, the tests of the three changes and their cross-runs, and
-the same own checks on the ECO layout.
+the same own checks on the ECO layout. For release 1.5 also the frozen
+slot against release 1.3, the abstract check, the floorplan check at the
+frozen outline, the hand-off read-back at the grade's period in a clean
+environment, and the own power check at 833 ps.
 
 Known weaknesses of release 1.4: the twelve testbench runs take 51 to 57 s
 in the sign-off bench check against its aim of 40 s (43 to 44 s at release
@@ -193,6 +245,18 @@ SRAMs' typical-only views, so they are estimates.
 
 A release is named by its commit. Tags made on a work machine are not
 carried with main.
+
+Release 1.5 is commit 9fd28be. It is the 1,200 MHz speed grade of release
+1.4: the same RTL, testbench and `ID`, laid out in full at 833 ps (register
+clock 1,666 ps) in release 1.3's outline, with release 1.3's pins, pin order,
+ports and M8 and M9 straps, and an abstract equal to release 1.3's. The
+reset, phase and scan budgets follow the period (416.5 ps), the neighbours'
+budgets stay absolute, and the mean clock arrival is 352.3 ps at SS and
+185.8 ps at FF from an ideal edge. Its clean checkout gave `SIGNOFF PASS` for
+all three configurations in `make signoff THREADS=8` (119 minutes) and
+`SIGNOFF PASS` in the grade's `--release` run (31 passed, 35 minutes), recorded in `runs/17_release_1_5.rst`. The same checkout
+rebuilds the final DEF and netlist of releases 1.3 and 1.4 byte for byte, and
+their `--release` runs were not repeated there.
 
 Release 1.4 is commit 3887dc2. It is release 1.3's layout with ECO 1, made
 in metal on five spare gates: `ITERATIONS` stores 16 for a write of 0,
@@ -263,7 +327,7 @@ alone (`runs/07_closing_run.rst`).
 | `doc/` | Specification, interface datasheet, integration notes, review findings |
 | `eco/` | ECO 1: the patches of the RTL, model and testbench, the stage scripts on release 1.3's final database, and the cross-runs of both testbenches |
 | `runs/` | Table of flow runs and a record of each run that decided something |
-| `views/` | Hand-off LEF abstract, Liberty models and spare map of release 1.3, generated by `make committed-views` from the final layout; `views/eco1/` holds those of release 1.4, from `make eco1-committed-views` |
+| `views/` | Hand-off LEF abstract, Liberty models and spare map of release 1.3, generated by `make committed-views` from the final layout; `views/eco1/` holds those of release 1.4, from `make eco1-committed-views`, and `views/g1200/` those of the 1,200 MHz grade, from `make g1200-committed-views` |
 
 ## Building and testing
 
@@ -275,14 +339,21 @@ It runs the model tests, the testbench, coverage and mutants under the sign-off
 command, for release 1.3 and for the patched copy of ECO 1, the model tests of
 the patched copy, each release's testbench on the other release's RTL against
 the committed lists of error lines, the stand-in proof of mutant 23 and its
-failing case, and the flow through placement with its checks, in about
-11 minutes (662 s from a clean checkout of commit 5c58559 on 15 cores, beside
-a whole sign-off): constraints that match nothing, unconstrained endpoints, illegal
-macros and unconnected supplies, equivalence of the stitched netlist to the
-RTL, the floorplan and scan targets, and the sign-off command's early run.
+failing case, and the flow through placement with its checks for release 1.3
+and for the 1,200 MHz grade, in about 14 minutes (832 s from a clean
+checkout of commit 9fd28be on 15 cores, beside a whole `make signoff`):
+constraints that match nothing, unconstrained endpoints, illegal macros and
+unconnected supplies, equivalence of the stitched netlist to the RTL, the
+floorplan and scan targets (for the grade at the frozen outline, with its
+pins against release 1.3's abstract), and the sign-off command's early run.
+The grade's flow needs release 1.3's final DEF, so CI builds release 1.3 to
+the end of the flow.
 `make place` builds the placed design, `make final` the routed GDS, and `make
-signoff` rebuilds everything from a clean checkout, release 1.3 and then ECO
-1, and runs the whole sign-off and the project's own checks on both layouts.
+signoff` rebuilds everything from a clean checkout, release 1.3, ECO 1 and
+the 1,200 MHz grade, and runs the whole sign-off and the project's own checks
+on all three layouts. `make g1200-TARGET` runs a flow target for the grade
+(`g1200-final`, `g1200-views`, `g1200-own-checks`), and `make setup-classes`
+sorts the near-critical setup endpoints by path class.
 `make views` writes the hand-off set (GDS, netlist, LEF abstract, Liberty
 models of both modes at SS and FF, SPEF at each corner, constraints of both
 modes at SS and FF, spare map) into `build/flow/views/`, and `make

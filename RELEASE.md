@@ -1,4 +1,90 @@
-# Griselinia-CS release 1.4
+# Griselinia-CS release 1.5
+
+Release 1.5 is the 1,200 MHz speed grade of release 1.4: the same function,
+laid out in full at 833 ps in release 1.3's slot, so that a derivative ASIC
+whose core runs at 1,200 MHz takes it in place of release 1.4 without any
+change to its floorplan. It is built from release 1.4's RTL (release 1.3's
+frozen RTL with the ECO 1 patch), the flow scripts of release 1.3 with the
+grade's settings (`flow/settings_1200.tcl`) and the layout of flow run G3. A
+release is named by its commit. Release 1.5 is commit 9fd28be.
+
+**Where it stands.** The whole sign-off of run G3 with `--record` gave
+`SIGNOFF PASS griselinia_cs_1200: 30 passed` (35 minutes), and every own
+check passed on its layout (`runs/16_grade_1200.rst`). Releases 1.3 and 1.4
+stay as they are: their final DEF and netlist rebuilt with the changed
+scripts have the same checksums as before. The mutant check's proof time
+limit stays pending as a fault of the sign-off command for all three
+configurations, with the own proof in its place. A clean checkout of
+9fd28be beside the locked limits, on the AMD EPYC machine of 15 cores, gave
+`SIGNOFF PASS` for all three configurations in `make signoff THREADS=8` (30
+passed for release 1.3, 31 for ECO 1 and 31 for the grade, every own check
+passing, 119 minutes) and `SIGNOFF PASS` in the grade's `--release` run (31 passed, 35 minutes), and the check proved mutant 23 in
+10.1 to 13.0 CPU seconds there (`runs/17_release_1_5.rst`).
+
+## Changes of release 1.5 since release 1.4
+
+The function, the testbench, the outline, the pins, the pin order, the port
+list and the supply straps on M8 and M9 are release 1.4's, and `ID` reads
+0x4743_0204 as in release 1.4. What changes is the clock and, with it, the
+layout below M8 and the timing seen at the ports.
+
+| Item | Release 1.4 | Release 1.5 |
+|---|---|---|
+| `core_clk` | 941 ps | 833 ps |
+| `reg_clk` | 1,882 ps | 1,666 ps |
+| Scan shift | 10 ns | 10 ns |
+| Slice and result stream budgets | 360 ps, 330 ps | 360 ps, 330 ps |
+| AXI4-Lite budgets, each way | 850 ps | 850 ps |
+| Reset, phase and scan budgets (half the period) | 470.5 ps | 416.5 ps |
+| Mean core clock arrival, SS and FF, ideal edge | 366.8 ps, 195.8 ps | 352.3 ps, 185.8 ps |
+| Mean register clock arrival, SS and FF, ideal edge | 358.6 ps, 193.1 ps | 348.7 ps, 189.7 ps |
+| Abstract | release 1.3's | equal to release 1.3's, byte for byte |
+
+- **Grade build.** `make g1200-TARGET` runs any flow target in `build/g1200`
+  on the ECO copy's RTL, with the grade's settings, constraints and design
+  file. The period is set once, as `core_period` in the grade's settings;
+  `scripts/grade_files.py` writes the grade's functional constraints (the
+  `core_clk` period and the half-period budgets, numbers only) and its design
+  file from release 1.3's constraints and the ECO copy's design file.
+- **Frozen slot.** The floorplan copies release 1.3's die, six macro places
+  and 252 signal pins from its final DEF, shape for shape, when the settings
+  name it in `frozen_floorplan`; the unit columns follow the macro edges, and
+  no macro moved. Placement, the grid up to M7 and the clock tree are the
+  grade's own, and the spares and decap fill follow release 1.3's rules, so
+  the grade can take a metal-only ECO too. The sign-off configuration
+  `signoff/griselinia_cs_1200.toml` freezes pins, pin order, outline, ports
+  and M8, M9 and V8 against release 1.3's final DEF.
+- **Early clock leaves.** In shift mode every scan flop is a port register.
+  The tree stage now pads a leaf whose registers all arrive more than
+  `early_leaf_limit` before the mean with a BUFx4; the grade sets 30 ps, which
+  pads the configuration stage's two leaves, and release 1.3 leaves it empty.
+  Without it the first layout's configuration stage was 31.6 ps early.
+- **Checks.** The own checks on the grade add the abstract check against
+  release 1.3's committed abstract (obstructions may differ only on implant
+  layers), the floorplan check at the frozen outline (at most 55% at the
+  start, every pin at its abstract place), the hand-off read-back in a clean
+  environment with the `core_clk` period held to the configuration's and
+  numbers only in the constraints, and the own power check at the design
+  file's period, which fails when the bench's period differs from the
+  constraints'. Each has a failing case. `make setup-classes` sorts the
+  near-critical setup endpoints by path class.
+- **Views.** `make g1200-views` builds the grade's hand-off set into
+  `build/g1200/flow/views/`. Its abstract, four timing models and spare map
+  are committed in `views/g1200/` and compared by the grade's sign-off.
+- **Make and CI.** `make signoff` runs release 1.3, ECO 1 and the grade, each
+  whole sign-off followed by its own checks. `make test` adds the grade's
+  flow through global placement with the placement and mode checks, the
+  equivalence proof of its stitched netlist, the floorplan check and the
+  early sign-off run (`ci-flow-g1200`).
+
+The figures of the grade against its targets are in the README. Known limits
+of release 1.5: 65 hold cells sit on SRAM inputs, where release 1.3 has none,
+and their cause was not traced; the power and drop figures rest on the
+SRAMs' typical-only views and are estimates; the own utilization check's
+line still names release 1.3's starting setting (52%) where the grade starts
+at 52.5%.
+
+## Release 1.4
 
 Release 1.4 is release 1.3 with ECO 1, a change of function made in metal on
 spare cells of release 1.3's base layers. It is the flat ASAP7 hard macro of
@@ -293,6 +379,7 @@ final netlist.
 - Layout scripts from synthesis to GDS, and the sign-off configuration
 - The committed LEF abstract, Liberty models of both modes at SS and FF and the spare map in `views/`
 - ECO 1: its patches and stage scripts in `eco/eco1/`, its sign-off configuration, and the committed abstract, Liberty models and spare map of release 1.4 in `views/eco1/`
+- The 1,200 MHz grade: its settings, its sign-off configuration and locked limits, and the committed abstract, Liberty models and spare map of release 1.5 in `views/g1200/`
 - Datasheet, specification, integration notes and flow run records in `doc/`
   and `runs/`
 
@@ -302,7 +389,9 @@ final netlist.
 hand-off set into `build/flow/views/`, and `make views-check` reads it back.
 `make eco1-views` writes release 1.4's set, with the same files, into
 `build/eco1/flow/views/` from the final layout of ECO 1, and `make
-eco1-own-checks` reads it back among the own checks.
+eco1-own-checks` reads it back among the own checks. `make g1200-views`
+writes release 1.5's set into `build/g1200/flow/views/`, with constraints at
+833 ps, and `make g1200-own-checks` reads it back in a clean environment.
 
 | File | Contents |
 |---|---|
@@ -319,13 +408,13 @@ eco1-own-checks` reads it back among the own checks.
 
 - A whole sign-off takes about an hour, most of it the gate-level
   simulation of the `accepted` run, which needs 42 minutes from each start
-  on the final netlist. `make signoff` runs it for release 1.3 and then for
-  ECO 1.
+  on the final netlist. `make signoff` runs it for release 1.3, for ECO 1
+  and for the 1,200 MHz grade.
 - Four mutants of the main draw and one of the control draw survive. They
   change no output in any cycle of the twelve runs. The main draw meets its
   bar only where the check proves mutant 23 within 20 CPU seconds; elsewhere
   it ends at 25 of 30, and the pending row and the stand-in proof cover it,
-  for release 1.3 and for ECO 1.
+  for release 1.3, ECO 1 and the 1,200 MHz grade.
 - The SRAM views are typical only, so SRAM timing carries a 10% derate and
   the SRAM power, the full-load power and the static drop are estimates.
 - Full-load standard-cell power, a target of release 1.2, was to fall 5%
