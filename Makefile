@@ -666,6 +666,52 @@ g1200-%: $(G1200_FILES) $(FINAL)/$(DESIGN).def FORCE
 	$(G1200_MAKE) $*
 
 # ============================================================================
+# Three-lane derivative
+# ============================================================================
+
+# Release 1.4's function with three lanes in a strip of its own, at release
+# 1.3's clocks. The patches of derivative/3lane are applied in name order to
+# a copy of the ECO copy, and the derivative's make runs the same stages in a
+# folder of its own, with its own settings and design file.
+L3          := build/3lane
+L3_SRC      := $(L3)/src
+L3_FLOW     := $(L3)/flow
+L3_SETTINGS := flow/settings_3lane.tcl
+L3_PATCHES  := $(sort $(wildcard derivative/3lane/*.patch))
+L3_RTL      := $(addprefix $(L3_SRC)/,$(RTL))
+L3_BENCH    := $(L3_SRC)/tb/griselinia_cs_tb.sv
+L3_MAKE      = $(MAKE) --no-print-directory FLOW=$(L3_FLOW) \
+	SETTINGS_FILE=$(L3_SETTINGS) RTL="$(L3_RTL)" RTL_DIR=$(L3_SRC)/rtl DESIGN_FILE=$(L3_SRC)/design.json \
+	CONFIG=signoff/$(DESIGN)_3lane.toml LIMITS=signoff/$(DESIGN)_3lane.limits.toml \
+	REFERENCE_LEF=views/3lane/$(DESIGN).lef FLOORPLAN_CHECK="$(L3_FLOORPLAN_CHECK)" \
+	NETLIST=$(L3_FLOW)/final/$(DESIGN).v DEF=$(L3_FLOW)/final/$(DESIGN).def \
+	SPEF=$(L3_FLOW)/final/$(DESIGN).spef COMMITTED_DIR=views/3lane CHECKS=$(L3)/checks \
+	BENCH_TB=$(L3_BENCH) STITCH_LOG=$(L3_FLOW)/logs/4_2_stitched.log KINDS_POWER=$(L3)/checks/power \
+	EARLY_OUT=$(L3)/signoff-early SIGNOFF_REPORT=build/signoff/$(DESIGN)_3lane/report.json
+L3_FLOORPLAN_CHECK ?=
+
+.PHONY: 3lane-source
+
+3lane-source: $(L3_SRC)/patched
+
+$(L3_SRC)/patched: $(ECO1_SRC)/patched $(call stamp,$(L3_PATCHES))
+	rm -rf $(L3_SRC)
+	mkdir -p $(L3_SRC)
+	cd $(ECO1_SRC) && cp --parents $(ECO1_BASE) $(abspath $(L3_SRC))/
+	for patch in $(L3_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(L3_SRC) < $$patch || exit 1; \
+	done
+	python3 $(L3_SRC)/model/generate_cases.py --lanes 3 --out $(L3_SRC)/tests/cases
+	touch $@
+
+$(L3_RTL): $(L3_SRC)/patched ;
+
+# Any target of the flow for the derivative: make 3lane-synth, 3lane-place,
+# 3lane-final, 3lane-views, 3lane-own-checks and so on
+3lane-%: $(L3_SRC)/patched FORCE
+	$(L3_MAKE) $*
+
+# ============================================================================
 # Flow checks
 # ============================================================================
 

@@ -122,8 +122,22 @@ set lanes [lsort -unique [lmap unit [dict keys $unit_area] {
     if {[regexp {^lane([0-9]+)$} $unit -> index]} { set index } else { continue }
 }]]
 set lane_count [llength $lanes]
-set west_lanes [lrange $lanes 0 [expr {$lane_count / 2 - 1}]]
-set east_lanes [lrange $lanes [expr {$lane_count / 2}] end]
+# The settings may name the lanes west of the centre column. By default the
+# first half of the lanes lie west of it.
+if {$west_lanes eq ""} {
+    set west_lanes [lrange $lanes 0 [expr {$lane_count / 2 - 1}]]
+}
+set east_lanes {}
+foreach lane $lanes {
+    if {$lane ni $west_lanes} {
+        lappend east_lanes $lane
+    }
+}
+foreach lane $west_lanes {
+    if {$lane ni $lanes} {
+        error "floorplan: west lane $lane is not among the netlist's lanes $lanes"
+    }
+}
 
 set x 0.0
 set columns {}

@@ -96,6 +96,10 @@ set die_height             ""
 # while they follow the netlist
 set frozen_floorplan       ""
 
+# Lanes west of the centre column, west to east; empty for the first half of
+# the lanes
+set west_lanes             ""
+
 set tap_master             TAPCELL_ASAP7_75t_R
 set tap_distance           25
 
