@@ -165,9 +165,9 @@ so the grade draws 2.3% more. The spares stand at release 1.3's 42 places,
 and the abstract equals release 1.3's byte for byte. The tree stage hung the
 same ten SRAM port gates higher in their branches as in release 1.3, yet hold
 repair put 65 cells on SRAM inputs, where release 1.3 needed none. Their cause
-was not traced; they meet hold and are stated. G1's figures were +28.0 ps
-setup, +11.8 ps hold, 31.6 ps port skew, 1.76% drop, 17.121 mW and 893 hold
-cells.
+is traced in section 7; they meet hold and are stated. G1's figures were
++28.0 ps setup, +11.8 ps hold, 31.6 ps port skew, 1.76% drop, 17.121 mW and
+893 hold cells.
 
 5 Release 1.3 and 1.4 unchanged
 ===============================
@@ -196,3 +196,142 @@ No path failed in any run, so no fix of the loop's clock arrival, the select
 fanout, the plane placement or the threshold flavour was tried, and no RTL
 change was made or needed. G2's sign-off ran no further than its failed
 clocks check, and G1's and G2's own checks are not kept beside G3's.
+
+7 Hold cells on SRAM inputs
+===========================
+
+All 65 hold cells on SRAM inputs of G3 sit in front of staging SRAM 0 of the
+ingest unit (``u_slice_ingest.g_staging[0]``), one ``HB1xp67`` on each of 57
+write data inputs, 7 address inputs and the write enable. The tree stage's
+hold repair put in 64 of them and the shift round one, on write data bit 63.
+Staging SRAM 1 and the lane SRAMs got none.
+
+The cause is the depth of that SRAM's port gate in the grade's tree. The
+grade's root tree is one level deeper than release 1.3's: 51 of its 80 clock
+gates hang five buffers below the clock port, where 43 of release 1.3's hang
+four. The tree stage then hangs each SRAM port gate up to two levels higher,
+but only onto a net that a BUFx8 or larger drives. In release 1.3 the gate of
+staging SRAM 0 rose two levels, to the third buffer below the port, one level
+above the gate of the write stage that launches the SRAM's inputs and on the
+same branch. In the grade it rose one level only, because the net above is
+driven by a BUFx4 (``clkbuf_4_5__f_clk``), and it stayed five buffers deep,
+as deep as the write stage's gate, on a branch that leaves the write stage's
+after the second buffer. Staging SRAM 1 rose two levels in both layouts. The
+stage's log line (``10 SRAM port gates hung up to 2 levels higher``) reads the
+same in both layouts, since it counts the gates moved and not their levels.
+
+At FF the SRAM's clock therefore reaches its pin 8.8 ps after the launching
+flops' clock, where it came 21.6 ps before it in release 1.3, and the shorter
+common path gives back 7.9 ps of reconvergence pessimism instead of 15.5 ps.
+The view's 50 ps hold time and the 8 ps hold uncertainty are the same in
+both layouts, and the data path is 4 ps longer in the grade, so the worst
+slack of the SRAM's inputs before repair fell from +39.4 to +5.5 ps. None of
+them missed the 5 ps margin, but 65 of the 74 were under 20 ps.
+
+Once the hold repair runs for ends that miss the margin, it also pads ends
+that meet hold narrowly. At the grade's tree stage 181 other ends missed, and
+the repair put one delay cell on each of the 64 inputs of staging SRAM 0
+under 19 ps (+5.5 to +18.9 ps). The next input, address bit 3 at +20.0 ps,
+got none, and neither did release 1.3's closest SRAM input, a lane SRAM's read
+address at +19.7 ps, when 188 ends missed there. The shift round on extracted
+wires found one failing end and added 484 cells, among them the one on bit 63,
+which stood at +17.2 ps. The report of hold causes counts only the
+ends under the margin, so its macro row reads 0 endpoints at the tree stage in
+both layouts, and only its buffer column at ``5_1_cts`` shows the grade's 64.
+
+The other candidates do not explain it:
+
+- The early-leaf pads are put in after the gates are lifted, sit on the two
+  leaves of the configuration stage, and lie on neither clock path. The hold
+  check does not use the mean arrival.
+- The check compares one clock edge, so the period enters neither side. The
+  SRAM's and the write stage's gates delay the clock by 22.7 and 17.4 ps at
+  FF in the grade, against 24.4 and 17.5 ps.
+- The SRAM clock pin sits behind one BUFx12f under its gate in both layouts,
+  with 2.7 ps of wire against 3.0 ps, and the view has no insertion delay.
+- The macro's view is the same file at SS and FF in both layouts.
+
+The tree settings are release 1.3's, and the tree builder's other inputs, the
+netlist and the placement, are the grade's own. Which of their features gave
+the extra level was not traced, and no fix was tried.
+
+The next table gives each kind of SRAM input with the worst hold slack at FF
+at the tree stage, before repair, and the clock arrivals at the SRAM's pin and
+at the launching flop of that worst path, in ps. Both layouts' timing is the
+flow's own on placement estimates. The lane SRAMs' write masks are tied and
+have no hold check.
+
+================================  ======  =====  =====  ======  ======  =============  =============
+                                          Hold cells    Worst slack     SRAM clock, launch flop
+--------------------------------  ------  ------------  --------------  ----------------------------
+Input kind                        Inputs  1.3    Grade  1.3     Grade   1.3            Grade
+================================  ======  =====  =====  ======  ======  =============  =============
+Staging SRAM 0, write data        64      0      57     +39.4   +5.5    174.1, 195.7   188.3, 179.5
+Staging SRAM 0, address           8       0      7      +56.9   +6.7    174.1, 193.3   188.3, 180.0
+Staging SRAM 0, write enable      1       0      1      +74.4   +15.7   174.1, 196.6   188.3, 180.0
+Staging SRAM 0, chip enable       1       0      0      +75.2   +44.6   174.1, 196.6   188.3, 180.0
+Staging SRAM 1, all               74      0      0      +35.9   +31.4   181.5, 195.8   163.7, 179.5
+Lane SRAMs, all checked           320     0      0      +19.7   +22.0   186.5, 198.9   175.5, 183.2
+================================  ======  =====  =====  ======  ======  =============  =============
+
+The worst write data input of staging SRAM 0 is broken down below, at the tree
+stage and on the final layout with the flow's extraction, in ps at FF. The
+grade's final figure is that of bit 59, which has no hold cell.
+
+================================  ======  ======  ======  ======
+                                  Tree stage      Final
+--------------------------------  --------------  --------------
+Figure                            1.3     Grade   1.3     Grade
+================================  ======  ======  ======  ======
+Launching flop's clock, early     195.7   179.5   191.8   177.4
+SRAM clock pin, late              174.1   188.3   167.7   184.5
+SRAM clock less launch            -21.6   +8.8    -24.1   +7.1
+Data path from the flop's clock   60.3    64.3    59.7    78.6
+View's hold time                  50.0    50.0    50.0    50.0
+Reconvergence pessimism removed   15.5    7.9     15.1    7.9
+Slack                             +39.4   +5.5    +40.8   +21.4
+================================  ======  ======  ======  ======
+
+The new report ``flow/sram_hold.tcl`` printed these lines for the grade and
+for release 1.3 at the tree stage, and ``flow/hold_causes.tcl`` the macro row
+of the grade at ``5_1_cts``::
+
+   SRAM                                         Group     Inputs Under   Slack  Launch    SRAM    Skew   Data  Hold Credit  Worst input
+   u_slice_ingest.g_staging[0].u_sram.u_macro   wd_in         64     0     5.5   179.5   188.3    +8.8   64.3  50.0    7.9  wd_in[24]
+   u_slice_ingest.g_staging[0].u_sram.u_macro   wd_in         64     0    39.4   195.7   174.1   -21.6   60.3  50.0   15.5  wd_in[16]
+
+   Kind         Endpoints      Worst  Buffers  Worst endpoint
+   macro               0                  64
+
+Neither layout was changed. Their stage databases (``4_3_placed``,
+``5_0_tree``, ``5_1_cts``, ``6_2_route`` and ``8_1_final`` with their SPEF)
+and stage lists of added cells were copied from ``build/flow`` and
+``build/g1200/flow`` to ``build/g1200-trace``. The timing scripts below ran
+on the copies with the layout command of ``tools/tools.mk`` at four threads,
+with ``FLOW_BUILD`` set to the copy and each layout's own settings and
+functional constraints, or ``constraints/shift.sdc``:
+
+- ``flow/sram_hold.tcl``, kept in the flow, with ``HOLD_STAGE`` set to
+  ``5_0_tree``, ``5_1_cts`` and ``8_1_final`` in functional mode and to
+  ``6_2_route`` in shift mode. It writes ``reports/STAGE.MODE.sram_hold``
+  with the figures of the tables for every SRAM and input group. On
+  constraints that removed every hold check of staging SRAM 0 it stopped with
+  an error, as it must.
+- ``flow/hold_causes.tcl`` with ``HOLD_STAGE`` set to ``5_0_tree`` and
+  ``5_1_cts``, in functional mode.
+- The tree stage replayed from the copy of ``4_3_placed``, with each lifted
+  gate's net printed before and after and nothing saved. It built the stored
+  trees buffer for buffer (1,658 and 1,565 tree buffers by name and place),
+  and for the grade it repeated the stage log's repair: 8,184 resized cells,
+  181 failing ends, 292 hold buffers, 64 of them on SRAM inputs. With a hold
+  margin of 0 it still put 64 cells on those inputs, with 115 failing ends.
+- The hold repair alone on the grade's ``5_1_cts`` with the 64 cells taken
+  out in memory. At a 5 ps margin it found no failing end and added nothing.
+  At 6 ps it found one, write data bit 24 at +5.5 ps, and added 100 cells,
+  64 of them on the same SRAM inputs.
+- The stage of each hold cell, taken from the copied stage lists with the
+  sort of ``scripts/cell_kinds.py`` on each final netlist.
+
+The replay and the repair trials were scratch scripts and are not kept. The
+figures are the flow's own and were not repeated by sign-off, and the grade's
+layout stays as it is.
