@@ -264,8 +264,14 @@ from the first synthesis at 52% starting utilization. The cells with their scan
 flops take 7,624 um2, the six macros 2,528 um2, and the taps about 80 um2, so the
 core needs about 19,700 um2. Split 5:1, with the height rounded to a multiple of
 2.16 um (eight rows, which keeps the pins of the north-flush lane SRAMs on the
-M4 track grid), this gives a die of 314.928 x 62.640 um. The measured starting
-utilization is 51.9%.
+M4 track grid), this gives a die of 314.928 x 62.640 um.
+
+The starting utilization is measured at the start of placement, after the scan
+swap. It is the area of every placed instance (the cells with their scan flops,
+the spare cells, the taps and the macros) over the core, which is the whole
+die. Release 1.3 starts at 52.2%, of which the spare groups of section 8.1,
+placed after the die is sized, take 0.3%. The floorplan check and the own
+utilization check report this measure.
 
 The columns are sized by unit area. They are listed below from west to east.
 

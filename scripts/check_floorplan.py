@@ -22,8 +22,14 @@ DIE_ASPECT = 5.0
 ASPECT_TOLERANCE = 0.03
 SCAN_CHAINS = 8
 TOP_SIGNAL_LAYER = 7
-MACRO_COUNT = {"fakeram_256x64": 2, "fakeregfile_128x64": 4}
 REPEATERS = ("BUF", "HB", "INV")
+
+# Two staging SRAMs flank the centre column, and each lane has one SRAM. The
+# lanes come from the placed netlist.
+STAGING_SRAM = "fakeram_256x64"
+LANE_SRAM = "fakeregfile_128x64"
+STAGING_SRAMS = 2
+MACROS = (STAGING_SRAM, LANE_SRAM)
 
 PIN_SIDES = [
     (r"s_axis_", "south"),
@@ -45,10 +51,14 @@ def read_settings(path):
         "core_utilization", "die_aspect", "signal_layers", "clock_layers", "scan_chains",
         "macro_halo_pins", "macro_halo_sides", "tech_lef", "cell_lefs", "macro_lefs",
         "pin_layer_horizontal", "pin_layer_vertical", "liberty_slow", "liberty_fast",
+        "die_width", "die_height", "frozen_floorplan", "west_lanes",
     ]
+    # Patterns are read as they stand, since a list join would take their
+    # backslashes
+    patterns = ["lane_pattern"]
     script = f"source {{{path}}}\n" + "".join(
         f'puts "{name}\\t[join [set {name}] {{ }}]"\n' for name in names
-    )
+    ) + "".join(f'puts "{name}\\t[set {name}]"\n' for name in patterns)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = {}
     for line in result.stdout.splitlines():
@@ -235,43 +245,91 @@ def check_frozen(checks, frozen, layouts, placed_path):
     return in_place, len(expected)
 
 
+def read_lanes(placed, settings):
+    """Lanes of the placed netlist, and those that the settings put west of
+    the centre column, west to east, as the floorplan script orders them."""
+    pattern = re.compile(settings["lane_pattern"])
+    lanes = sorted({int(found.group(1)) for found in (pattern.match(name) for name, (master, _) in
+                                                      placed["components"].items() if master not in MACROS)
+                    if found})
+    named = settings["west_lanes"].split()
+    west = [int(word) if word.isdigit() else word for word in named] if named else lanes[:len(lanes) // 2]
+    east = [lane for lane in lanes if lane not in west]
+    return {"lanes": lanes, "west": west, "east": east, "pattern": pattern}
+
+
+def check_outline(checks, settings, layouts):
+    """Die of each layout against the outline that the settings fix."""
+    width, height = float(settings["die_width"]), float(settings["die_height"])
+    for label, layout in layouts:
+        x0, y0, x1, y1 = layout["die"]
+        checks.expect(abs(x1 - x0 - width) < 1e-3 and abs(y1 - y0 - height) < 1e-3,
+                      f"outline: {label} die {x1 - x0:.3f} x {y1 - y0:.3f} um, not the settings' "
+                      f"{width:.3f} x {height:.3f}")
+
+
 def macro_boxes(placed, sizes):
     boxes = {}
     for name, (master, location) in placed["components"].items():
-        if master in MACRO_COUNT and location:
+        if master in MACROS and location:
             x, y, orient = location
             width, height = sizes[master]
             boxes[name] = (master, x, y, x + width, y + height, orient)
     return boxes
 
 
-def check_macros(checks, placed, sizes, settings, legal):
+def check_macros(checks, placed, sizes, settings, legal, lanes):
     x0, y0, x1, y1 = placed["die"]
-    centre = (x0 + x1) / 2
     boxes = macro_boxes(placed, sizes)
     counts = collections.Counter(box[0] for box in boxes.values())
-    for master, count in MACRO_COUNT.items():
+    for master, count in ((STAGING_SRAM, STAGING_SRAMS), (LANE_SRAM, len(lanes["lanes"]))):
         checks.expect(counts[master] == count, f"macros: {counts[master]} {master}, not {count}")
 
+    # Columns from west to east: register file, the west lanes, the centre
+    # column between the staging SRAMs, the east lanes
+    staging = sorted((box[1], box[3], name) for name, box in boxes.items() if box[0] == STAGING_SRAM)
+    if len(staging) == STAGING_SRAMS:
+        centre_west, centre_east = staging[0][0], staging[-1][1]
+    else:
+        centre_west = centre_east = (x0 + x1) / 2
+    lane_of = {}
+    for name, box in boxes.items():
+        found = lanes["pattern"].match(name)
+        if box[0] == LANE_SRAM and found:
+            lane_of[name] = int(found.group(1))
+
     for name, (master, left, bottom, right, top, orient) in sorted(boxes.items()):
-        # MY turns the west pin edge to the east, towards the logic of a
-        # macro that stands west of the die's centre.
-        west_of_centre = (left + right) / 2 < centre
-        expected = "FN" if west_of_centre else "N"
+        # MY turns the west pin edge to the east. The west staging SRAM and
+        # the SRAMs of the west lanes face east, towards their logic.
+        if master == STAGING_SRAM:
+            faces_east = bool(staging) and name == staging[0][2]
+        else:
+            faces_east = lane_of.get(name) in lanes["west"]
+        expected = "FN" if faces_east else "N"
         checks.expect(orient == expected, f"macros: {name} is {orient}, its pins must face the centre ({expected})")
-        if master == "fakeram_256x64":
+        if master == STAGING_SRAM:
             checks.expect(abs(bottom - y0) < 1e-3, f"macros: staging SRAM {name} is not flush with the south edge")
         else:
             checks.expect(abs(top - y1) < 1e-3, f"macros: lane SRAM {name} is not flush with the north edge")
         checks.expect(left >= x0 and right <= x1 and bottom >= y0 and top <= y1,
                       f"macros: {name} leaves the die")
 
-    lanes = sorted((int(re.search(r"g_lane\\?\[(\d+)", name).group(1)), box[1])
-                   for name, box in boxes.items() if box[0] == "fakeregfile_128x64")
-    checks.expect([lane for lane, _ in sorted(lanes, key=lambda item: item[1])] == [lane for lane, _ in lanes],
-                  "macros: lane SRAMs are not in lane order from west to east")
-    checks.expect(sum(1 for _, x in lanes if x < centre) == len(lanes) // 2,
-                  "macros: half the lane SRAMs must lie west of the centre")
+    placed_lanes = sorted((boxes[name][1], lane) for name, lane in lane_of.items())
+    order = [lane for _, lane in placed_lanes]
+    expected_order = lanes["west"] + lanes["east"]
+    checks.expect(order == expected_order,
+                  f"macros: lane SRAMs of lanes {' '.join(map(str, order))} from west to east, "
+                  f"not {' '.join(map(str, expected_order))}")
+    west = sorted(lane for name, lane in lane_of.items() if boxes[name][3] <= centre_west + 1e-3)
+    east = sorted(lane for name, lane in lane_of.items() if boxes[name][1] >= centre_east - 1e-3)
+    unknown = [lane for lane in lanes["west"] if lane not in lanes["lanes"]]
+    if unknown:
+        message = (f"settings: west_lanes names {' '.join(map(str, unknown))}, not a lane of the netlist's "
+                   f"{' '.join(map(str, lanes['lanes']))}")
+    else:
+        message = (f"macros: lane SRAMs west of the centre column are of lanes {' '.join(map(str, west)) or 'none'}, "
+                   f"the settings put lanes {' '.join(map(str, lanes['west'])) or 'none'} there")
+    checks.expect(not unknown and west == sorted(lanes["west"]) and east == sorted(lanes["east"]), message)
 
     # Keep-outs: no row inside a macro's halo, and once legalized no cell
     halo = max(float(settings["macro_halo_pins"]), float(settings["macro_halo_sides"]))
@@ -284,23 +342,27 @@ def check_macros(checks, placed, sizes, settings, legal):
             continue
         cells_inside = 0
         for cell, (cell_master, location) in placed["components"].items():
-            if cell_master in MACRO_COUNT or not location or cell_master not in sizes:
+            if cell_master in MACROS or not location or cell_master not in sizes:
                 continue
             width, height = sizes[cell_master]
             cx, cy = location[0] + width / 2, location[1] + height / 2
             if keep_out[0] < cx < keep_out[2] and keep_out[1] < cy < keep_out[3]:
                 cells_inside += 1
         checks.expect(cells_inside == 0, f"keep-out: {cells_inside} cells inside the halo of {name}")
-    return boxes
+    return boxes, lane_of
 
 
-def check_pins(checks, placed, boxes):
+def check_pins(checks, placed, boxes, lanes, lane_of):
     x0, y0, x1, y1 = placed["die"]
-    staging = sorted((box[1], box[3]) for box in boxes.values() if box[0] == "fakeram_256x64")
-    lanes = sorted((box[1], box[3]) for box in boxes.values() if box[0] == "fakeregfile_128x64")
+    staging = sorted((box[1], box[3]) for box in boxes.values() if box[0] == STAGING_SRAM)
+    # The result pins lie over the centre column, between the SRAMs of the
+    # last west lane and the first east lane
+    edges = {lane: (boxes[name][1], boxes[name][3]) for name, lane in lane_of.items()}
+    north_west = edges[lanes["west"][-1]][1] if lanes["west"] and lanes["west"][-1] in edges else x0
+    north_east = edges[lanes["east"][0]][0] if lanes["east"] and lanes["east"][0] in edges else x1
     spans = {
-        "south": (staging[0][1], staging[-1][0]) if len(staging) == 2 else (x0, x1),
-        "north": (lanes[len(lanes) // 2 - 1][1], lanes[len(lanes) // 2][0]) if len(lanes) >= 2 else (x0, x1),
+        "south": (staging[0][1], staging[-1][0]) if len(staging) == STAGING_SRAMS else (x0, x1),
+        "north": (north_west, north_east),
     }
     for name, (location, layer, use) in placed["pins"].items():
         if use in ("POWER", "GROUND"):
@@ -405,10 +467,11 @@ def main():
     parser.add_argument("--legal", action="store_true", help="the placed DEF is legalized")
     parser.add_argument("--json", help="figures as JSON")
     parser.add_argument("--frozen-lef", help="abstract whose outline and pins the layout must keep")
-    parser.add_argument("--max-start", type=float, help="highest start utilization at the frozen outline")
+    parser.add_argument("--max-start", type=float, help="highest start utilization at the frozen outline, "
+                        "in place of the starting utilization's target")
     arguments = parser.parse_args()
-    if (arguments.frozen_lef is None) != (arguments.max_start is None):
-        parser.error("--frozen-lef and --max-start go together")
+    if arguments.max_start is not None and arguments.frozen_lef is None:
+        parser.error("--max-start needs --frozen-lef")
 
     settings = read_settings(arguments.settings)
     lefs = [settings["tech_lef"], *settings["cell_lefs"].split(), *settings["macro_lefs"].split()]
@@ -429,8 +492,11 @@ def main():
     utilization, width, height = check_start(checks, start, sizes, arguments.max_start)
     if frozen:
         in_place, signal_pins = check_frozen(checks, frozen, [("start", start), ("placed", placed)], arguments.placed)
-    boxes = check_macros(checks, placed, sizes, settings, arguments.legal)
-    check_pins(checks, placed, boxes)
+    if settings["die_width"] and settings["die_height"]:
+        check_outline(checks, settings, [("start", start), ("placed", placed)])
+    lanes = read_lanes(placed, settings)
+    boxes, lane_of = check_macros(checks, placed, sizes, settings, arguments.legal, lanes)
+    check_pins(checks, placed, boxes, lanes, lane_of)
     lengths = check_chains(checks, placed)
 
     figures = {
@@ -441,18 +507,21 @@ def main():
         "checks_failed": len(checks.failures),
     }
     if frozen:
-        figures.update({"frozen_lef": arguments.frozen_lef,
-                        "max_start_utilization_pct": round(100 * arguments.max_start, 2),
-                        "signal_pins_in_place": in_place, "signal_pins_frozen": signal_pins})
+        figures["frozen_lef"] = arguments.frozen_lef
+        if arguments.max_start is not None:
+            figures["max_start_utilization_pct"] = round(100 * arguments.max_start, 2)
+        figures.update({"signal_pins_in_place": in_place, "signal_pins_frozen": signal_pins})
     if arguments.json:
         with open(arguments.json, "w") as handle:
             json.dump(figures, handle, indent=2)
 
     print(f"die {width:.3f} x {height:.3f} um, start utilization {100 * utilization:.1f}%, "
           f"chains {lengths}")
-    if frozen:
+    if frozen and arguments.max_start is not None:
         print(f"frozen outline of {arguments.frozen_lef}: start utilization {100 * utilization:.1f}%, "
               f"at most {100 * arguments.max_start:.0f}%, {in_place} of {signal_pins} signal pins in place")
+    elif frozen:
+        print(f"frozen outline of {arguments.frozen_lef}: {in_place} of {signal_pins} signal pins in place")
     for failure in checks.failures:
         print(f"FAIL {failure}")
     print(f"{checks.passes} passed, {len(checks.failures)} failed")

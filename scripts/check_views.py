@@ -19,7 +19,6 @@ from check_floorplan import PIN_SIDES, read_settings  # noqa: E402
 # Targets
 # ============================================================================
 
-OUTLINE_UM = (314.928, 62.640)
 TAGS = ("SS", "FF")
 MODES = ("func", "shift")
 MODELS = {"func": MODES, "shift": ("shift",)}
@@ -85,6 +84,16 @@ def read_die(path):
                 x0, y0, x1, y1 = (int(value) / units for value in found.groups())
                 return x1 - x0, y1 - y0
     raise SystemExit(f"check_views: no DIEAREA in {path}")
+
+
+def fixed_outline(settings):
+    """The outline that the settings fix, or that of the floorplan that they
+    copy; none while the die follows the netlist."""
+    if settings["die_width"] and settings["die_height"]:
+        return (float(settings["die_width"]), float(settings["die_height"])), "the settings'"
+    if settings["frozen_floorplan"]:
+        return read_die(settings["frozen_floorplan"]), f"the frozen {settings['frozen_floorplan']}'s"
+    return None, None
 
 
 def read_liberty_ports(path):
@@ -184,8 +193,10 @@ def check_abstract(checks, args, settings, bits, limits):
     if not checks.expect(size is not None, "abstract: no size"):
         return
     width, height = size
-    checks.expect(abs(width - OUTLINE_UM[0]) < TOLERANCE_UM and abs(height - OUTLINE_UM[1]) < TOLERANCE_UM,
-                  f"abstract: size {width:.3f} x {height:.3f} um, against the frozen {OUTLINE_UM[0]:.3f} x {OUTLINE_UM[1]:.3f}")
+    outline, source = fixed_outline(settings)
+    if outline:
+        checks.expect(abs(width - outline[0]) < TOLERANCE_UM and abs(height - outline[1]) < TOLERANCE_UM,
+                      f"abstract: size {width:.3f} x {height:.3f} um, against {source} {outline[0]:.3f} x {outline[1]:.3f}")
     checks.expect(abs(width - die[0]) < TOLERANCE_UM and abs(height - die[1]) < TOLERANCE_UM,
                   f"abstract: size {width:.3f} x {height:.3f} um, against the layout's {die[0]:.3f} x {die[1]:.3f}")
     checks.note(f"abstract: size {width:.3f} x {height:.3f} um")

@@ -11,7 +11,7 @@ import sys
 
 RUNS = ("idle", "onelane", "workload")
 COLUMNS = ("internal", "switching", "leakage", "total")
-LANES = 4
+LANE_CELL = re.compile(r"g_lane\[(\d+)\]\.u_lane\..*")
 
 # Each figure is printed to seven digits, so a sum of them and the report's
 # own total can each be off by half a unit in the last digit
@@ -53,11 +53,10 @@ CELL_RULES = (
     (r"spare_\d+_[a-z]+\d+", "Spare cells"),
     (r"(FILLER|TAP|PHY|DECAP)_.*", "Fill and taps"),
 )
-CELL_UNITS = tuple(f"Lane {lane}" for lane in range(LANES)) + (
+BLOCK_UNITS = (
     "Lane-pair stages", "Slice ingest", "Output packer", "Register file", "Clock divider, reset tree",
     "Configuration stage, top logic", "Clock tree", "Hold buffers", "Repair buffers", "Port buffers",
     "Spare cells", "Fill and taps")
-SRAM_UNITS = ("Staging SRAM 0", "Staging SRAM 1") + tuple(f"Lane SRAM {lane}" for lane in range(LANES))
 
 # Clock tree by the clock that each part carries. A buffer's name holds the
 # net that it was inserted on, and a gate's name holds its unit.
@@ -73,8 +72,15 @@ CLOCK_RULES = (
     (r"u_register_file\..*", "Register file gated clocks"),
     (r".*", "Other gated clocks"),
 )
-CLOCK_UNITS = ("Root tree (clk)",) + tuple(f"Lane {lane} gated clocks" for lane in range(LANES)) + (
-    "Packer gated clocks", "Ingest gated clocks", "Register file gated clocks", "Other gated clocks")
+CLOCK_BLOCK_UNITS = ("Packer gated clocks", "Ingest gated clocks", "Register file gated clocks",
+                     "Other gated clocks")
+
+
+def units_of(lanes):
+    """Rows of the cell, SRAM and clock tables for the layout's lanes."""
+    return {"cell": tuple(f"Lane {lane}" for lane in lanes) + BLOCK_UNITS,
+            "sram": ("Staging SRAM 0", "Staging SRAM 1") + tuple(f"Lane SRAM {lane}" for lane in lanes),
+            "clock": ("Root tree (clk)",) + tuple(f"Lane {lane} gated clocks" for lane in lanes) + CLOCK_BLOCK_UNITS}
 
 
 class BreakdownError(Exception):
@@ -97,7 +103,7 @@ def match(rules, name):
 # Reports
 # ============================================================================
 
-def read_summary(path):
+def read_summary(path, lanes):
     if not os.path.isfile(path):
         raise BreakdownError(f"missing {path}")
     with open(path) as handle:
@@ -124,8 +130,8 @@ def read_summary(path):
         if origin != "vcd":
             raise BreakdownError(f"{path}: lane {lane} gate activity is {origin}, not from the dump")
         occupancy[int(lane)] = float(duty)
-    if sorted(occupancy) != list(range(LANES)):
-        raise BreakdownError(f"{path}: lane gate duty found for lanes {sorted(occupancy)} of {LANES}")
+    if sorted(occupancy) != lanes:
+        raise BreakdownError(f"{path}: lane gate duty found for lanes {sorted(occupancy)} of {len(lanes)}")
     return groups, int(count.group(1)), [int(window.group(1)), int(window.group(2))], occupancy
 
 
@@ -169,14 +175,20 @@ def close(value, reference):
 
 
 def breakdown(folder, run, rules):
-    groups, count, window, occupancy = read_summary(os.path.join(folder, f"{run}.power.log"))
     rows = read_instances(os.path.join(folder, f"{run}.instances.txt"))
+
+    # The lanes are those of the layout's instances
+    lanes = sorted({int(found.group(1)) for found in (LANE_CELL.fullmatch(name) for name, _ in rows) if found})
+    if lanes != list(range(len(lanes))) or not lanes:
+        raise BreakdownError(f"{run}: lanes {lanes} in the instances, not 0 to n - 1")
+    groups, count, window, occupancy = read_summary(os.path.join(folder, f"{run}.power.log"), lanes)
     if len(rows) != count:
         raise BreakdownError(f"{run}: {len(rows)} instances listed, {count} in the design")
 
-    cells = {unit: empty() for unit in CELL_UNITS}
-    srams = {unit: empty() for unit in SRAM_UNITS}
-    clocks = {unit: empty() for unit in CLOCK_UNITS}
+    units = units_of(lanes)
+    cells = {unit: empty() for unit in units["cell"]}
+    srams = {unit: empty() for unit in units["sram"]}
+    clocks = {unit: empty() for unit in units["clock"]}
     for name, values in rows:
         sram = match(rules["sram"], name)
         if sram:
@@ -187,7 +199,10 @@ def breakdown(folder, run, rules):
             raise BreakdownError(f"{run}: no unit for instance {name}")
         add(cells[unit], values)
         if unit == "Clock tree":
-            add(clocks[match(rules["clock"], name)], values)
+            part = match(rules["clock"], name)
+            if part not in clocks:
+                raise BreakdownError(f"{run}: no clock part for instance {name}")
+            add(clocks[part], values)
 
     # Every unit must be found, and the rows must give the report's totals
     for unit, bucket in list(cells.items()) + list(srams.items()):
@@ -210,7 +225,7 @@ def breakdown(folder, run, rules):
     standard = {column: sum(bucket[column] for bucket in cells.values()) for column in COLUMNS}
     if standard["total"] <= 0:
         raise BreakdownError(f"{run}: no standard-cell power")
-    return {"window_ns": window, "instances": count, "lane_occupancy": occupancy, "units": cells,
+    return {"lanes": lanes, "window_ns": window, "instances": count, "lane_occupancy": occupancy, "units": cells,
             "srams": srams, "clock_tree": clocks, "standard_cells": standard, "report": groups}
 
 
@@ -222,7 +237,7 @@ def unit_table(run, figures):
     total = figures["report"]["Total"]["total"]
     start, end = figures["window_ns"]
     print(f"{run}: window {start} to {end} ns, {figures['instances']} instances, lane gates open "
-          + ", ".join(f"{100 * figures['lane_occupancy'][lane]:.1f}%" for lane in range(LANES)))
+          + ", ".join(f"{100 * figures['lane_occupancy'][lane]:.1f}%" for lane in figures["lanes"]))
     print(f"  {'Unit':<32}{'Cells':>7}{'Internal':>10}{'Switching':>11}{'Leakage':>10}{'Total':>9}{'Share':>8}")
 
     def line(label, bucket, cells=True):
@@ -230,10 +245,10 @@ def unit_table(run, figures):
         print(f"  {label:<32}{count}" + "".join(f"{1e3 * bucket[column]:>{width}.4f}"
               for column, width in zip(COLUMNS, (10, 11, 10, 9))) + f"{100 * bucket['total'] / total:>7.1f}%")
 
-    for unit in CELL_UNITS:
+    for unit in figures["units"]:
         line(unit, figures["units"][unit])
     line("Standard cells", figures["standard_cells"], cells=False)
-    for unit in SRAM_UNITS:
+    for unit in figures["srams"]:
         line(f"{unit} (estimate)", figures["srams"][unit])
     line("Total", figures["report"]["Total"], cells=False)
     print()
@@ -241,17 +256,19 @@ def unit_table(run, figures):
 
 def comparison(runs):
     idle, one, full = (runs[run] for run in RUNS)
+    lanes = len(full["lanes"])
+    share = {2: "a half", 3: "a third", 4: "a quarter"}.get(lanes, f"1/{lanes}")
     print("Dynamic power by unit (mW), standard-cell leakage apart. Excess is the one-lane figure less")
-    print("idle and less a quarter of the rise from idle to full load.")
+    print(f"idle and less {share} of the rise from idle to full load.")
     print(f"  {'Unit':<32}{'Idle':>9}{'One lane':>10}{'Workload':>10}{'Excess':>9}")
 
     def line(label, values):
-        excess = values[1] - values[0] - (values[2] - values[0]) / LANES
+        excess = values[1] - values[0] - (values[2] - values[0]) / lanes
         print(f"  {label:<32}" + "".join(f"{1e3 * value:>{width}.3f}" for value, width in
                                           zip(values, (9, 10, 10))) + f"{1e3 * excess:>9.3f}")
         return excess
 
-    for unit in CELL_UNITS:
+    for unit in full["units"]:
         if unit != "Fill and taps":
             line(unit, [figures["units"][unit]["total"] - figures["units"][unit]["leakage"]
                         for figures in (idle, one, full)])
@@ -263,7 +280,7 @@ def comparison(runs):
 
     print("Clock tree by the clock carried (mW)")
     print(f"  {'Part':<32}{'Cells':>7}{'Idle':>9}{'One lane':>10}{'Workload':>10}")
-    for unit in CLOCK_UNITS:
+    for unit in full["clock_tree"]:
         print(f"  {unit:<32}{idle['clock_tree'][unit]['cells']:>7}" + "".join(
             f"{1e3 * figures['clock_tree'][unit]['total']:>{width}.3f}"
             for figures, width in zip((idle, one, full), (9, 10, 10))))
@@ -272,17 +289,17 @@ def comparison(runs):
     full_cells = full["standard_cells"]["total"]
     idle_ratio = idle["standard_cells"]["total"] / full_cells
     one_ratio = one["standard_cells"]["total"] / full_cells
-    scaled = idle_ratio + (1 - idle_ratio) / LANES
+    scaled = idle_ratio + (1 - idle_ratio) / lanes
     busy_one = sum(one["lane_occupancy"].values())
     busy_full = sum(full["lane_occupancy"].values())
     occupied = idle_ratio + (1 - idle_ratio) * busy_one / busy_full
     print(f"standard cells: idle {100 * idle_ratio:.1f}%, one lane {100 * one_ratio:.1f}% of full load")
-    print(f"  in proportion to {LANES} busy lanes: {100 * scaled:.1f}% "
+    print(f"  in proportion to {lanes} busy lanes: {100 * scaled:.1f}% "
           f"(measured {100 * gap / full_cells:+.1f} points)")
     print(f"  busy lanes, from the lane gates: {busy_one:.2f} in one lane, {busy_full:.2f} at full load, "
           f"which gives {100 * occupied:.1f}%")
     return {"idle_ratio": round(idle_ratio, 4), "one_lane_ratio": round(one_ratio, 4),
-            "one_lane_with_four_busy": round(scaled, 4), "busy_lanes_one_lane": round(busy_one, 3),
+            "one_lane_in_proportion": round(scaled, 4), "busy_lanes_one_lane": round(busy_one, 3),
             "busy_lanes_full_load": round(busy_full, 3), "one_lane_by_occupancy": round(occupied, 4)}
 
 
@@ -296,6 +313,9 @@ def main():
              "clock": compile_rules(CLOCK_RULES)}
     try:
         runs = {run: breakdown(arguments.folder, run, rules) for run in RUNS}
+        lanes = {run: figures["lanes"] for run, figures in runs.items()}
+        if len({tuple(value) for value in lanes.values()}) != 1:
+            raise BreakdownError(f"the runs' instances hold other lanes: {lanes}")
     except BreakdownError as error:
         print(f"FAIL power breakdown: {error}")
         return 1

@@ -11,6 +11,10 @@ import sys
 
 IDLE_TARGET = 0.15
 ONE_LANE_TARGET = 0.40
+
+# Full load means every lane busy: each lane's gate must be open for this
+# share of the full-load window at least
+LANE_GATE_OPEN = 0.99
 RUNS = ("idle", "onelane", "workload")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
@@ -49,6 +53,14 @@ def read_report(path):
     if unannotated > UNANNOTATED_LIMIT * (annotated + unannotated):
         raise ReportError(f"{path}: {unannotated} of {annotated + unannotated} pins have no activity")
 
+    # Duty of each lane gate's enable, from the dump
+    gates = {}
+    for lane, duty, origin in re.findall(
+            r"^POWER lane gate \\?g_lane\\?\[(\d+)\\?\]\.u_lane\.u_lane_gate\.u_cell \S+ (\S+) (\S+)$", text, re.M):
+        if origin != "vcd":
+            raise ReportError(f"{path}: lane {lane} gate activity is {origin}, not from the dump")
+        gates[int(lane)] = float(duty)
+
     # Standard cells are everything but the SRAM macros and pads
     standard = groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
     return {
@@ -60,7 +72,19 @@ def read_report(path):
         "annotated_pins": annotated,
         "unannotated_pins": unannotated,
         "parasitics": parasitics.group(1),
+        "lane_gates_open": gates,
     }
+
+
+def bench_lanes(path):
+    """Lane count that the testbench read from the block's ID."""
+    if not os.path.isfile(path):
+        raise ReportError(f"missing {path}")
+    with open(path) as handle:
+        found = re.findall(r"^FIGURE lanes (\d+)$", handle.read(), re.M)
+    if not found:
+        raise ReportError(f"{path}: no lane count printed")
+    return int(found[-1])
 
 
 def main():
@@ -71,6 +95,7 @@ def main():
 
     try:
         runs = {run: read_report(os.path.join(arguments.folder, f"{run}.power.log")) for run in RUNS}
+        lanes = bench_lanes(os.path.join(arguments.folder, "workload.window.log"))
     except ReportError as error:
         print(f"FAIL power: {error}")
         return 1
@@ -86,10 +111,18 @@ def main():
         failures.append(f"idle at {100 * idle_ratio:.1f}% of full load, above {100 * IDLE_TARGET:.0f}%")
     if one_lane_ratio > ONE_LANE_TARGET:
         failures.append(f"one lane at {100 * one_lane_ratio:.1f}% of full load, above {100 * ONE_LANE_TARGET:.0f}%")
+    gates = runs["workload"]["lane_gates_open"]
+    if sorted(gates) != list(range(lanes)):
+        failures.append(f"full load: lane gates of lanes {' '.join(map(str, sorted(gates))) or 'none'} in the "
+                        f"report, {lanes} lanes by the testbench")
+    for lane, duty in sorted(gates.items()):
+        if duty < LANE_GATE_OPEN:
+            failures.append(f"lane {lane} gate open for {100 * duty:.1f}% of the full-load window, "
+                            f"under {100 * LANE_GATE_OPEN:.0f}%")
 
     with open(arguments.report, "w") as handle:
         json.dump({"runs": runs, "idle_ratio": round(idle_ratio, 4), "one_lane_ratio": round(one_lane_ratio, 4),
-                   "targets": {"idle": IDLE_TARGET, "one_lane": ONE_LANE_TARGET},
+                   "targets": {"idle": IDLE_TARGET, "one_lane": ONE_LANE_TARGET, "lane_gate_open": LANE_GATE_OPEN},
                    "failures": failures, "pass": not failures}, handle, indent=2)
 
     print(f"{'Run':<10}{'Window (ns)':>18}{'Cells (mW)':>12}{'Leakage (mW)':>14}{'SRAM (mW)':>11}{'Ratio':>8}")

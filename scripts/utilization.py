@@ -12,7 +12,6 @@ import sys
 
 DIE_ASPECT = 5.0
 ASPECT_TOLERANCE = 0.03
-START_UTILIZATION = 0.52
 CELL_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef")
 MACROS = ("fakeram_256x64", "fakeregfile_128x64")
@@ -66,31 +65,13 @@ def read_def(path):
     return die, rows, components
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", metavar="def")
-    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
-    parser.add_argument("--report", required=True, help="JSON report")
-    arguments = parser.parse_args()
-
-    lefs = [os.path.join(arguments.lef_dir, name) for name in CELL_LEFS]
-    lefs += [os.path.join(arguments.lef_dir, f"{name}.lef") for name in MACROS]
-    try:
-        missing = [path for path in lefs if not os.path.isfile(path)]
-        if missing:
-            raise DefError(f"missing LEF {missing[0]}")
-        sizes = lef_sizes(lefs)
-        die, rows, components = read_def(arguments.def_file)
-    except (OSError, DefError) as error:
-        print(f"FAIL utilization: {error}")
-        return 1
-
-    # Core box
+def measure(path, sizes):
+    """Area of every component but fill over the core box of the rows, by
+    group, with the masters that have no LEF size."""
+    die, rows, components = read_def(path)
     row_height = min(sizes[name][1] for name in sizes if name.startswith("TAPCELL"))
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[1] + row[3] * row_height for row in rows))
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-
     areas = collections.Counter()
     unknown = collections.Counter()
     for _, master in components:
@@ -102,10 +83,49 @@ def main():
         width, height = sizes[master]
         group = "macros" if master in MACROS else "taps" if master.startswith("TAPCELL") else "cells"
         areas[group] += width * height
+    return die, core, areas, unknown
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", metavar="def")
+    parser.add_argument("--start", help="the same layout's DEF at the start of placement, whose utilization "
+                        "is printed beside the final one")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    parser.add_argument("--report", required=True, help="JSON report")
+    arguments = parser.parse_args()
+
+    lefs = [os.path.join(arguments.lef_dir, name) for name in CELL_LEFS]
+    lefs += [os.path.join(arguments.lef_dir, f"{name}.lef") for name in MACROS]
+    try:
+        missing = [path for path in lefs if not os.path.isfile(path)]
+        if missing:
+            raise DefError(f"missing LEF {missing[0]}")
+        sizes = lef_sizes(lefs)
+        die, core, areas, unknown = measure(arguments.def_file, sizes)
+        start = measure(arguments.start, sizes) if arguments.start else None
+    except (OSError, DefError) as error:
+        print(f"FAIL utilization: {error}")
+        return 1
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     failures = []
     if unknown:
         failures.append(f"{sum(unknown.values())} components with no LEF size, such as {unknown.most_common(1)[0][0]}")
+
+    # Start of placement: the cells with their scan flops, the spare cells,
+    # the taps and the macros over the same core
+    start_utilization = None
+    if start:
+        _, start_core, start_areas, start_unknown = start
+        if start_unknown:
+            failures.append(f"start: {sum(start_unknown.values())} components with no LEF size, "
+                            f"such as {start_unknown.most_common(1)[0][0]}")
+        if start_core != core:
+            failures.append(f"start: core {' '.join(f'{value:.3f}' for value in start_core)} um differs from the "
+                            f"final {' '.join(f'{value:.3f}' for value in core)}")
+        else:
+            start_utilization = sum(start_areas.values()) / core_area
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     aspect = die_width / die_height
     utilization = sum(areas.values()) / core_area
@@ -123,7 +143,8 @@ def main():
             "area_um2": {group: round(area, 2) for group, area in areas.items()},
             "core_area_um2": round(core_area, 2),
             "utilization": round(utilization, 4),
-            "start_utilization": START_UTILIZATION,
+            "start_def": arguments.start,
+            "start_utilization": round(start_utilization, 4) if start_utilization is not None else None,
             "aspect": round(aspect, 4),
             "failures": failures,
             "pass": not failures,
@@ -136,7 +157,8 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"
-    print(f"{verdict} utilization {100 * utilization:.1f}% of the core (started at {100 * START_UTILIZATION:.0f}%), "
+    started = f" (started at {100 * start_utilization:.1f}%)" if start_utilization is not None else ""
+    print(f"{verdict} utilization {100 * utilization:.1f}% of the core{started}, "
           f"die aspect {aspect:.2f}:1 (target {DIE_ASPECT:.0f}:1)")
     return 1 if failures else 0
 
