@@ -8,6 +8,10 @@ SPEF       ?= $(wildcard build/flow/final/griselinia_cs.spef)
 STITCH_LOG ?= build/flow/logs/4_2_stitched.log
 BENCH_TB   ?= tb/griselinia_cs_tb.sv
 
+# The layout's DEF at the start of placement lies beside the stitch log that
+# the scan check reads: release 1.3's for the ECO, which keeps its placement
+START_DEF  ?= $(patsubst %/logs/4_2_stitched.log,%/3_scan_swap.def,$(STITCH_LOG))
+
 # The configuration: a speed grade's make sets its own
 DESIGN_FILE   ?= design.json
 FUNC_SDC      ?= constraints/func.sdc
@@ -58,10 +62,12 @@ own-slvt:
 
 own-utilization:
 	@mkdir -p $(CHECKS)
-	python3 scripts/utilization.py $(DEF) --report $(CHECKS)/utilization.json
+	python3 scripts/utilization.py $(DEF) --start $(START_DEF) --report $(CHECKS)/utilization.json
 
-# Pins, supply straps and outline as release 1.3's abstract has them, and
-# obstructions that differ on implant layers alone
+# Pins, supply straps and outline as the reference abstract has them, and
+# obstructions that differ on implant layers alone. The releases are held to
+# release 1.3's abstract, the derivative to its own committed copy, and a
+# missing reference fails.
 own-abstract:
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_abstract.py $(VIEWS)/griselinia_cs.lef --reference $(REFERENCE_LEF) \
@@ -146,9 +152,15 @@ own-checks-fails: $(CELL_LIST)
 	! python3 scripts/utilization.py $(WRONG)/tall.def --report $(WRONG)/utilization.json > $(WRONG)/utilization.log
 	grep -q "FAIL die aspect" $(WRONG)/utilization.log
 	@echo "utilization check failed on a die of twice the height, as it must"
+	awk '$$1 == "ROW" { $$8 = int($$8 / 2) } { print }' $(START_DEF) > $(WRONG)/short_rows.def
+	! python3 scripts/utilization.py $(DEF) --start $(WRONG)/short_rows.def --report $(WRONG)/start.json \
+		> $(WRONG)/start.log
+	grep -q "^FAIL start: core .* um differs from the final " $(WRONG)/start.log
+	@echo "utilization check failed on a start DEF whose rows are half as long, as it must"
 
 	@mkdir -p $(WRONG)/power
-	cp $(CHECKS)/power/onelane.power.log $(CHECKS)/power/workload.power.log $(WRONG)/power/
+	cp $(CHECKS)/power/onelane.power.log $(CHECKS)/power/workload.power.log $(CHECKS)/power/workload.window.log \
+		$(WRONG)/power/
 	cp $(CHECKS)/power/workload.power.log $(WRONG)/power/idle.power.log
 	! python3 scripts/power_ratios.py $(WRONG)/power --report $(WRONG)/power/power.json > $(WRONG)/power.log
 	grep -q "FAIL idle at 100.0% of full load" $(WRONG)/power.log
@@ -161,6 +173,22 @@ own-checks-fails: $(CELL_LIST)
 		> $(WRONG)/breakdown.log
 	grep -q "FAIL power breakdown: workload: SRAM total power adds up to" $(WRONG)/breakdown.log
 	@echo "power breakdown failed with one SRAM's power taken out, as it must"
+	cp $(CHECKS)/power/workload.instances.txt $(WRONG)/power/
+	awk '/^POWER lane gate / { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) if (i != last) print line[i] }' \
+		$(CHECKS)/power/workload.power.log > $(WRONG)/power/workload.power.log
+	! python3 scripts/power_breakdown.py $(WRONG)/power --report $(WRONG)/power/breakdown.json \
+		> $(WRONG)/lanes.log
+	lanes=$$(grep -c "^POWER lane gate " $(CHECKS)/power/workload.power.log); \
+		grep -q "^FAIL power breakdown: .*workload.power.log: lane gate duty found for lanes .* of $$lanes$$" $(WRONG)/lanes.log
+	@echo "power breakdown failed with the last lane's gate missing from the full-load report, as it must"
+
+	@rm -rf $(WRONG)/drain
+	BENCH_TB=$(BENCH_TB) DESIGN_FILE=$(DESIGN_FILE) FUNC_SDC=$(FUNC_SDC) POWER_RUNS=workload POWER_WINDOW_END=drain \
+		tools/power_activity.sh $(NETLIST) $(DEF) $(CELL_LIST) $(WRONG)/drain $(SPEF)
+	cp $(CHECKS)/power/idle.power.log $(CHECKS)/power/onelane.power.log $(WRONG)/drain/
+	! python3 scripts/power_ratios.py $(WRONG)/drain --report $(WRONG)/drain/power.json > $(WRONG)/drain.log
+	grep -q "^FAIL lane [0-9]* gate open for [0-9.]*% of the full-load window, under 99%$$" $(WRONG)/drain.log
+	@echo "power check failed on a full-load window that runs into the drain, as it must"
 
 	awk '$$1 == "create_clock" && $$3 == "core_clk" { $$5 += 100 } { print }' $(FUNC_SDC) > $(WRONG)/period.sdc
 	! DESIGN_FILE=$(DESIGN_FILE) FUNC_SDC=$(WRONG)/period.sdc tools/power_activity.sh $(NETLIST) $(DEF) $(CELL_LIST) \
@@ -173,19 +201,44 @@ own-checks-fails: $(CELL_LIST)
 	$(CHECKS_MAKE) own-abstract-fails
 	$(CHECKS_MAKE) views-check-fails
 
-# The abstract with rst_n moved by 5 um, a VDD strap on M8 moved by 10 um and
-# an SLVT implant added, of which only the implant may pass
+	printf 'source %s\nset die_width 100.0\nset die_height 20.0\n' $(SETTINGS_FILE) > $(WRONG)/outline.tcl
+	! python3 scripts/check_views.py --views $(VIEWS) --design griselinia_cs --def $(DEF) --out $(WRONG)/outline \
+		--jobs 4 --tool $(LAYOUT_TOOL) --period $(CORE_PERIOD_NS) --settings $(WRONG)/outline.tcl --config $(CONFIG) \
+		--limits $(LIMITS) > $(WRONG)/outline.log
+	grep -q "^FAIL abstract: size [0-9.]* x [0-9.]* um, against the settings' 100.000 x 20.000$$" $(WRONG)/outline.log
+	@echo "views check failed on settings that fix a die of 100 x 20 um, as it must"
+
+# The abstract with rst_n moved by 5 um, the first VDD strap on M8 moved by
+# 10 um and an SLVT implant added, of which only the implant may pass, and the
+# abstract against a reference that is missing. The shapes are read from the
+# abstract, so that every configuration has its own failing case.
 own-abstract-fails:
 	@mkdir -p $(WRONG)
-	awk '/^  PIN rst_n/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 5; $$4 += 5; moved = 0 } { print }' \
-		$(VIEWS)/griselinia_cs.lef > $(WRONG)/abstract.lef
-	sed -i -e '/^  PIN VDD/,/^  END VDD/ s/^\( *RECT  0 \)27.4 314.928 29 ;/\117.4 314.928 19 ;/' \
-		-e 's/^  OBS$$/&\n    LAYER SLVTN ;\n     RECT  0 0 314.928 62.64 ;/' $(WRONG)/abstract.lef
+	awk -v shapes=$(WRONG)/abstract.moved ' \
+		function text(value) { value = sprintf("%.4f", value); sub(/0+$$/, "", value); sub(/\.$$/, "", value); return value } \
+		$$1 == "SIZE" { width = $$2; height = $$4 } \
+		$$1 == "PIN" { pin = $$2 } $$1 == "LAYER" { layer = $$2 } \
+		$$1 == "RECT" && pin == "rst_n" && !pin_moved { \
+			print "pin", layer, text($$2), text($$3), text($$4), text($$5) > shapes; \
+			$$2 = text($$2 + 5); $$4 = text($$4 + 5); pin_moved = 1; \
+			print "moved_pin", layer, $$2, text($$3), $$4, text($$5) > shapes } \
+		$$1 == "RECT" && pin == "VDD" && layer == "M8" && !strap_moved { \
+			print "strap", layer, text($$2), text($$3), text($$4), text($$5) > shapes; \
+			$$3 = text($$3 - 10); $$5 = text($$5 - 10); strap_moved = 1; \
+			print "moved_strap", layer, text($$2), $$3, text($$4), $$5 > shapes } \
+		$$1 == "OBS" { print; print "    LAYER SLVTN ;"; print "     RECT  0 0 " width " " height " ;"; next } \
+		{ print }' $(VIEWS)/griselinia_cs.lef > $(WRONG)/abstract.lef
+	test $$(wc -l < $(WRONG)/abstract.moved) -eq 4
 	! python3 scripts/check_abstract.py $(WRONG)/abstract.lef --reference $(REFERENCE_LEF) \
 		--settings $(SETTINGS_FILE) --report $(WRONG)/abstract.json > $(WRONG)/abstract.log
-	grep -q "^FAIL abstract: pin rst_n lacks the reference's M4 0 43.2 0.084 43.224$$" $(WRONG)/abstract.log
-	grep -q "^FAIL abstract: pin rst_n has M4 5 43.2 5.084 43.224, which the reference lacks$$" $(WRONG)/abstract.log
-	grep -q "^FAIL abstract: pin VDD lacks the reference's M8 0 27.4 314.928 29$$" $(WRONG)/abstract.log
-	grep -q "^FAIL abstract: pin VDD has M8 0 17.4 314.928 19, which the reference lacks$$" $(WRONG)/abstract.log
+	shape() { sed -n "s/^$$1 //p" $(WRONG)/abstract.moved; }; \
+	grep -qx "FAIL abstract: pin rst_n lacks the reference's $$(shape pin)" $(WRONG)/abstract.log && \
+	grep -qx "FAIL abstract: pin rst_n has $$(shape moved_pin), which the reference lacks" $(WRONG)/abstract.log && \
+	grep -qx "FAIL abstract: pin VDD lacks the reference's $$(shape strap)" $(WRONG)/abstract.log && \
+	grep -qx "FAIL abstract: pin VDD has $$(shape moved_strap), which the reference lacks" $(WRONG)/abstract.log
 	grep -q "^ABSTRACT CHECK FAIL: 4 differences .*, implant layers differing: SLVTN$$" $(WRONG)/abstract.log
 	@echo "abstract check failed with a pin and an M8 strap moved and passed an SLVT implant, as it must"
+	! python3 scripts/check_abstract.py $(VIEWS)/griselinia_cs.lef --reference $(WRONG)/missing.lef \
+		--settings $(SETTINGS_FILE) --report $(WRONG)/missing.json > $(WRONG)/missing.log
+	grep -qx "ABSTRACT CHECK FAIL: the abstracts could not be read" $(WRONG)/missing.log
+	@echo "abstract check failed without its reference, as it must"

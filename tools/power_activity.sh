@@ -3,8 +3,8 @@
 # power_activity.sh : testbench activity and typical power per run
 # ============================================================================
 
-# Usage: DESIGN_FILE=JSON FUNC_SDC=SDC [BENCH_TB=TESTBENCH] \
-#        tools/power_activity.sh NETLIST DEF CELL_LIST FOLDER [SPEF]
+# Usage: DESIGN_FILE=JSON FUNC_SDC=SDC [BENCH_TB=TESTBENCH] [POWER_RUNS=RUNS] \
+#        [POWER_WINDOW_END=drain] tools/power_activity.sh NETLIST DEF CELL_LIST FOLDER [SPEF]
 set -u
 netlist=$1
 def=$2
@@ -57,8 +57,11 @@ if ! awk -v bench="$bench_ps" -v sdc="$sdc_ps" 'BEGIN { exit !(bench == sdc + 0)
 fi
 echo "power runs at $bench_ps ps, the core_clk period of $sdc"
 
+runs=${POWER_RUNS:-idle onelane workload}
 mkdir -p "$folder"
-rm -f "$folder"/*.power.log "$folder"/*.instances.txt
+for test in $runs; do
+    rm -f "$folder/$test.power.log" "$folder/$test.instances.txt"
+done
 
 simulate() {
     timeout 600 poppy sim --threads 2 -f "$cells" rtl/macros/*.sv "$netlist" "$bench" \
@@ -97,6 +100,18 @@ run() {
         return 1
     fi
 
+    # The lane-gate check's failing case ends the window a cycle before the
+    # run's last, after the last trailer, so that it runs into the drain.
+    if [ "${POWER_WINDOW_END:-}" = "drain" ]; then
+        cycles=$(awk '$1 == "run" && $4 == "cycles," { print $3 }' $base.window.log)
+        if [ -z "$cycles" ]; then
+            echo "POWER FAIL $test: no cycle count printed"
+            return 1
+        fi
+        end=$(awk -v cycles="$cycles" -v period="$period_ns" 'BEGIN { printf "%d", (cycles - 1) * period }')
+        echo "$test: window end moved to $end ns, into the drain"
+    fi
+
     simulate +test=$test +window_start_ns=$start +window_end_ns=$end +activity_vcd=$base.nets.vcd \
         > $base.dump.log 2>&1 || { echo "POWER FAIL $test: dump run failed"; return 1; }
     ran_at_period $base.dump.log || return 1
@@ -114,12 +129,12 @@ run() {
 }
 
 # ============================================================================
-# Three runs side by side
+# Runs side by side
 # ============================================================================
 
 status=0
 pids=""
-for test in idle onelane workload; do
+for test in $runs; do
     run $test &
     pids="$pids $!"
 done
