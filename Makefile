@@ -23,6 +23,7 @@ FROZEN_FLOORPLAN ?=
 FLOORPLAN_CHECK  ?=
 CONFIG           ?= signoff/$(DESIGN).toml
 EARLY_OUT        ?= build/signoff-early
+PICTURE_NAME     ?=
 SETTINGS         := $(sort flow/settings.tcl flow/common.tcl $(SETTINGS_FILE))
 
 export FLOW_BUILD    := $(FLOW)
@@ -36,7 +37,7 @@ export FLOW_NETLIST  := $(FLOW)/synth/$(DESIGN).v
 .PHONY: FORCE test model-test bench eco1-bench compare-proof compare-proof-fails synth floorplan pdn scan_swap global stitch place congestion picture \
 	cts grt route eco final hold-causes views routed-picture signoff signoff-timing \
 	check-place equivalence check-floorplan check-floorplan-placed check-floorplan-fails \
-	signoff-early ci-flow ci-flow-g1200 clean-flow
+	signoff-early ci-flow ci-flow-g1200 ci-flow-3lane clean-flow
 
 # ============================================================================
 # Content stamps
@@ -61,7 +62,8 @@ FORCE:
 
 # The test command of the README, run by continuous integration
 test: model-test bench eco1-model-test eco1-bench eco1-bench-fails-on-release eco1-locked-bench-fails-on-eco1 \
-	compare-proof compare-proof-fails ci-flow ci-flow-g1200
+	3lane-cases-at-four-lanes 3lane-bench-on-release 3lane-locked-bench-fails-on-3lane \
+	3lane-bench compare-proof compare-proof-fails ci-flow ci-flow-g1200 ci-flow-3lane
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -344,18 +346,19 @@ views-check-fails: $(VIEW_FILES)
 # Pictures
 # ============================================================================
 
-picture: doc/img/placed.png
-routed-picture: doc/img/routed.png
+picture: doc/img/$(PICTURE_NAME)placed.png
+routed-picture: doc/img/$(PICTURE_NAME)routed.png
 
 # The screenshot is taken as PPM and packed into a palette PNG, which keeps
-# the committed picture small.
-doc/img/placed.png: $(call stamp,flow/picture.tcl) $(call stamp,scripts/ppm_to_png.py) $(FLOW)/4_3_placed.odb
+# the committed picture small. Each configuration's pictures carry its name,
+# so that one configuration's picture never replaces another's.
+doc/img/$(PICTURE_NAME)placed.png: $(call stamp,flow/picture.tcl) $(call stamp,scripts/ppm_to_png.py) $(FLOW)/4_3_placed.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/4_3_placed.def PICTURE_IMAGE=$(FLOW)/placed.ppm \
 		PICTURE_WIDTH=1600 openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/picture.log; exit 1; }
 	python3 scripts/ppm_to_png.py $(FLOW)/placed.ppm $@
 
-doc/img/routed.png: $(call stamp,flow/picture.tcl) $(call stamp,scripts/ppm_to_png.py) $(FINAL)/$(DESIGN).def
+doc/img/$(PICTURE_NAME)routed.png: $(call stamp,flow/picture.tcl) $(call stamp,scripts/ppm_to_png.py) $(FINAL)/$(DESIGN).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_IMAGE=$(FLOW)/routed.ppm \
 		PICTURE_WIDTH=1600 openroad -exit -no_init flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1 \
 		|| { tail -n 40 $(LOGS)/routed_picture.log; exit 1; }
@@ -367,9 +370,9 @@ doc/img/routed.png: $(call stamp,flow/picture.tcl) $(call stamp,scripts/ppm_to_p
 
 -include tools/checks.mk
 
-# The whole sign-off of release 1.3's final layout, then of ECO 1's and of the
-# 1,200 MHz grade's, each followed by the project's own checks on that
-# layout. Every step runs even when an earlier one fails, and any failure
+# The whole sign-off of release 1.3's final layout, then of ECO 1's, the
+# 1,200 MHz grade's and the three-lane derivative's, each followed by the
+# project's own checks on that layout. Every step runs even when an earlier one fails, and any failure
 # fails the target.
 signoff: $(FINAL)/$(DESIGN).gds views
 	@failed=""; \
@@ -381,8 +384,11 @@ signoff: $(FINAL)/$(DESIGN).gds views
 	$(MAKE) g1200-views g1200-final || failed="$$failed g1200-layout"; \
 	signoff run signoff/$(DESIGN)_1200.toml --out build/signoff/$(DESIGN)_1200 -j $(THREADS) || failed="$$failed g1200"; \
 	$(MAKE) g1200-own-checks || failed="$$failed g1200-own-checks"; \
+	$(MAKE) 3lane-views 3lane-final || failed="$$failed 3lane-layout"; \
+	signoff run signoff/$(DESIGN)_3lane.toml --out build/signoff/$(DESIGN)_3lane -j $(THREADS) || failed="$$failed 3lane"; \
+	$(MAKE) 3lane-own-checks || failed="$$failed 3lane-own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
-	echo "SIGNOFF TARGET PASS: release 1.3, ECO 1 and the 1,200 MHz grade"
+	echo "SIGNOFF TARGET PASS: release 1.3, ECO 1, the 1,200 MHz grade and the three-lane derivative"
 
 # Slack, limits and clocks alone, between layouts
 signoff-timing: $(FINAL)/$(DESIGN).def
@@ -507,6 +513,7 @@ $(ECO1)/synth/$(DESIGN).v: $(ECO1_SRC)/patched $(call stamp,constraints/func.sdc
 # Each release's testbench on the other release's RTL, against committed
 # lists of the error lines
 include eco/eco1/bench.mk
+include derivative/3lane/bench.mk
 
 eco1-model-test: $(ECO1_SRC)/patched
 	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/tests/model
@@ -532,7 +539,7 @@ ECO1_GATES := $(ECO1_FLOW)/reports/9_1_spares.gates
 ECO1_MAKE   = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) LAYOUT=eco1 SPARES_USED=$(ECO1_GATES) \
 	NETLIST=$(ECO1_FINAL)/$(DESIGN).v DEF=$(ECO1_FINAL)/$(DESIGN).def SPEF=$(ECO1_FINAL)/$(DESIGN).spef \
 	COMMITTED_DIR=views/eco1 CHECKS=build/eco1/checks BENCH_TB=$(ECO1_BENCH) \
-	STITCH_LOG=$(LOGS)/4_2_stitched.log SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
+	STITCH_LOG=$(LOGS)/4_2_stitched.log SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json PICTURE_NAME=eco1_
 
 # $(call eco1_layout,script,log)
 eco1_layout = FLOW_BUILD=$(ECO1_FLOW) ECO_RELEASE_BUILD=$(FLOW) $(call layout,$(1),$(2))
@@ -648,7 +655,8 @@ G1200_MAKE      = $(MAKE) --no-print-directory FLOW=$(G1200_FLOW) \
 	NETLIST=$(G1200_FLOW)/final/$(DESIGN).v DEF=$(G1200_FLOW)/final/$(DESIGN).def \
 	SPEF=$(G1200_FLOW)/final/$(DESIGN).spef COMMITTED_DIR=views/g1200 CHECKS=$(G1200)/checks \
 	BENCH_TB=$(ECO1_BENCH) STITCH_LOG=$(G1200_FLOW)/logs/4_2_stitched.log KINDS_POWER=$(G1200)/checks/power \
-	EARLY_OUT=$(G1200)/signoff-early SIGNOFF_REPORT=build/signoff/$(DESIGN)_1200/report.json
+	EARLY_OUT=$(G1200)/signoff-early SIGNOFF_REPORT=build/signoff/$(DESIGN)_1200/report.json \
+	PICTURE_NAME=g1200_
 
 # The grade's constraints and design file, written from the release's and
 # the ECO copy's with the period of the grade's settings
@@ -687,8 +695,11 @@ L3_MAKE      = $(MAKE) --no-print-directory FLOW=$(L3_FLOW) \
 	NETLIST=$(L3_FLOW)/final/$(DESIGN).v DEF=$(L3_FLOW)/final/$(DESIGN).def \
 	SPEF=$(L3_FLOW)/final/$(DESIGN).spef COMMITTED_DIR=views/3lane CHECKS=$(L3)/checks \
 	BENCH_TB=$(L3_BENCH) STITCH_LOG=$(L3_FLOW)/logs/4_2_stitched.log KINDS_POWER=$(L3)/checks/power \
-	EARLY_OUT=$(L3)/signoff-early SIGNOFF_REPORT=build/signoff/$(DESIGN)_3lane/report.json
-L3_FLOORPLAN_CHECK ?=
+	EARLY_OUT=$(L3)/signoff-early SIGNOFF_REPORT=build/signoff/$(DESIGN)_3lane/report.json \
+	PICTURE_NAME=3lane_
+# The derivative's floorplan check holds the start to 52% within 1.5%, the
+# outline to 5:1 and the settings' die, and the pins to its committed abstract.
+L3_FLOORPLAN_CHECK := --frozen-lef views/3lane/$(DESIGN).lef
 
 .PHONY: 3lane-source
 
@@ -705,6 +716,12 @@ $(L3_SRC)/patched: $(ECO1_SRC)/patched $(call stamp,$(L3_PATCHES))
 	touch $@
 
 $(L3_RTL): $(L3_SRC)/patched ;
+
+.PHONY: 3lane-bench
+
+# The derivative's bench, coverage and mutants, on its copy's RTL
+3lane-bench: $(L3_SRC)/patched
+	signoff run signoff/$(DESIGN)_3lane.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-3lane
 
 # Any target of the flow for the derivative: make 3lane-synth, 3lane-place,
 # 3lane-final, 3lane-views, 3lane-own-checks and so on
@@ -760,6 +777,32 @@ check-floorplan-fails: $(FLOW)/4_2_stitched.odb
 		$(FLOW)/wrong/frozen.log
 	@echo "check_floorplan failed on a die 10% narrower than the frozen one and a pin moved along its edge, as it must"
 
+# The lane count, the lane sides, the north pin field and the outline come
+# from the settings and the placed netlist. The check must fail on settings
+# that put lane 0 alone west of the centre column and fix a die of 100 x 20
+# um, and on a placed DEF without lane 1's SRAM.
+.PHONY: check-floorplan-lanes-fails
+
+check-floorplan-lanes-fails: $(FLOW)/4_2_stitched.odb
+	@mkdir -p $(FLOW)/wrong
+	printf 'source %s\nset west_lanes {0}\nset die_width 100.0\nset die_height 20.0\n' $(SETTINGS_FILE) \
+		> $(FLOW)/wrong/lanes.tcl
+	! python3 scripts/check_floorplan.py --settings $(FLOW)/wrong/lanes.tcl \
+		--start $(FLOW)/3_scan_swap.def --placed $(FLOW)/4_2_stitched.def > $(FLOW)/wrong/lanes.log
+	grep -q "^FAIL macros: lane SRAMs west of the centre column are of lanes 0 1, the settings put lanes 0 there$$" \
+		$(FLOW)/wrong/lanes.log
+	grep -q "^FAIL macros: g_lane.*1.*\.u_lane\.u_sram\.u_macro is FN, its pins must face the centre (N)$$" \
+		$(FLOW)/wrong/lanes.log
+	grep -q "^FAIL pins: m_axis_tvalid at [0-9.]* um is outside the centre span$$" $(FLOW)/wrong/lanes.log
+	grep -q "^FAIL outline: start die [0-9.]* x [0-9.]* um, not the settings' 100.000 x 20.000$$" $(FLOW)/wrong/lanes.log
+	@echo "check_floorplan failed with lane 1 west of the centre column against the settings and on another outline, as it must"
+	grep -v '^ *- g_lane\\\[1\\\]\.u_lane\.u_sram\.u_macro ' $(FLOW)/4_2_stitched.def > $(FLOW)/wrong/lane_sram.def
+	! python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) \
+		--start $(FLOW)/3_scan_swap.def --placed $(FLOW)/wrong/lane_sram.def > $(FLOW)/wrong/lane_sram.log
+	lane_srams=$$(grep -c '^ *- g_lane.* fakeregfile_128x64 ' $(FLOW)/4_2_stitched.def); \
+		grep -q "^FAIL macros: $$((lane_srams - 1)) fakeregfile_128x64, not $$lane_srams$$" $(FLOW)/wrong/lane_sram.log
+	@echo "check_floorplan failed with one lane SRAM fewer than the netlist's lanes, as it must"
+
 signoff-early: $(FLOW)/4_2_stitched.odb
 	signoff run $(CONFIG) --early $(FLOW)/4_2_stitched.def --out $(EARLY_OUT)
 
@@ -769,6 +812,11 @@ ci-flow: check-place equivalence check-floorplan check-floorplan-fails signoff-e
 # checks. Its floorplan check holds the frozen outline, the start utilization
 # and the placed pins to release 1.3's abstract.
 ci-flow-g1200: g1200-check-place g1200-equivalence g1200-check-floorplan g1200-signoff-early
+
+# The derivative's synthesis and flow through global placement, with the same
+# checks, and the floorplan check's failing cases on its lanes and outline
+ci-flow-3lane: 3lane-check-place 3lane-equivalence 3lane-check-floorplan 3lane-check-floorplan-lanes-fails \
+	3lane-signoff-early
 
 clean-flow:
 	rm -rf $(FLOW)
