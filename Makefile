@@ -46,13 +46,15 @@ export FLOW_NETLIST  := $(FLOW)/synth/$(DESIGN).v
 # Stages depend on stamps of the committed files, not on the files. A stamp is
 # rewritten only when the content of its file changes, so that a fresh
 # checkout, whose files all carry new dates, redoes no stage of a kept build.
+# Each make writes its own temporary stamp, so that two makes of the same
+# build can run side by side.
 STAMPS := build/stamps
 stamp   = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 
 $(STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< | cut -d ' ' -f 1 > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 FORCE:
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# bench.mk : three-lane testbench patch checks and bench run
+# bench.mk : three-lane testbench patch checks
 # ============================================================================
 
 L3                 ?= build/3lane
@@ -11,13 +11,12 @@ L3_RELEASE_CASES   ?= $(ECO1_SRC)/tests/cases
 L3_RELEASE_BENCH   ?= $(ECO1_SRC)/tb/griselinia_cs_tb.sv
 L3_PATCHED_BENCH   ?= $(L3_SRC)/tb/griselinia_cs_tb.sv
 L3_LOCKED_LIST     ?= derivative/3lane/expected_locked_bench_on_3lane.txt
-L3_BENCH_CORES     ?= 4
 
 L3_RELEASE_RTL     := $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/macros/*.sv)))
 L3_DERIVATIVE_RTL  := $(addprefix $(L3_SRC)/,$(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/macros/*.sv)))
 L3_FIGURES         := slice_cycles,slice_interval_cycles,lanes,window_start_ns,window_end_ns
 
-.PHONY: 3lane-cases-at-four-lanes 3lane-bench-on-release 3lane-locked-bench-fails-on-3lane 3lane-bench-run
+.PHONY: 3lane-cases-at-four-lanes 3lane-bench-on-release 3lane-locked-bench-fails-on-3lane
 
 # ============================================================================
 # Generator at four lanes
@@ -61,11 +60,3 @@ L3_FIGURES         := slice_cycles,slice_interval_cycles,lanes,window_start_ns,w
 	tools/bench_runs.sh $(L3_CHECKS)/locked_on_3lane $(L3_BENCH_TOP) $(L3_CHECKS)/derivative.runs \
 		$(L3_RELEASE_BENCH) $(L3_SRC)/tb/models/ICGx1_ASAP7_75t_R.sv $(L3_DERIVATIVE_RTL)
 	python3 scripts/bench_errors.py compare $(L3_CHECKS)/locked_on_3lane $(L3_LOCKED_LIST)
-
-# ============================================================================
-# Bench, coverage and mutants of the derivative
-# ============================================================================
-
-3lane-bench-run: $(L3_SRC)/patched
-	signoff run signoff/griselinia_cs_3lane.toml --only lock,design,bench,coverage,mutants \
-		--out build/signoff-bench-3lane -j $(L3_BENCH_CORES)
