@@ -19,8 +19,10 @@ COLUMNS = power_breakdown.COLUMNS
 CLOCK_PORT = "clk"
 
 KINDS = ("Logic", "Clock tree", "Hold cells", "Other repair cells", "Port buffers", "Spare cells")
-CLOCK_PARTS = power_breakdown.CLOCK_UNITS
-ROOT_TREE = CLOCK_PARTS[0]
+# The clock tree's parts follow the layout's lanes, set once the netlist is read
+CLOCK_PARTS = ()
+ROOT_TREE = "Root tree (clk)"
+LANE_INSTANCE = re.compile(r"g_lane\[(\d+)\]\..*")
 HOLD_ROWS = ("SRAM input", "D pin from a port", "Other D pin", "Scan link", "Scan enable",
              "Clock gate enable", "Output port", "Mixed")
 
@@ -314,7 +316,8 @@ def hold_row(netlist, masters, name, hold_cells, inputs, outputs):
 def read_power(folder, names):
     power = {}
     for run in RUNS:
-        groups, count, _, _ = power_breakdown.read_summary(os.path.join(folder, f"{run}.power.log"))
+        lanes = [int(part.split()[1]) for part in CLOCK_PARTS if part.startswith("Lane ")]
+        groups, count, _, _ = power_breakdown.read_summary(os.path.join(folder, f"{run}.power.log"), lanes)
         rows = power_breakdown.read_instances(os.path.join(folder, f"{run}.instances.txt"))
         if len(rows) != count:
             raise KindsError(f"{run}: {len(rows)} instances listed, {count} in the design")
@@ -384,6 +387,13 @@ def sort_cells(arguments):
         if not os.path.isfile(path):
             raise KindsError(f"missing {path}")
     netlist = gate_netlist.read(arguments.netlist)
+    lanes = sorted({int(found.group(1)) for found in map(LANE_INSTANCE.fullmatch, netlist.instances) if found})
+    if not lanes or lanes != list(range(len(lanes))):
+        raise KindsError(f"lanes {lanes} in the netlist, not 0 to n - 1")
+    global CLOCK_PARTS
+    CLOCK_PARTS = power_breakdown.units_of(lanes)["clock"]
+    if CLOCK_PARTS[0] != ROOT_TREE:
+        raise KindsError(f"the power breakdown's first clock part is {CLOCK_PARTS[0]}, not {ROOT_TREE}")
     unknown = sorted({instance.cell for instance in netlist.instances.values()} - masters.keys())
     if unknown:
         raise KindsError(f"no LEF view of {', '.join(unknown[:SHOWN])}")
