@@ -389,6 +389,7 @@ signoff: $(FINAL)/$(DESIGN).gds views
 	$(MAKE) 3lane-views 3lane-final || failed="$$failed 3lane-layout"; \
 	signoff run signoff/$(DESIGN)_3lane.toml --out build/signoff/$(DESIGN)_3lane -j $(THREADS) || failed="$$failed 3lane"; \
 	$(MAKE) 3lane-own-checks || failed="$$failed 3lane-own-checks"; \
+	$(MAKE) 3lane-check-floorplan || failed="$$failed 3lane-floorplan"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS: release 1.3, ECO 1, the 1,200 MHz grade and the three-lane derivative"
 

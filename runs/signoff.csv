@@ -35,6 +35,24 @@ griselinia_cs_1200,setup_slack_ns,0.031865
 griselinia_cs_1200,synth_cells,36605
 griselinia_cs_1200,timed_endpoints,75156
 griselinia_cs_1200,wire_length_um,311285
+griselinia_cs_3lane,bench_lanes,3
+griselinia_cs_3lane,bench_slice_cycles,3854
+griselinia_cs_3lane,bench_slice_interval_cycles,1284
+griselinia_cs_3lane,bench_window_end_ns,22220
+griselinia_cs_3lane,bench_window_start_ns,7725
+griselinia_cs_3lane,cell_area_um2,6573.48
+griselinia_cs_3lane,core_area_um2,16157.9
+griselinia_cs_3lane,die_area_um2,16157.9
+griselinia_cs_3lane,excepted_endpoints,0
+griselinia_cs_3lane,exceptions,1
+griselinia_cs_3lane,hold_slack_ns,0.011878
+griselinia_cs_3lane,lane_slice_interval_cycles,3852
+griselinia_cs_3lane,period_ns,0.941
+griselinia_cs_3lane,power_mw,31.882
+griselinia_cs_3lane,setup_slack_ns,0.066783
+griselinia_cs_3lane,synth_cells,28645
+griselinia_cs_3lane,timed_endpoints,59893
+griselinia_cs_3lane,wire_length_um,250203
 griselinia_cs_eco1,bench_lanes,4
 griselinia_cs_eco1,bench_slice_cycles,3854
 griselinia_cs_eco1,bench_slice_interval_cycles,963
