@@ -17,8 +17,10 @@ of release 1.3 added cases 22 to 30, of which 26 to 30 are faults found in
 that work. The review of the plan of ECO 1, the metal-only change of release
 1.4, added cases 31 to 35, and cases 36 to 40 are faults found in building
 it. The review of the plan of the 1,200 MHz grade (release 1.5) added cases
-41 to 45, and cases 46 to 53 are faults found in building it. Each finding
-below was fixed in the plan, or the row gives the reason for no fix, and the
+41 to 45, and cases 46 to 53 are faults found in building it. The review of
+the plan of the three-lane derivative (release 1.6) added cases 54 to 58, and
+cases 59 to 63 are faults found in building it or in the review of release
+1.5. Each finding below was fixed in the plan, or the row gives the reason for no fix, and the
 last column names the test or run that covers it. Every test and run named for
 cases 1 to 30 exists and was run on the design, with the results given in the
 flow records. Cases 31 to 40 name the ECO's own make targets and checks of its
@@ -29,8 +31,10 @@ its sign-off configuration. The own checks, their failing cases, the setup
 classes and the whole sign-off were run on the grade's closing layout (flow
 run G3), with the results given in the specification (section 8.4). The
 floorplan check holds the placement, which G3 keeps from the grade's first
-layout (flow run G1). Figures marked as estimates are hand calculations, not
-runs.
+layout (flow run G1). Cases 54 to 63 name the derivative's make targets
+(``make 3lane-TARGET``) and checks of its sign-off configuration, run on its
+closing layout (flow run D3), with the results given in the specification
+(section 8.5). Figures marked as estimates are hand calculations, not runs.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +536,119 @@ runs.
      - The pad is ``early_leaf_buffer``, a BUFx4, the tree's own leaf buffer.
      - Sign-off ``clocks`` of run G2 (failed, 21 pins over) and of run G3
        (36.6 ps at TT, no pin over)
+   * - 54
+     - At three lanes ``STATUS`` holds 0x7 where the locked testbench's
+       ``config`` vectors expect 0xF under mask 0xF after four slices, and
+       ECO 1's ``malformed`` vectors expect 0x12F and 0x2F under mask 0x13F,
+       so both runs fail, and with them gate-level simulation and the mutant
+       check. A pending row cannot help, since a release run allows nothing
+       open.
+     - high
+     - The derivative's own testbench patch (``derivative/3lane/03_bench.patch``)
+       lets the copy's vector generator take the lane count and writes the
+       derivative's vectors with three lanes. The locked testbench and ECO 1's
+       patch stay as they are.
+     - ``make 3lane-cases-at-four-lanes`` (the patched generator at four lanes
+       rewrites release 1.4's vectors byte for byte), ``make
+       3lane-bench-on-release`` (the patched testbench prints the locked
+       testbench's lines and figures on release 1.4's RTL),
+       ``make 3lane-locked-bench-fails-on-3lane`` (13 committed lines), and
+       sign-off ``bench`` and ``gatesim`` of run D3
+   * - 55
+     - The workload's full-load window ends at trailer 4 + ((20 - 1 - 4) /
+       lanes) x lanes, the 20th of 20 at three lanes, after the last slice was
+       dispatched. About 2.8 of 3 lanes are busy over it, so full load reads
+       about 6% low and a layout over the 11.92 mW target could pass.
+     - high
+     - The same patch ends the window after ((trailers - 4 - lanes) / lanes) x
+       lanes intervals, the 17th trailer at both lane counts, so the four-lane
+       window is unchanged. The own power check fails when a lane's gate is
+       open for less than 99% of the window.
+     - ``make 3lane-own-checks`` (3.00 busy lanes from the gates over the
+       window of run D3); the fails target's window into the drain, which
+       failed on release 1.3 with lane 0 open for 94.6%; the locked testbench
+       on the derivative read lane 2 open for 80.6% and 10.972 mW against
+       11.683 mW
+   * - 56
+     - The floorplan check expected four lane SRAMs and ``LANES // 2`` of them
+       west of the die's centre, with the north pins between the first two.
+       The views check held the abstract to 314.928 x 62.640 um, the abstract
+       rule compared every abstract with release 1.3's, the power breakdown
+       had ``LANES = 4``, and the floorplan script put one lane west of the
+       centre column and two east.
+     - high
+     - The checks take the lane count from the DEF or the instance list, the
+       west lanes (``west_lanes``) and a fixed outline from the settings, and
+       the reference abstract from the configuration. The derivative's
+       abstract is held to its own committed copy. The releases' check output
+       is unchanged but for the measured start (case 61).
+     - ``make 3lane-check-floorplan-lanes-fails`` (lane 1 west against the
+       settings, another outline, a lane SRAM missing), the views check's and
+       abstract check's new failing cases in ``make 3lane-own-checks-fails``,
+       the power breakdown's failing case with a lane gate missing, and
+       ``make check-floorplan`` of the releases
+   * - 57
+     - The picture rules wrote fixed paths, so a second configuration's
+       picture replaced ``doc/img/routed.png``.
+     - low
+     - Each configuration's make names its pictures (``g1200_``, ``3lane_``,
+       ``eco1_``).
+     - ``make g1200-routed-picture`` and ``make 3lane-routed-picture``
+       (``doc/img/g1200_routed.png``, ``doc/img/3lane_routed.png``)
+   * - 58
+     - With the die following each synthesis, a resynthesis during closure
+       could move the outline and every pin of the derivative and still pass.
+       The die bound's comment gave a saving, not a share of the four-lane
+       die.
+     - low
+     - After the first synthesis the derivative's settings fix the die at
+       287.712 x 56.160 um (16,157.9 um2, 81.9% of the four-lane die), and the
+       limits hold it to at most 17,000 um2, 86% of the four-lane die.
+     - Sign-off ``goals`` of run D3 (``die_area_um2``); the floorplan check's
+       outline item against the settings' die and the committed abstract
+   * - 59
+     - At three lanes the output packer's lane order queue is three entries
+       deep, and its head read the entry past the end where the read pointer
+       takes a value that it never reaches. The equivalence proof of the
+       derivative's stitched netlist against its RTL ended undecided after
+       540 s of search (run D1).
+     - high
+     - The derivative's RTL patch makes the head read entry 0 there. At a
+       power-of-two depth the compare is always true.
+     - ``make 3lane-equivalence`` (equivalent in 10 s on run D3), in ``make
+       test``
+   * - 60
+     - Two makes of one build side by side wrote the same temporary content
+       stamp, and one stopped with ``mv: cannot stat``.
+     - low
+     - Each make writes its stamp under a name of its own and renames it.
+     - Two makes of the derivative's flow side by side after the change
+   * - 61
+     - The own utilization check printed "started at 52%", a constant, for
+       every configuration, and the grade started at 52.5%.
+     - low
+     - The check measures the start DEF beside the stitch log and prints that
+       figure.
+     - ``make own-utilization`` (52.2% for releases 1.3 and 1.4, 52.5% for the
+       grade, 52.3% for the derivative); the fails target's start DEF with
+       rows half as long
+   * - 62
+     - Release 1.3's starting utilization was 51.9% in the specification and
+       the README and 52.2% by the floorplan check.
+     - low
+     - The specification names the measure once (section 8): every placed
+       instance at the start of placement, the spare groups among them, over
+       the core. 51.9% was the die-sizing sum without the spare groups
+       (0.3%). Every document gives 52.2%.
+     - ``make check-floorplan`` and ``make own-utilization`` of release 1.3
+       (52.2%)
+   * - 63
+     - The grade put 65 hold cells on SRAM inputs and release 1.3 none, with
+       the cause untraced.
+     - low
+     - Traced: the grade's root tree is one level deeper, the net above
+       staging SRAM 0's port gate is driven by a BUFx4, so the gate rose one
+       level instead of two, and the tree stage's hold repair padded 64
+       inputs that met hold narrowly. The grade's layout is unchanged.
+     - ``flow/sram_hold.tcl`` on the grade's and release 1.3's tree stages
+       (record of the grade, section 7)

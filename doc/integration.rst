@@ -464,11 +464,153 @@ The known limits of the grade are listed below.
 
 * The whole sign-off of the grade's closing layout ended ``SIGNOFF PASS``,
   with +31.9 ps setup at SS and +12.5 ps hold at FF, and its own checks
-  passed. It was run from the working build, and no clean-checkout run of the
-  grade is given here.
+  passed, from the working build and from the clean checkout of release 1.5
+  (``runs/17_release_1_5.rst``).
 * No check of the project fails on a shift-mode port-register offset over
   30 ps. Sign-off's bar in shift mode is 0.5 ns, so the grade's figure is read
   from its report.
-* The grade has 65 hold cells on SRAM inputs, where release 1.4 has none.
+* The grade has 65 hold cells on SRAM inputs, where release 1.4 has none:
+  its root tree is one level deeper, and staging SRAM 0's port gate rose one
+  level instead of two (``runs/16_grade_1200.rst``, section 7).
 * The mutant check's proof limit stays pending against the sign-off command
   for the grade's configuration too.
+
+13 Three-lane derivative
+========================
+
+The three-lane derivative (release 1.6) is release 1.4's function with three
+lanes, in a full-layer layout of its own in a smaller strip for a readout ASIC
+that needs a lower slice rate. Its slot is new: nothing of it is frozen
+against release 1.3, and the top places it in a strip of its own between the
+cell builder (south) and the clustering block (north). The figures of this
+section are those of the derivative's closing layout (flow run D3).
+
+==========================  ====================================================
+Item                        Three-lane derivative against release 1.4
+==========================  ====================================================
+Outline                     287.712 x 56.160 um (16,157.9 um2), against
+                            314.928 x 62.640 um
+Ports                       The same 252 signal ports, names and widths, and
+                            the same VDD and VSS
+Pins                        The same edges, layers and pin size, at other
+                            places (below)
+Supply straps               M8 and M9 at release 1.3's pitch and offsets, cut
+                            to the new outline: 13 VDD and 14 VSS on M9
+Signal layers               M1 to M7, blocked over the whole outline
+Clock                       ``clk`` at 941 ps, ``reg_clk`` at 1,882 ps, shift
+                            mode at 10 ns, as release 1.4
+Port budgets                Release 1.4's
+Mean clock arrival          The derivative's own, as given below
+Hand-off constraints        Release 1.4's budgets with the derivative's
+                            arrival folded in
+Timing models               The derivative's own, in ``views/3lane/``
+Register behaviour          Version 0x02. ``ID`` reads 0x4743_0203, and
+                            ``STATUS.lane_busy`` bit 3 reads 0
+Throughput                  827,500 full slices per second, three quarters of
+                            release 1.4's (interface datasheet, section 8.2)
+Scan chains                 Eight chains of 1,443 or 1,442 flops (below)
+Spare cells                 39 groups of its own, none used
+==========================  ====================================================
+
+The signal pins lie on the edges below. Every pin is 0.024 x 0.084 um, as in
+section 1.
+
+=======  ====  =====  ============================================  ========================
+Edge     Pins  Layer  Ports                                         Span
+=======  ====  =====  ============================================  ========================
+South    68    M5     ``s_axis_*``, ``clk``                         x 170.400 to 198.840 um
+North    67    M5     ``m_axis_*``                                  x 158.880 to 198.840 um
+West     100   M4     ``s_axil_*``, ``rst_n``, ``reg_clk_phase``    y 0.768 to 55.320 um
+East     17    M4     ``scan_en``, ``scan_in[*]``, ``scan_out[*]``  y 0.768 to 22.488 um
+=======  ====  =====  ============================================  ========================
+
+The supply straps, all 1.6 um wide, are given below.
+
+=====  ====================  ===================================================
+Layer  Direction             Straps
+=====  ====================  ===================================================
+M9     vertical, 21.6 um     13 VDD (first at x 5.8 um), 14 VSS (first at x 3.2 um)
+M8     horizontal            VDD at y 5.8, 27.4 and 49.0 um; VSS at y 3.2, 24.8
+                             and 46.4 um (lower edges), across the whole width
+=====  ====================  ===================================================
+
+``make 3lane-views`` builds the hand-off set of section 7 into
+``build/3lane/flow/views/`` from the derivative's final layout. Its committed
+abstract, four timing models and spare map are in ``views/3lane/``, listed
+under ``[[rebuilt]]`` in its sign-off configuration, and its own abstract check
+holds every later abstract to that committed copy. The GDS, netlist,
+parasitics and constraints are built by make and read back by the views check
+in a clean environment, with a ``core_clk`` period of 941 ps.
+
+The mean clock arrival at the registers is given below, from an ideal edge at
+``clk`` with 5% derate, as the hand-off constraints state it, and with the
+BUFx4 driver of the specification on ``clk``, as sign-off measures it.
+
+=============  ======  ===========================  ===========================
+Clock          Corner  Ideal edge, release 1.4      Ideal edge, derivative
+=============  ======  ===========================  ===========================
+``core_clk``   SS      366.8 ps                     337.4 ps
+``core_clk``   FF      195.8 ps                     178.4 ps
+``reg_clk``    SS      358.6 ps                     333.4 ps
+``reg_clk``    FF      193.1 ps                     175.6 ps
+=============  ======  ===========================  ===========================
+
+======  ===========================  ===========================
+Corner  BUFx4 driver, release 1.4    BUFx4 driver, derivative
+======  ===========================  ===========================
+SS      393.9 ps                     363.3 ps
+TT      273.6 ps                     251.1 ps
+FF      205.5 ps                     188.4 ps
+======  ===========================  ===========================
+
+The shorter strip gives a shallower trunk, so the core clock arrives 29.4 ps
+earlier than release 1.4's at SS and 17.4 ps earlier at FF, from the ideal
+edge. The top's tree balances the instances and their
+neighbours on these figures, so a top built for release 1.4 must take the
+derivative's. In functional mode the registers on port paths arrive within
+11.9 ps of the mean at every corner. In shift mode, where every scan flop is a
+port register, they arrive within 21.3 ps, against the limit of 30 ps.
+
+The hand-off constraints fold the arrival into the budgets, as in section 2.
+Their maximum delays are given below. The minimum delays are the arrival
+itself, added on inputs and taken off on outputs.
+
+==========================================  ===========  ===========  ===========  ===========
+Ports                                       SS input     SS output    FF input     FF output
+==========================================  ===========  ===========  ===========  ===========
+``s_axis_*``                                697.4 ps     22.6 ps      538.4 ps     181.6 ps
+``m_axis_*``                                667.4 ps     -7.4 ps      508.4 ps     151.6 ps
+``s_axil_*``                                1,183.4 ps   516.6 ps     1,025.6 ps   674.4 ps
+``rst_n``, ``scan_*``, ``reg_clk_phase``    807.9 ps     133.1 ps     648.9 ps     292.1 ps
+==========================================  ===========  ===========  ===========  ===========
+
+The chains have the lengths and parity below, as the scan check traced them on
+the derivative's final netlist.
+
+=======  =======  =========  =================================
+Chain    Flops    Inverters  ``scan_out`` after N shifts
+=======  =======  =========  =================================
+0        1,443    0          ``scan_in`` inverted
+1        1,443    16         ``scan_in`` inverted
+2, 4, 7  1,442    4          ``scan_in`` unchanged
+3        1,442    28         ``scan_in`` unchanged
+5        1,442    0          ``scan_in`` unchanged
+6        1,442    2          ``scan_in`` unchanged
+=======  =======  =========  =================================
+
+Power at the typical corner over the testbench's windows at 941 ps, on the
+derivative's final netlist, is given below. The SRAM figures are estimates, as
+in section 5.
+
+====================================  ==========  ==========  ==========
+Power (mW)                            Idle        One lane    Full load
+====================================  ==========  ==========  ==========
+Standard cells                        0.776       4.105       11.151
+SRAMs (estimate)                      0.644       4.664       13.069
+Total (estimate)                      1.420       8.769       24.220
+====================================  ==========  ==========  ==========
+
+The derivative's sign-off counts 1.5 mW for each lane SRAM and 2.5 mW for each
+staging SRAM in the static drop, as release 1.3's. At the workload's power of 31.9 mW, an estimate,
+the drop is 1.61% (11.2 mV) on VDD and 1.17% (8.17 mV) on VSS, within the
+block's share of 3%.

@@ -244,7 +244,8 @@ The status register gives levels sampled from ``core_clk`` logic.
 =======  ==================  ======  ==========================================
 Bits     Field               Access  Meaning
 =======  ==================  ======  ==========================================
-[3:0]    ``lane_busy``       RO      Lane l holds a slice (bit l)
+[3:0]    ``lane_busy``       RO      Lane l holds a slice (bit l); bits of
+                                     lanes that the block lacks read 0
 [4]      ``receiving``       RO      A slice has started and not ended
 [5]      ``pending``         RO      A slice is accepted and not retired
 [8]      ``malformed``       W1C     A malformed slice was dropped (sticky)
@@ -280,10 +281,18 @@ Version  Releases        ``ID``
 =======  ==============  ===============
 0x01     1.0 to 1.3      0x4743_0104
 0x02     1.4, 1.5        0x4743_0204
+0x02     1.6, 3 lanes    0x4743_0203
 =======  ==============  ===============
 
 Release 1.5 is the 1,200 MHz grade of release 1.4 (section 8). It has the
 register behaviour of release 1.4, and ``ID`` reads 0x4743_0204 in both.
+
+Release 1.6 is a three-lane derivative of release 1.4 for a lower slice rate.
+It has the register behaviour of version 0x02, and ``ID`` bits [7:0] give its
+three lanes: ``ID`` reads 0x4743_0203. Software takes the lane count from
+``ID``. In ``STATUS``, ``lane_busy`` has bits 0 to 2, and bit 3 reads 0, so a
+block with every lane busy reads 0x7 there, not 0xF. Every other register and
+field is that of release 1.4.
 
 6 Clocks and reset
 ==================
@@ -384,14 +393,21 @@ In shift mode (10 ns) the budgets are 30% of the period in both grades.
 8.2 Throughput
 --------------
 
-Both grades take the same number of cycles. A lane solves a full slice (96
-crossings, 16 iterations) in 3,854 core cycles from its last input word to its
-trailer, and with four lanes busy a slice is retired every 963 cycles on
-average. The rates are given below.
+Both grades and the three-lane derivative take the same number of cycles in
+a lane. A lane solves a full slice (96 crossings, 16 iterations) in 3,854 core
+cycles from its last input word to its trailer. With four lanes busy a slice
+is retired every 963 cycles on average, and with the derivative's three lanes
+busy every 1,284 cycles. The rates are given below; the derivative runs at
+1,062.5 MHz only.
 
 ========================================  =======  ==================  ==================
 Figure                                    Cycles   1,062.5 MHz         1,200 MHz
 ========================================  =======  ==================  ==================
 Full slices per second, one lane          3,854    275,700             311,400
 Full slices per second, four lanes        963      1.103 million       1.246 million
+Full slices per second, three lanes       1,284    827,500             (not offered)
+(release 1.6)
 ========================================  =======  ==================  ==================
+
+The slice interval times the lane count stays within 4,100 cycles: 3,852
+with three lanes and 3,852 with four.

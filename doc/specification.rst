@@ -559,6 +559,10 @@ BUFx2 drives the 21 registers of a leaf too slowly, and sign-off's clocks
 check failed G2 on a clock slew of 62.5 ps at TT against its 60 ps. The
 grade's closing layout (run G3) has BUFx4 pads and the placement of G1.
 
+.. image:: img/g1200_routed.png
+   :width: 100%
+   :alt: Routed layout of the 1,200 MHz grade, flow run G3
+
 The closing layout of the grade is compared below with release 1.3's closing
 layout. Timing, offsets and drop are those of each layout's whole sign-off,
 with the grade's flow timing on its own extraction beside them. Power is that
@@ -612,6 +616,228 @@ The grade runs the same flow scripts in ``build/g1200`` (``make g1200-TARGET``
 for any flow target), and ``make signoff`` runs its whole sign-off and own
 checks after those of release 1.3 and ECO 1. The whole sign-off of run G3
 ended ``SIGNOFF PASS`` with 30 checks passed, and its own checks passed.
+
+8.5 Three-lane derivative
+-------------------------
+
+The three-lane derivative (release 1.6) is the function of release 1.4 with
+``LANES`` at 3, in a full-layer layout of its own in a smaller strip, for a
+readout ASIC that needs a lower slice rate. Its RTL is release 1.4's with a
+patch of its own (``derivative/3lane/01_lanes.patch``), which make applies to a
+copy of the ECO copy in ``build/3lane/src``: the top's ``LANES`` default is 3,
+and the lane order queue of the output packer reads a defined entry where its
+pointer has a value that it never takes (the queue is ``LANES`` deep, and 3 is
+not a power of two). ``ID`` reads 0x4743_0203. The clocks, modes, port
+budgets, uncertainty and derate are release 1.3's: 941 ps, the register clock
+at 1,882 ps and scan shift at 100 MHz. Releases 1.3, 1.4 and 1.5 stay as they
+are, and their final DEF and netlist rebuild byte for byte with the flow
+scripts as changed for the derivative.
+
+The first synthesis of the derivative at 941 ps is compared by unit with
+release 1.4's below, in cells as sign-off's synthesis counts them.
+
+================================  ==============  ==============
+Unit                              Release 1.4     Derivative
+================================  ==============  ==============
+Lanes, each                       7,229           7,274 to 7,308
+Lane-pair stages                  236             234
+Output packer                     3,124           3,152
+Slice ingest                      1,257           1,252
+Register file                     1,226           1,204
+Top logic, configuration, reset   1,032           921
+Block level                       6,875           6,763
+Total                             35,791          28,650
+Flops                             14,492          11,538
+================================  ==============  ==============
+
+A lane keeps its size, and the block level shrinks by 1.6%: the lane order
+queue, the dispatch and the busy bits lose a lane each. The derivative is
+80.0% of release 1.4 in cells and 79.6% in flops.
+
+**Outline.** The die is derived as in section 8, from the derivative's first
+synthesis at 52% starting utilization. The cells with their scan flops take
+6,062.3 um2 and the five macros 2,247.2 um2 (three lane SRAMs of 280.9 um2 and
+two staging SRAMs of 702.2 um2), with about 70 um2 of taps, so the core needs
+about 16,100 um2. Split 5:1 the height would be 56.8 um. Rounded to a whole
+multiple of 2.16 um (eight rows), it is 56.160 um, and the width that the area
+needs, rounded up to 0.432 um, is 287.712 um. The die is 287.712 x 56.160 um
+(5.12:1, the multiple of eight rows nearest to 5:1), 16,157.9 um2, which is
+81.9% of the four-lane die (19,727.1 um2) and within the 17,000 um2 of the
+derivative's limits. Once counted, the outline was fixed in the derivative's
+settings (``die_width`` and ``die_height`` in ``flow/settings_3lane.tcl``), so
+that a later synthesis moves neither the outline nor the pins. The final
+synthesis (after the order-queue fix) starts at 52.3% by the measure of
+section 8.
+
+**Columns.** With three lanes the dispatch has one full lane pair (lanes 0 and
+1, which share one dispatch register and one reset stage) and one single lane
+(lane 2). The ingest, packer and staging SRAMs can no longer sit at the die's
+centre with equal lane columns on each side. The settings name the lanes west
+of the centre column (``west_lanes``), and the floorplan script sizes the
+columns by unit area, as in section 8. Two arrangements were placed and routed
+globally, each with its trial global route at a quarter of the tracks held
+back, on the final synthesis (flow runs D2 and D3 of the run records):
+
+=====================================  ======================  ======================
+Figure at placement                    A: lane 0 west,         B: lanes 0 and 1 west,
+                                       lanes 1 and 2 east      lane 2 east
+=====================================  ======================  ======================
+Wire length, placement (HPWL)          198,270 um              189,190 um
+Wire length, trial global route        323,481 um              313,759 um
+Overflow, trial global route           0                       0
+Tightest area                          92% of capacity         93% of capacity
+Worst setup slack, placement           +50.6 ps                +95.8 ps
+Worst setup slack, trial route         +48.8 ps                +95.2 ps
+=====================================  ======================  ======================
+
+Arrangement B keeps lane pair 0 together, so its dispatch register and reset
+stage sit between its two lanes, and it needs 4.6% less wire. A's worst path
+is inside lane 2's update datapath; the slack at placement moves by about
+25 ps between netlists (on the first synthesis, A gave +78.6 ps and B
++76.8 ps), so the choice rests on the wire length, which was lower for B on
+both netlists, and on the pair. The derivative uses B. Its columns are listed
+below from west to east.
+
+=================================  ==================
+Column                             x range (um)
+=================================  ==================
+Register file                      0 to 6.912
+Lane 0                             6.912 to 69.984
+Lane 1                             69.984 to 133.488
+Ingest, packer and staging SRAMs   133.488 to 224.208
+Lane 2                             224.208 to 287.712
+=================================  ==================
+
+::
+
+   north: m_axis_* (158.9 to 198.9 um)
+   +------+----------+----------+-----------------------+----------+
+   | regs | lane 0   | lane 1   |    output packer      |   lane 2 |
+   | AXIL |[L0 RAM]  |[L1 RAM]  | [STG 0] ingest [STG 1]|  [L2 RAM]| scan
+   +------+----------+----------+-----------------------+----------+
+   west: s_axil_*, rst_n, reg_clk_phase   south: s_axis_*, clk (158.9 to 198.9 um)   east: scan_*
+
+The lane SRAMs sit flush with the north edge on the west side of their
+column for the west lanes (lanes 0 and 1, at x = 6.912 and 69.984 um, pins
+facing east into the lane) and on the east side for lane 2 (x = 279.342 um,
+pins facing west). The staging SRAMs sit flush with the south edge at the
+flanks of the centre column (x = 133.488 and 207.468 um), pins facing the
+ingest logic between them. The slice stream enters on the south edge and the
+result stream leaves on the north edge, both in the field between the
+staging SRAMs' pin bands (158.9 to 198.9 um), so that the ingest and packer
+sit between their pins and the staging SRAMs; ``clk`` enters at 170.4 um on
+the south edge. The AXI4-Lite ports, ``rst_n`` and ``reg_clk_phase`` are on
+the west edge beside the register file, and the scan ports on the east edge.
+The floorplan check holds the lane SRAMs of ``west_lanes`` west of the
+western staging SRAM, the others east of the eastern one, each facing its
+lane, and the north pins between the SRAMs of the last west lane and the
+first east lane. It also holds the start to 52% within 1.5%, the outline to
+5:1 and to the settings' die, and the pins to the derivative's committed
+abstract.
+
+**Power grid.** The grid is that of section 9.2, derived again for the new
+outline: the M8 straps run along the strip at a pitch of 21.6 um, three VDD
+and three VSS pairs over the 56.160 um height (VSS at 4.0, 25.6 and 47.2 um),
+and the M9 straps cross it at the same pitch, 13 VDD and 14 VSS over the
+287.712 um width, which are the block's supply pins. Each of the five SRAMs
+gets the dense macro grid of section 9.2. The static drop, with 1.5 mW for
+each lane SRAM and 2.5 mW for each staging SRAM, is 1.61% (11.2 mV) on VDD, at lane 2's SRAM, and 1.17% (8.17 mV)
+on VSS, within 3%.
+
+**Spares and fill.** Spare groups and decap fill follow the rules of sections
+8.1 and 8.2, so the derivative can take a metal-only ECO as release 1.3 did.
+The 39 groups (546 cells) make up 0.89% of the standard-cell area, and every
+logic cell lies within 22.25 um of a spare of each kind.
+
+.. image:: img/3lane_routed.png
+   :width: 100%
+   :alt: Routed layout of the three-lane derivative, flow run D3
+
+**Closing layout.** The derivative's closing layout (flow run D3) is compared
+below with release 1.3's. Timing, offsets and drop are those of the
+derivative's whole sign-off; power is that of the own check at TT at 941 ps
+over the testbench's windows.
+
+======================================  =========================  =====================================
+Item                                    Release 1.3                Three-lane derivative
+======================================  =========================  =====================================
+Cells at synthesis                      35,803                     28,645 at 941 ps
+Placed cells, fill and taps excluded    41,544                     33,106
+Hold cells among them                   906, none on SRAM inputs   636, none on SRAM inputs
+Standard-cell area                      8,243.7 um2                6,573.5 um2 (limit 6,760 um2)
+Die                                     19,727.1 um2               16,157.9 um2 (limit 17,000 um2)
+Starting utilization                    52.2%                      52.3% (52% within 1.5%)
+Final utilization                       55.0%                      55.0%
+Setup at SS                             +48.4 ps                   +60.9 ps flow, +66.8 ps sign-off
+Hold, worst of SS and FF                +11.8 ps                   +12.1 ps flow, +11.9 ps sign-off (FF)
+Port-register offset, worst             22.5 ps (shift, SS)        21.3 ps (shift, SS), 11.9 ps functional, limit 30 ps
+Static drop, worst rail                 1.56%                      1.61% (VDD) (limit 3%)
+Full-load standard-cell power           14.896 mW                  11.151 mW (limit 11.92 mW)
+Idle and one-lane power over full load  5.7% and 28.4%             7.0% and 36.8% (one lane of three)
+SLVT cells                              0%                         0%
+Gated flops                             99.5% of 14,534            99.4% of 11,577
+======================================  =========================  =====================================
+
+No setup endpoint failed at any stage of the flow, and no class of path came
+within 40 ps of failing (run record of the derivative): 156 endpoints lie
+within 100 ps on the routed layout, against 4,783 in the 1,200 MHz grade.
+Sign-off's worst setup path runs in lane 2's weight multiplier, from
+``weight_held[1]`` to ``scaled[20]`` (+66.8 ps), and its worst hold path is a
+scan link between two entries of lane 2's output buffer at FF (+11.9 ps). The lanes and the
+block level are release 1.4's logic at the same period, and the shorter strip
+takes 20% of the wire out (250,203 um against 311,096 um), so the
+derivative keeps more slack than release 1.3 with RVT and LVT cells alone.
+Cells at synthesis are counted as sign-off counts them; the synthesis log's
+own count is 28,650.
+
+In shift mode every scan flop is a port register. The farthest, the register
+file's ``configuration_update`` flop, arrives 21.3 ps before the mean at SS,
+within 30 ps, and in functional mode the port registers arrive within 11.9 ps
+of the mean at every corner. The derivative sets no ``early_leaf_limit``. The
+mean arrival of ``core_clk`` with the BUFx4 driver on ``clk`` is 363.3 ps at
+SS and 188.4 ps at FF (integration notes, section 13). The SRAMs meet their
+50 ps hold time without hold cells, as in release 1.3.
+
+**Throughput.** A lane takes the same 3,854 core cycles from a full slice's
+last input word to its trailer as in release 1.4, within the 4,100 of section
+6. With three lanes busy a slice retires every 1,284 cycles on average, and
+1,284 x 3 = 3,852 cycles, within 4,100. At 1,062.5 MHz that is 275,700 full
+slices per second in one lane and 827,500 with three lanes, three quarters of
+release 1.4's 1.103 million.
+
+**Power.** Full-load standard-cell power is 11.151 mW, 74.9% of release 1.3's
+14.896 mW and within the 11.92 mW (80%) of the derivative's targets. The
+testbench's full-load window ends at the 17th trailer, while every lane is
+busy: the lane gates are open for at least 99% of it (3.00 busy lanes by the
+gates). With three lanes the one-lane share is about I + (1 - I)/3 for an idle
+share I (section 9.3), which is within 40% for I within 10%. Idle is 7.0% and
+one lane 36.8%; in proportion to three busy lanes the one-lane share would be
+38.0%. The breakdown at TT is given below in mW.
+
+====================================  ======  ========  =========
+Part                                  Idle    One lane  Full load
+====================================  ======  ========  =========
+Lanes, each busy one                  0.000   2.159     2.24 to 2.26
+Root clock tree (``clk``)             0.422   0.422     0.422
+Lane gated clock trees, each busy     0.001   0.953     0.99 to 1.06
+Other gated clock trees               0.056   0.066     0.085
+Slice ingest                          0.133   0.149     0.115
+Lane-pair stages, packer, registers,  0.080   0.093     0.116
+reset, divider and top logic
+Repair, hold and port buffers         0.072   0.252     0.566
+Leakage                               0.012   0.011     0.010
+Standard cells                        0.776   4.105     11.151
+SRAMs (estimate)                      0.644   4.664     13.069
+====================================  ======  ========  =========
+
+The idle floor is the free-running root tree (0.422 mW, 54% of idle), the
+slice ingest's input handshake and the ungated flops (valid bits, reset
+stages, the clock divider and handshakes, 70 of 11,577 flops). Leakage is
+10 to 12 uW.
+
+The derivative runs the same flow scripts in ``build/3lane`` (``make
+3lane-TARGET`` for any flow target), and ``make signoff`` runs its whole
+sign-off and own checks after the grade's.
 
 9 Clock tree, power grid and power
 ==================================

@@ -53,6 +53,8 @@ G1   GDS, whole sign-off         +28.0     0         +11.8      0         0     
 G2   GDS, stopped sign-off       --        --        --         0         0      --          ``16_grade_1200.rst``
 G3   GDS, whole sign-off         +31.9     0         +12.5      0         0      10,870      ``16_grade_1200.rst``
 G3   GDS, whole sign-off         +31.9     0         +12.5      0         0      10,870      ``17_release_1_5.rst``
+D1   GDS, layout checks only     +45.9     0         +11.5      --        0      8,878       ``18_three_lane.rst``
+D3   GDS, whole sign-off         +66.8     0         +11.9      0         0      8,821       ``18_three_lane.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
@@ -85,4 +87,11 @@ macros and pins. G1 met timing but missed the port-register skew in shift
 mode (31.6 ps), G2 padded the early clock leaves with BUFx2 and failed the
 clock slew, and G3 pads them with BUFx4 and is the grade's closing layout,
 whose figures ``signoff.csv`` keeps. The last row is the whole sign-off of
-release 1.5's clean checkout, which signed off releases 1.3 and 1.4 as well.
+release 1.5's clean checkout, which signed off releases 1.3 and 1.4 as well. Runs D1 to D3 are
+the three-lane derivative at 941 ps in a strip of its own (287.712 x 56.160
+um, five macros). D1's layout checks passed, but the equivalence proof of its
+stitched netlist ended undecided on an out-of-range read in the lane order
+queue, which the derivative's RTL patch fixed; its global route log was not
+kept. Run D2 placed the other lane arrangement (lane 0 alone west) for comparison
+only; its figures are in the record, not in the table. D3 is the
+derivative's closing layout, whose figures ``signoff.csv`` keeps.
