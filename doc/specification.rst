@@ -1014,7 +1014,7 @@ Item                                        Value
 Lane count (``LANES``)                      4
 Die and core                                314.928 x 62.640 um (5.03:1)
 Die area                                    19,727 um2
-Starting utilization                        51.9% (planned 52%)
+Starting utilization                        52.2% in release 1.3 (planned 52%)
 Cells at synthesis                          35,809
 Cells at placement, taps excluded           38,244
 ==========================================  =================================

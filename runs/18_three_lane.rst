@@ -171,6 +171,36 @@ control twin (102) survives as well. The testbench is locked in this job, so no 
 was added for them. Branch coverage lost the one branch of the order queue's
 fix that no run can take (entry 0 read at a pointer past the end).
 
+Power at TT at 941 ps over the testbench's windows, from ``make
+3lane-power-record`` on D3, is broken down below in mW. The full-load window
+runs from 7,725 to 22,220 ns, and the lane gates give 3.00 busy lanes over it
+(0.97 in the one-lane run).
+
+====================================  ======  ========  =========
+Part                                  Idle    One lane  Full load
+====================================  ======  ========  =========
+Lane 0 / 1 / 2 logic                  0.000   2.159     2.241 / 2.243 / 2.261
+Root clock tree (63 buffers)          0.422   0.422     0.422
+Lane 0 / 1 / 2 gated clock trees      0.001   0.953     0.986 / 1.047 / 1.060
+Packer, ingest, register file and     0.056   0.066     0.085
+other gated clock trees
+Slice ingest                          0.133   0.149     0.115
+Lane-pair stages, packer, register    0.080   0.093     0.116
+file, reset, divider, top logic
+Repair buffers                        0.005   0.185     0.533
+Hold buffers                          0.046   0.046     0.021
+Port buffers                          0.021   0.021     0.012
+Leakage                               0.012   0.011     0.010
+Standard cells                        0.776   4.105     11.151
+SRAMs (estimate)                      0.644   4.664     13.069
+====================================  ======  ========  =========
+
+Idle is 7.0% of full load and rests on the free-running root tree (54% of
+it), the ingest's input handshake and 70 ungated flops (valid bits, reset
+stages, the divider, handshakes) of 11,577. One lane is 36.8%, against 38.0%
+in proportion to three busy lanes (idle plus a third of the rise), since the
+shared units' dynamic power grows less than in proportion.
+
 The routed picture is ``doc/img/3lane_routed.png`` and the placed one
 ``doc/img/3lane_placed.png``.
 
