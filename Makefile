@@ -722,9 +722,12 @@ $(L3_RTL): $(L3_SRC)/patched ;
 
 .PHONY: 3lane-bench
 
-# The derivative's bench, coverage and mutants, on its copy's RTL
+# The derivative's design and bench checks, on its copy's RTL. With its
+# coverage and mutants as well, continuous integration took 20 min 42 s on a
+# loaded machine, over its 20 minutes, so those two run in the derivative's
+# whole sign-off of make signoff.
 3lane-bench: $(L3_SRC)/patched
-	signoff run signoff/$(DESIGN)_3lane.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-3lane
+	signoff run signoff/$(DESIGN)_3lane.toml --only lock,design,bench --out build/signoff-bench-3lane
 
 # Any target of the flow for the derivative: make 3lane-synth, 3lane-place,
 # 3lane-final, 3lane-views, 3lane-own-checks and so on
