@@ -1,4 +1,105 @@
-# Griselinia-CS release 1.5
+# Griselinia-CS release 1.6
+
+Release 1.6 is the first derivative of the block: release 1.4's function with
+three lanes instead of four, laid out in full at 941 ps in a smaller strip of
+its own, with five SRAM macros instead of six, for a readout ASIC that needs a
+lower slice rate. It is built from release 1.4's RTL with the derivative's
+patch (`LANES` at 3, and a defined head read in the lane order queue), release
+1.4's testbench with the derivative's testbench patch, the release's flow
+scripts with the derivative's settings (`flow/settings_3lane.tcl`) and the
+layout of flow run D3. Releases 1.3, 1.4 and 1.5 stay as they are. A release
+is named by its commit. Release 1.6 is commit 9f65bfc.
+
+**Where it stands.** The whole sign-off of run D3 with `--record` gave
+`SIGNOFF PASS griselinia_cs_3lane: 29 passed` (27 minutes), and every own
+check passed on its layout (`runs/18_three_lane.rst`). Releases 1.3, 1.4 and
+1.5 rebuilt byte for byte from the changed scripts. A clean checkout of
+9f65bfc beside the locked limits, on the AMD EPYC machine of 15 cores, gave
+`SIGNOFF PASS` for all four configurations in `make signoff THREADS=8` (30
+passed for release 1.3, 31 for ECO 1, 31 for the grade and 30 for the
+derivative, every own check passing, 158 minutes) and `SIGNOFF PASS` in the
+derivative's `--release` run (30 passed, 26 minutes); the check proved the
+derivative's mutant 20 in 11.5 CPU seconds there (`runs/19_release_1_6.rst`).
+
+## Changes of release 1.6 since release 1.4
+
+The port list, the clocks, the port budgets and the register behaviour
+(version 0x02) are release 1.4's. `ID` reads 0x4743_0203, and bit 3 of
+`STATUS.lane_busy` reads 0. What changes is the lane count, the outline and
+every pin place, and with them the layout, the clock arrival and the rate.
+
+| Item | Release 1.4 | Release 1.6 |
+|---|---|---|
+| Lanes, SRAM macros | 4, 6 | 3, 5 |
+| Cells at synthesis | 35,791 | 28,645 |
+| Outline | 314.928 x 62.640 um (19,727.1 um2) | 287.712 x 56.160 um (16,157.9 um2) |
+| `ID` | 0x4743_0204 | 0x4743_0203 |
+| Full slices per second at 1,062.5 MHz | 1.103 million | 827,500 |
+| Mean core clock arrival, SS and FF, ideal edge | 366.8 ps, 195.8 ps | 337.4 ps, 178.4 ps |
+| Full-load standard-cell power | 14.896 mW | 11.151 mW |
+
+- **Derivative build.** `make 3lane-source` copies the ECO copy to
+  `build/3lane/src` and applies `derivative/3lane/*.patch`: the lane count
+  with the order-queue fix, the copy's paths and the testbench patch. The
+  patched generator then writes the derivative's vectors with three lanes.
+  `make 3lane-TARGET` runs any flow target in `build/3lane`.
+- **RTL fix.** At three lanes the output packer's lane order queue read the
+  entry past its end at a pointer value that it never takes, and the
+  equivalence proof of the first layout ended undecided. The derivative's
+  RTL patch reads entry 0 there; the four-lane RTL is unchanged.
+- **Testbench patch.** The generator takes the lane count, and the
+  full-load window ends at the 17th trailer at both lane counts, while every
+  lane is busy. Three checks hold it: the generator at four lanes rewrites
+  release 1.4's vectors byte for byte, the patched testbench prints the
+  locked one's lines and figures on release 1.4's RTL, and the locked
+  testbench fails on the three-lane RTL at 13 committed lines.
+- **Floorplan.** The outline was derived from the first synthesis at 52% and
+  5:1 and then fixed in the settings. Lanes 0 and 1, which share a dispatch
+  register and a reset stage, lie west of the centre column and lane 2 east
+  (`west_lanes`), which needed 3 to 5% less wire than lane 0 alone west.
+- **Checks.** The floorplan, views, abstract and power checks take the lane
+  count, lane sides, pin field and outline from the configuration instead of
+  four-lane constants, each with a three-lane failing case. The own power
+  check fails when a lane gate is open for less than 99% of the full-load
+  window. The utilization check prints the start that it measures. The
+  derivative's abstract is held to its own committed copy.
+- **Views.** `make 3lane-views` builds the derivative's hand-off set. Its
+  abstract, four timing models and spare map are committed in `views/3lane/`.
+- **Pictures.** Each configuration's picture carries its name:
+  `doc/img/g1200_routed.png` and `doc/img/3lane_routed.png` beside release
+  1.3's `doc/img/routed.png`.
+- **Make and CI.** `make signoff` runs all four configurations, each whole
+  sign-off followed by its own checks. `make test` adds the derivative's
+  bench, coverage and mutants, the three bench checks and its flow through
+  global placement with its checks (`ci-flow-3lane`).
+- **Review findings of release 1.5.** The README is short, with one table of
+  targets by configuration; the release 1.3 start is 52.2% everywhere, by the
+  measure that the specification names (section 8); the grade's 65 hold
+  cells on SRAM inputs are traced (`runs/16_grade_1200.rst`, section 7).
+
+The derivative's targets are listed below, each from run D3.
+
+| Figure | Target | Run D3 |
+|---|---|---|
+| Sign-off | `SIGNOFF PASS`, both modes, SS and FF | 29 passed |
+| Die | at most 17,000 um2, 5:1, start 52% within 1.5% | 16,157.9 um2, 5.12:1, 52.3% |
+| Setup at SS | at least +20 ps | +66.8 ps |
+| Hold at SS and FF | at least +5 ps | +32.2 ps (SS), +11.9 ps (FF); 636 hold cells, none on SRAM inputs |
+| Port-register skew, both modes | at most 30 ps | 11.9 ps functional, 21.3 ps shift; mean arrival 363.3 ps SS, 188.4 ps FF |
+| Static drop | at most 3% per rail | 1.61% VDD, 1.17% VSS |
+| SLVT share | at most 35% | 0% |
+| Idle, one lane of three | at most 15%, 40% | 7.0%, 36.8% |
+| Full-load standard-cell power | at most 11.92 mW | 11.151 mW |
+| Standard-cell area | at most 6,760 um2 | 6,573.5 um2 |
+| Gated flops | at least 90% | 99.4% |
+| Spares | 0.5% to 2%, 25 um | 0.89%, 22.25 um |
+| Throughput | at most 4,100 cycles a slice in one lane, interval x 3 at most 4,100 | 3,854; 1,284 x 3 = 3,852; 827,500 slices per second |
+| Coverage and mutants | the command's bars | 98.9% lines, 98.1% branches; 26 of 30, 19 of 20 |
+| Testbench patch | its three checks | pass |
+| Full-load window | every lane gate open at least 99% | 3.00 busy lanes |
+| Releases 1.3, 1.4, 1.5 | rebuilt byte for byte and signed off | rebuilt byte for byte; `SIGNOFF PASS` 30, 31 and 31 in the clean checkout's `make signoff` |
+
+## Release 1.5
 
 Release 1.5 is the 1,200 MHz speed grade of release 1.4: the same function,
 laid out in full at 833 ps in release 1.3's slot, so that a derivative ASIC
@@ -77,12 +178,42 @@ layout below M8 and the timing seen at the ports.
   equivalence proof of its stitched netlist, the floorplan check and the
   early sign-off run (`ci-flow-g1200`).
 
-The figures of the grade against its targets are in the README. Known limits
-of release 1.5: 65 hold cells sit on SRAM inputs, where release 1.3 has none,
-and their cause was not traced; the power and drop figures rest on the
-SRAMs' typical-only views and are estimates; the own utilization check's
-line still names release 1.3's starting setting (52%) where the grade starts
-at 52.5%.
+The grade's targets are listed below beside release 1.4, each from its own
+run: the whole sign-off of run G3 with `--record` for timing, skew, drop, area
+and the frozen slot, the own checks (power at TT with the bench at 833 ps,
+SLVT, gated share, spares, abstract, floorplan) and `make cell-kinds` for hold
+cells.
+
+| Figure | Target | Release 1.4, 941 ps | Release 1.5, 833 ps | Met |
+|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` at the locked limits | PASS (30 passed with `--record`, 31 from the clean checkout) | PASS (30 passed with `--record`, 31 from the clean checkout of 9fd28be) | yes |
+| `frozen`: pins, pin order, outline, ports, M8, M9, V8 | unchanged against release 1.3's final DEF | 0 changes (base layers too) | 0 changes in each | yes |
+| Abstract against release 1.3's | pins, supply shapes, outline equal | equal | equal, byte for byte | yes |
+| Start utilization at 314.928 x 62.640 um | at most 55%, stated | 52.2% (same check) | 52.5% | yes |
+| Setup at SS, 28 ps uncertainty, 5% OCV | at least 0 | +48.4 ps | +31.9 ps | yes |
+| Hold at SS and FF, 8 ps uncertainty | at least 0 | +11.8 ps | +12.5 ps (FF); 780 hold cells, 65 on SRAM inputs | yes |
+| Port-register skew | at most 30 ps of the mean arrival | 22.5 ps | 18.5 ps (shift); 8.0 ps functional | yes |
+| Mean clock arrival, ideal edge (BUFx4 driver) | stated | SS 366.8 ps (393.9), FF 195.8 ps (205.5) | SS 352.3 ps (371.5), FF 185.8 ps (193.8) | |
+| Static drop, SRAMs at 1.70 and 2.85 mW | at most 3% per rail | 1.56% (SRAMs at 1.5 and 2.5 mW) | 1.42% VDD, 1.76% VSS (estimate) | yes |
+| SLVT share | at most 35% | 0% | 0% | yes |
+| Idle, one lane, over full load, TT | at most 15% and 40% | 5.7%, 28.4% | 5.6%, 27.6% | yes |
+| Full-load standard-cell power, TT | at most 18.5 mW | 14.896 mW | 17.212 mW | yes |
+| Standard-cell area | at most 9,070 um2 | 8,243.7 um2 | 8,341.8 um2 | yes |
+| Gated flops | at least 90% | 99.5% | 99.5% | yes |
+| Spares | 0.5% to 2% of the area, 25 um reach | 0.77%, 23.14 um | 0.76%, 22.63 um | yes |
+| Throughput | 3,854 and 963 x 4 cycles | 3,854; 963 x 4 | 3,854; 963 x 4 | yes |
+| Slices per second, one lane and four lanes | stated | 275,700; 1.103 M | 311,400; 1.246 M | |
+| Releases 1.3 and 1.4 | final DEF and netlist rebuilt byte for byte, signed off | -- | same checksums before and after | yes |
+
+No SLVT cell was needed, since no path fell short with RVT and LVT, and no
+RTL change was needed. The idle leakage at TT is 15.3 uW. Release 1.4's drop
+was analysed with the SRAM power of its own limits.
+
+Known limits of release 1.5: 65 hold cells sit on SRAM inputs, where release
+1.3 has none, and their cause was not traced; the power and drop figures rest
+on the SRAMs' typical-only views and are estimates; the own utilization
+check's line still names release 1.3's starting setting (52%) where the grade
+starts at 52.5%.
 
 ## Release 1.4
 
@@ -223,6 +354,10 @@ models moved by at most 0.88 ps at SS and 0.36 ps at FF, since the new wires
 add a little capacitance near the register file. Eleven masks change (M1 to
 M6 and V1 to V5), the same in every instance.
 
+The ECO's own targets held idle and full-load standard-cell power at TT
+within 1% of release 1.3's, and both were met (+0.01% and +0.001%). The
+nets-rerouted bound is at most 16, the nets that the ECO script changes.
+
 ## Changes of release 1.3 since release 1.2
 
 Release 1.3 is commit 7bab1da. A clean checkout of it beside the locked
@@ -290,6 +425,13 @@ The mean clock arrival moved by less than 10 ps at every corner, so release
 1.3 has no interface change: the pins, the abstract and the port budgets are
 those of release 1.2.
 
+Sign-off's `cell_area_um2` (8,243.71 um2) counts the spares and leaves the
+decaps out, as `make cell-kinds` does. The idle figure meets its bar (0.845
+mW) by 2.6 uW. It rests on the root tree's delay pads, without which the
+spare groups' change to the placement cost 0.021 mW at idle (trials e and j
+of `runs/12_spares_and_decaps.rst`). The mean clock arrival stays within 2 ps
+of release 1.2's.
+
 ## Changes of release 1.2 since release 1.1.1
 
 Release 1.2 recovers power and area in the clock tree and hold repair, with
@@ -342,6 +484,10 @@ Smaller tree buffers, slew aims, fewer repair buffers, threshold recovery,
 RVT-only flops and placement density were each tried and gave no more; the
 best figure of any trial was 14.714 mW.
 
+Release 1.2 is commit f22e3ea. Its clean checkout gave `SIGNOFF PASS` in
+`make signoff THREADS=8` (66 minutes) and in the `--release` run (51
+minutes), recorded in `runs/11_release_1_2.rst`.
+
 ## Changes of release 1.1.1 since release 1.1
 
 - `signoff/pending` lists `griselinia_cs:mutants:all` with a `tool:` reason:
@@ -359,6 +505,18 @@ best figure of any trial was 14.714 mW.
 - The RTL, the constraints, the layout, the testbench runs and the hand-off
   views are unchanged.
 
+Mutant 23 (`pair_full[7]` stuck at 1 in the update datapath's lower-limit
+compare) changes no output, because a 21-bit sum lies below -2^19 exactly
+when its two top bits are 1 and 0.
+
+Release 1.1.1 is commit 8d80800. On the AMD EPYC machine, a clean checkout of
+it beside the locked limits gave `SIGNOFF PASS` in `make signoff THREADS=8`
+(30 passed, every own check passing, 55 minutes) and in the `--release` run
+(53 minutes), each with a note on the pending row, and the check proved
+mutant 23 in 11.9 and 10.5 CPU seconds. A machine that cannot prove it within
+20 CPU seconds would end `SIGNOFF OPEN` by the command's rule, which no run on
+one has shown (`runs/09_release_1_1_1.rst`).
+
 ## Changes of release 1.1 since release 1.0
 
 Release 1.0 ended `SIGNOFF OPEN` with the mutant check at 25 of 30 caught (26
@@ -372,6 +530,16 @@ configuration raises every tool time-out from 60 to 100 minutes
 (`patience = 5`), because the new run takes 42 minutes from each start on the
 final netlist.
 
+Release 1.1 is commit 37170ce. Its clean checkout on the AMD EPYC machine gave
+`SIGNOFF PASS` in `make signoff THREADS=8` (57 minutes) and in the
+`--release` run (46 minutes), and a clean checkout of the same sources on a
+2.00 GHz Xeon gave `SIGNOFF FAIL` on the mutant check. The records of both
+runs (`runs/08_release_1_1.rst`) were committed after the release, in commit
+7f00421. The `accepted` run takes 2,163,087 cycles, 60 s in RTL and about 42
+minutes from each start on the final netlist, so the gate-level check takes
+about 55 minutes in a whole sign-off, and a whole sign-off about an hour.
+Release 1.0 is commit 40bd5b3 (`runs/07_closing_run.rst`).
+
 ## Contents
 
 - RTL, testbench, reference model and generated vectors
@@ -380,6 +548,7 @@ final netlist.
 - The committed LEF abstract, Liberty models of both modes at SS and FF and the spare map in `views/`
 - ECO 1: its patches and stage scripts in `eco/eco1/`, its sign-off configuration, and the committed abstract, Liberty models and spare map of release 1.4 in `views/eco1/`
 - The 1,200 MHz grade: its settings, its sign-off configuration and locked limits, and the committed abstract, Liberty models and spare map of release 1.5 in `views/g1200/`
+- The three-lane derivative: its patches and checks in `derivative/3lane/`, its settings, its sign-off configuration and locked limits, and the committed abstract, Liberty models and spare map of release 1.6 in `views/3lane/`
 - Datasheet, specification, integration notes and flow run records in `doc/`
   and `runs/`
 
@@ -392,6 +561,8 @@ hand-off set into `build/flow/views/`, and `make views-check` reads it back.
 eco1-own-checks` reads it back among the own checks. `make g1200-views`
 writes release 1.5's set into `build/g1200/flow/views/`, with constraints at
 833 ps, and `make g1200-own-checks` reads it back in a clean environment.
+`make 3lane-views` writes release 1.6's set into `build/3lane/flow/views/`,
+and `make 3lane-own-checks` reads it back in the same way.
 
 | File | Contents |
 |---|---|
@@ -408,8 +579,8 @@ writes release 1.5's set into `build/g1200/flow/views/`, with constraints at
 
 - A whole sign-off takes about an hour, most of it the gate-level
   simulation of the `accepted` run, which needs 42 minutes from each start
-  on the final netlist. `make signoff` runs it for release 1.3, for ECO 1
-  and for the 1,200 MHz grade.
+  on the final netlist. `make signoff` runs it for release 1.3, for ECO 1,
+  for the 1,200 MHz grade and for the three-lane derivative.
 - Four mutants of the main draw and one of the control draw survive. They
   change no output in any cycle of the twelve runs. The main draw meets its
   bar only where the check proves mutant 23 within 20 CPU seconds; elsewhere
@@ -448,3 +619,14 @@ writes release 1.5's set into `build/g1200/flow/views/`, with constraints at
   does not fail on it.
 - The scan chains' inversion parity follows the layout and is given in the
   integration notes for this layout.
+- The derivative's mutant draw has four survivors (9, 10, 21 and 29) and one
+  in control (102); 29 is new to its draw. The testbench stays locked in
+  release 1.6, so no test was added for them.
+- The spare check reads the spare rows from `flow/settings.tcl` by text for
+  every configuration. None changes them, but a configuration that did so in
+  its own settings would not be seen.
+- The views check no longer holds the abstracts of releases 1.3 and 1.4 to a
+  fixed outline, since their settings fix none; the abstract check and the
+  die goal still hold it.
+- The views check lists differing implant layers in an order that can
+  change between runs.
