@@ -249,7 +249,8 @@ module griselinia_cs #(
       .in_data   (lane_result_beat[lane]),
       .out_valid (stage_valid[lane]),
       .out_ready (stage_ready[lane]),
-      .out_data  (stage_beat[lane])
+      .out_data  (stage_beat[lane]),
+      .holding   ()
     );
 
     assert property (@(posedge clk) disable iff (!rst_n || pair_reset_n[PAIR] !== 1'b1)

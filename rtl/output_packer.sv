@@ -43,6 +43,7 @@ module output_packer #(
   logic [7:0]       head_region_id;
   logic [6:0]       head_count;
   logic             queue_pop;
+  logic             queue_holding;
   logic [5:0]       queue_count;
   logic             lane_valid;
   logic [LANES-1:0] lane;
@@ -59,7 +60,7 @@ module output_packer #(
     .pop         (queue_pop),
     .head_valid  (head_valid),
     .head_data   ({head_slice_id, head_region_id, head_count}),
-    .holding     (pending),
+    .holding     (queue_holding),
     .count       (queue_count)
   );
 
@@ -83,7 +84,7 @@ module output_packer #(
   // A lane is claimed until its slice retires, so the lane order never
   // overflows, and every lane in it belongs to a slice in the order queue.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lane_push && lane_order_count == 3'(LANES)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lane_order_holding && !pending));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lane_order_holding && !queue_holding));
 
   // ---------------------------------------------------------------------------
   // Word selection
@@ -151,6 +152,8 @@ module output_packer #(
   // Result stream
   // ---------------------------------------------------------------------------
 
+  logic output_holding;
+
   stream_skid_buffer #(.WIDTH(65)) u_output_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -161,8 +164,13 @@ module output_packer #(
     .in_data   ({word_last, word_data}),
     .out_valid (m_axis_tvalid),
     .out_ready (m_axis_tready),
-    .out_data  ({m_axis_tlast, m_axis_tdata})
+    .out_data  ({m_axis_tlast, m_axis_tdata}),
+    .holding   (output_holding)
   );
+
+  // A trailer leaves the order queue as it enters the output buffer, so a
+  // slice is pending until the buffer has sent it too.
+  assign pending = queue_holding | output_holding;
 
   // ---------------------------------------------------------------------------
   // Events

@@ -38,49 +38,6 @@ module slice_ingest #(
   localparam logic [7:0] MAX_CROSSINGS = 8'd96;
 
   // ---------------------------------------------------------------------------
-  // Port boundary
-  // ---------------------------------------------------------------------------
-
-  // The port tracks slice boundaries itself, so that no header is taken while
-  // the block is disabled even though words wait in the buffer behind it.
-  logic port_boundary;
-  logic port_boundary_next;
-
-  assign port_boundary_next = (s_axis_tvalid & s_axis_tready) ? s_axis_tlast : port_boundary;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_boundary <= 1'b1;
-    end else begin
-      port_boundary <= port_boundary_next;
-    end
-  end
-
-  assign receiving = ~port_boundary;
-
-  // ---------------------------------------------------------------------------
-  // Input buffer
-  // ---------------------------------------------------------------------------
-
-  logic        word_valid;
-  logic        word_ready;
-  logic        word_last;
-  logic [63:0] word_data;
-
-  stream_skid_buffer #(.WIDTH(65)) u_input_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .accept    (~(port_boundary_next & ~enable)),
-    .in_valid  (s_axis_tvalid),
-    .in_ready  (s_axis_tready),
-    .in_data   ({s_axis_tlast, s_axis_tdata}),
-    .out_valid (word_valid),
-    .out_ready (word_ready),
-    .out_data  ({word_last, word_data})
-  );
-
-  // ---------------------------------------------------------------------------
   // Slot state
   // ---------------------------------------------------------------------------
 
@@ -97,6 +54,9 @@ module slice_ingest #(
   // Slice decode
   // ---------------------------------------------------------------------------
 
+  // Every word is decoded as it crosses the port, so a slice ends with its
+  // last transfer whatever the staging SRAMs are doing.
+  logic        transfer;
   logic        in_slice;
   logic        dropping;
   logic [7:0]  word_index;
@@ -105,10 +65,7 @@ module slice_ingest #(
   logic [6:0]  crossing_count;
   logic [7:0]  header_count;
   logic        header_legal;
-  logic        header_blocked;
   logic        write_needed;
-  logic        write_free;
-  logic        body_blocked;
   logic        last_position;
   logic        header_taken;
   logic        body_taken;
@@ -117,48 +74,51 @@ module slice_ingest #(
   logic        late_end;
   logic        malformed_end;
 
-  assign header_count = word_data[47:40];
+  assign transfer     = s_axis_tvalid & s_axis_tready;
+  assign header_taken = transfer & ~in_slice;
+  assign body_taken   = transfer & in_slice;
+
+  assign header_count = s_axis_tdata[47:40];
   assign header_legal = header_count <= MAX_CROSSINGS;
+  assign write_needed = in_slice & ~dropping & crossing_count != 7'd0;
 
-  // A legal header waits for a queue entry, and for a free slot unless N is 0.
-  // The entry of the slice before may still be on its way into the queue.
-  assign header_blocked = ~word_last & header_legal
-                        & (queue_full | (queue_nearly_full & queue_push)
-                           | (header_count != 8'd0 & slot_full[fill_slot]));
+  assign good_end  = body_taken & ~dropping & s_axis_tlast & last_position;
+  assign early_end = body_taken & ~dropping & s_axis_tlast & ~last_position;
+  assign late_end  = body_taken & ~dropping & ~s_axis_tlast & last_position;
 
-  assign write_needed  = in_slice & ~dropping & crossing_count != 7'd0;
-  assign body_blocked  = write_needed & ~write_free;
-
-  assign word_ready = in_slice ? ~body_blocked : ~header_blocked;
-
-  assign header_taken = word_valid & word_ready & ~in_slice;
-  assign body_taken   = word_valid & word_ready & in_slice;
-
-  assign good_end  = body_taken & ~dropping & word_last & last_position;
-  assign early_end = body_taken & ~dropping & word_last & ~last_position;
-  assign late_end  = body_taken & ~dropping & ~word_last & last_position;
-
-  assign malformed_end = (header_taken & word_last)
+  assign malformed_end = (header_taken & s_axis_tlast)
                        | early_end
-                       | (body_taken & dropping & word_last);
+                       | (body_taken & dropping & s_axis_tlast);
+
+  logic in_slice_next;
+  logic dropping_next;
+
+  always_comb begin
+    in_slice_next = in_slice;
+    dropping_next = dropping;
+    if (header_taken) begin
+      in_slice_next = ~s_axis_tlast;
+      dropping_next = ~s_axis_tlast & ~header_legal;
+    end else if (body_taken) begin
+      in_slice_next = ~s_axis_tlast;
+      dropping_next = ~s_axis_tlast & (dropping | late_end);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_slice <= 1'b0;
       dropping <= 1'b0;
     end else begin
-      if (header_taken) begin
-        in_slice <= ~word_last;
-        dropping <= ~word_last & ~header_legal;
-      end else if (body_taken) begin
-        in_slice <= ~word_last;
-        dropping <= ~word_last & (dropping | late_end);
-      end
+      in_slice <= in_slice_next;
+      dropping <= dropping_next;
     end
   end
 
+  assign receiving = in_slice;
+
   // The last position is flagged one word ahead, to keep the compare off the
-  // path from the buffer to the staging write.
+  // path from the port to the staging write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_position <= 1'b0;
@@ -173,7 +133,7 @@ module slice_ingest #(
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .load     (header_taken | body_taken),
+    .load     (transfer),
     .data_in  (header_taken ? 8'd1 : word_index + 8'd1),
     .data_out (word_index)
   );
@@ -183,7 +143,7 @@ module slice_ingest #(
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .load     (header_taken),
-    .data_in  ({word_data[31:0], word_data[39:32], header_count[6:0]}),
+    .data_in  ({s_axis_tdata[31:0], s_axis_tdata[39:32], header_count[6:0]}),
     .data_out ({slice_id, region_id, crossing_count})
   );
 
@@ -196,54 +156,111 @@ module slice_ingest #(
   assign queue_entry = {slice_id, region_id, crossing_count};
   assign commit      = good_end & crossing_count != 7'd0;
 
+  // The events take one edge more than the push. A register write's clear
+  // reaches the counters with the same delay, so a slice that ends at the
+  // edge that accepts the write meets its clear in one core cycle.
+  logic good_seen;
+  logic malformed_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_push      <= 1'b0;
+      good_seen       <= 1'b0;
+      malformed_seen  <= 1'b0;
       accepted_event  <= 1'b0;
       malformed_event <= 1'b0;
     end else begin
       queue_push      <= good_end;
-      accepted_event  <= good_end;
-      malformed_event <= malformed_end;
+      good_seen       <= good_end;
+      malformed_seen  <= malformed_end;
+      accepted_event  <= good_seen;
+      malformed_event <= malformed_seen;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Staging write stage
+  // Staging writes
   // ---------------------------------------------------------------------------
 
-  logic        write_valid;
-  logic        write_sram;
-  logic [7:0]  write_address;
-  logic [63:0] write_data;
-  logic        write_drain;
+  // One write register for each SRAM. A word waits in its register only
+  // while a lane load reads that SRAM, and the port takes no further word
+  // for it meanwhile.
   logic        write_load;
   logic [6:0]  word_offset;
+  logic [1:0]  write_valid;
+  logic [1:0]  write_valid_next;
+  logic [1:0]  write_drain;
+  logic [7:0]  write_address [2];
+  logic [63:0] write_data [2];
   logic        read_active;
+  logic        read_active_next;
   logic        read_sram;
+  logic        read_sram_next;
 
-  // A dispatch read owns its SRAM, so a write to it waits here.
-  assign write_drain = write_valid & ~(read_active & read_sram == write_sram);
-  assign write_free  = ~write_valid | write_drain;
   assign write_load  = body_taken & write_needed;
   assign word_offset = word_index[6:0] - 7'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= write_load | (write_valid & ~write_drain);
+  for (genvar sram = 0; sram < 2; sram++) begin : g_write
+    logic load_here;
+
+    assign load_here          = write_load & fill_slot[0] == 1'(sram);
+    assign write_drain[sram]  = write_valid[sram] & ~(read_active & read_sram == 1'(sram));
+    assign write_valid_next[sram] = load_here | (write_valid[sram] & ~write_drain[sram]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_valid[sram] <= 1'b0;
+      end else begin
+        write_valid[sram] <= write_valid_next[sram];
+      end
     end
+
+    gated_register #(.WIDTH(72)) u_write_register (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .load     (load_here),
+      .data_in  ({fill_slot[1], word_offset, s_axis_tdata}),
+      .data_out ({write_address[sram], write_data[sram]})
+    );
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(load_here && write_valid[sram] && !write_drain[sram]));
   end
 
-  gated_register #(.WIDTH(73)) u_write_stage (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .load     (write_load),
-    .data_in  ({fill_slot[0], fill_slot[1], word_offset, word_data}),
-    .data_out ({write_sram, write_address, write_data})
-  );
+  // ---------------------------------------------------------------------------
+  // Port ready
+  // ---------------------------------------------------------------------------
+
+  // Ready is a flop and is worked out for the word after this edge. A slice
+  // in progress waits for an order queue entry, a staged word also for its
+  // slot and for the write register of its SRAM.
+  logic       staged_next;
+  logic       queue_room;
+  logic       slot_taken_next;
+  logic       write_blocked_next;
+  logic       ready_next;
+
+  assign staged_next = in_slice_next & ~dropping_next
+                     & (header_taken ? header_count[6:0] != 7'd0 : crossing_count != 7'd0);
+
+  assign queue_room      = ~queue_full & ~(queue_nearly_full & queue_push);
+  assign slot_taken_next = slot_full[fill_slot] & ~(release_slot & dispatch_slot == fill_slot);
+
+  assign write_blocked_next = write_valid_next[fill_slot[0]] & read_active_next
+                            & read_sram_next == fill_slot[0];
+
+  assign ready_next = in_slice_next ? ~(~dropping_next & ~queue_room)
+                                      & ~(staged_next & (slot_taken_next | write_blocked_next))
+                                    : enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= ready_next;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Slot ring
@@ -303,9 +320,9 @@ module slice_ingest #(
     end
   end
 
-  // A slot whose last word still waits in the write stage is not read yet.
+  // A slot whose last word still waits in its write register is not read yet.
   assign dispatch_go = ~read_active & slot_full[dispatch_slot] & lane_available
-                     & ~(write_valid & write_sram == dispatch_slot[0]);
+                     & ~write_valid[dispatch_slot[0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,12 +357,15 @@ module slice_ingest #(
   assign read_last    = read_active & read_address == read_end;
   assign release_slot = read_last;
 
+  assign read_active_next = dispatch_go | (read_active & ~read_last);
+  assign read_sram_next   = dispatch_go ? dispatch_slot[0] : read_sram;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_first  <= 1'b0;
     end else begin
-      read_active <= dispatch_go | (read_active & ~read_last);
+      read_active <= read_active_next;
       read_first  <= dispatch_go;
     end
   end
@@ -383,7 +403,7 @@ module slice_ingest #(
     logic write_here;
 
     assign read_here  = read_active & read_sram == 1'(sram);
-    assign write_here = write_valid & write_sram == 1'(sram) & ~read_here;
+    assign write_here = write_valid[sram] & ~read_here;
 
     sram_sp_256x64 u_sram (
       .clk          (clk),
@@ -391,8 +411,8 @@ module slice_ingest #(
       .scan_en      (scan_en),
       .chip_enable  (read_here | write_here),
       .write_enable (write_here),
-      .address      (read_here ? read_address : write_address),
-      .write_data   (write_data),
+      .address      (read_here ? read_address : write_address[sram]),
+      .write_data   (write_data[sram]),
       .read_data    (read_data[sram])
     );
   end

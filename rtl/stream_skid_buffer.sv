@@ -16,7 +16,8 @@ module stream_skid_buffer #(
 
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             holding
 );
 
   logic             skid_valid;
@@ -53,6 +54,8 @@ module stream_skid_buffer #(
       in_ready   <= ~skid_valid_next & accept;
     end
   end
+
+  assign holding = out_valid | skid_valid;
 
   // ---------------------------------------------------------------------------
   // Data registers
