@@ -44,7 +44,9 @@ module slice_ingest #(
   // Slot k lies in staging SRAM k mod 2 at base 128 x (k div 2). Slots are
   // filled and dispatched in ring order, so consecutive slices alternate SRAMs.
   logic [3:0]  slot_full;
+  logic [3:0]  slot_full_next;
   logic [1:0]  fill_slot;
+  logic [1:0]  fill_slot_next;
   logic [1:0]  dispatch_slot;
   logic [6:0]  slot_count [4];
   logic        commit;
@@ -118,14 +120,12 @@ module slice_ingest #(
   assign receiving = in_slice;
 
   // The last position is flagged one word ahead, to keep the compare off the
-  // path from the port to the staging write.
+  // paths from the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_position <= 1'b0;
-    end else if (header_taken) begin
-      last_position <= 1'b0;
-    end else if (body_taken) begin
-      last_position <= word_index + 8'd1 == {1'b0, crossing_count} + 8'd32;
+    end else if (transfer) begin
+      last_position <= in_slice & word_index + 8'd1 == {1'b0, crossing_count} + 8'd32;
     end
   end
 
@@ -138,11 +138,13 @@ module slice_ingest #(
     .data_out (word_index)
   );
 
+  // Between slices the header register takes every word offered, which
+  // keeps the port's ready off its clock gate. The last one is the header.
   gated_register #(.WIDTH(47)) u_header (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .load     (header_taken),
+    .load     (s_axis_tvalid & ~in_slice),
     .data_in  ({s_axis_tdata[31:0], s_axis_tdata[39:32], header_count[6:0]}),
     .data_out ({slice_id, region_id, crossing_count})
   );
@@ -154,7 +156,6 @@ module slice_ingest #(
   // The push is registered. The header register changes no earlier than the
   // edge that writes the entry, so the entry is taken from it directly.
   assign queue_entry = {slice_id, region_id, crossing_count};
-  assign commit      = good_end & crossing_count != 7'd0;
 
   // The events take one edge more than the push. A register write's clear
   // reaches the counters with the same delay, so a slice that ends at the
@@ -162,15 +163,19 @@ module slice_ingest #(
   logic good_seen;
   logic malformed_seen;
 
+  // The slot of a slice with crossings is committed with the push, an edge
+  // after the last word, so the slot ring stays off the port's paths.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_push      <= 1'b0;
+      commit          <= 1'b0;
       good_seen       <= 1'b0;
       malformed_seen  <= 1'b0;
       accepted_event  <= 1'b0;
       malformed_event <= 1'b0;
     end else begin
       queue_push      <= good_end;
+      commit          <= good_end & crossing_count != 7'd0;
       good_seen       <= good_end;
       malformed_seen  <= malformed_end;
       accepted_event  <= good_seen;
@@ -245,10 +250,10 @@ module slice_ingest #(
                      & (header_taken ? header_count[6:0] != 7'd0 : crossing_count != 7'd0);
 
   assign queue_room      = ~queue_full & ~(queue_nearly_full & queue_push);
-  assign slot_taken_next = slot_full[fill_slot] & ~(release_slot & dispatch_slot == fill_slot);
+  assign slot_taken_next = slot_full_next[fill_slot_next];
 
-  assign write_blocked_next = write_valid_next[fill_slot[0]] & read_active_next
-                            & read_sram_next == fill_slot[0];
+  assign write_blocked_next = write_valid_next[fill_slot_next[0]] & read_active_next
+                            & read_sram_next == fill_slot_next[0];
 
   assign ready_next = in_slice_next ? ~(~dropping_next & ~queue_room)
                                       & ~(staged_next & (slot_taken_next | write_blocked_next))
@@ -266,22 +271,26 @@ module slice_ingest #(
   // Slot ring
   // ---------------------------------------------------------------------------
 
+  always_comb begin
+    slot_full_next = slot_full;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (commit && fill_slot == 2'(slot)) begin
+        slot_full_next[slot] = 1'b1;
+      end else if (release_slot && dispatch_slot == 2'(slot)) begin
+        slot_full_next[slot] = 1'b0;
+      end
+    end
+    fill_slot_next = commit ? fill_slot + 2'd1 : fill_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_full     <= 4'b0000;
       fill_slot     <= 2'd0;
       dispatch_slot <= 2'd0;
     end else begin
-      for (int slot = 0; slot < 4; slot++) begin
-        if (commit && fill_slot == 2'(slot)) begin
-          slot_full[slot] <= 1'b1;
-        end else if (release_slot && dispatch_slot == 2'(slot)) begin
-          slot_full[slot] <= 1'b0;
-        end
-      end
-      if (commit) begin
-        fill_slot <= fill_slot + 2'd1;
-      end
+      slot_full <= slot_full_next;
+      fill_slot <= fill_slot_next;
       if (release_slot) begin
         dispatch_slot <= dispatch_slot + 2'd1;
       end
