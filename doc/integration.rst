@@ -110,7 +110,7 @@ E0          ``reg_clk`` rises at every core edge up to and including E0
 E0 + 1      ``reg_clk`` divides by two from here on
 E0 + 3      Register interface out of reset, its ready outputs may rise
 E0 + 5      Earliest ``reg_clk`` edge at which an access offered from E0 is taken
-E0 + 8      ``s_axis_tready`` high at the latest
+E0 + 8      ``s_axis_tready`` is high at edge E0 + 8 at the latest
 ==========  ================================================================
 
 5 Power

@@ -110,9 +110,15 @@ Bits       Field        Meaning
 ``s_axis_tready`` is low while ``CONTROL.enable`` is 0 at a slice boundary, while
 the order queue is full, while no slot is free for a slice with N above 0, and
 while a lane load reads the staging SRAM that the next word must be written to.
-A slice that has started is always received to its end, whatever
-``CONTROL.enable`` does meanwhile. A write to ``CONTROL.enable`` takes effect
-no later than 8 core cycles after its write response.
+A slice that waits for a slot or an order queue entry may be refused at its
+header or at one of its first group words; which word is free. A slice that
+has started is always received to its end, whatever ``CONTROL.enable`` does
+meanwhile. A write to ``CONTROL.enable`` takes effect no later than 8 core
+cycles after ``s_axil_bvalid`` rises for it.
+
+With ``m_axis_tready`` held low, the block takes at least ``LANES`` + 4 slices
+with N above 0 and at least 32 empty slices before ``s_axis_tready`` stays
+low; whether it takes more is free.
 
 A slice with N = 0 takes no slot and never wakes a lane. It is entered in the
 order queue when its last word is accepted and is answered by a trailer alone,
@@ -205,7 +211,8 @@ address was accepted. For a slice between the two, either value may apply.
 5.1 Register map
 ----------------
 
-Addresses are byte addresses of 32-bit registers. Writes honour
+Addresses are byte addresses of 32-bit registers. An address whose two low
+bits are not 0 is not listed. Writes honour
 ``s_axil_wstrb`` by byte. An address that is not listed reads 0 and ignores
 writes, with an OKAY response. Bits not listed read 0.
 
@@ -239,13 +246,18 @@ counter at 0.
 5.2 Status
 ----------
 
-The status register gives levels sampled from ``core_clk`` logic.
+The status register gives levels sampled from ``core_clk`` logic. Each
+counter and each ``STATUS`` field shows a port transfer that changes it within
+8 core cycles of that transfer.
 
 =======  ==================  ======  ==========================================
 Bits     Field               Access  Meaning
 =======  ==================  ======  ==========================================
-[3:0]    ``lane_busy``       RO      Lane l holds a slice (bit l); bits of
-                                     lanes that the block lacks read 0
+[3:0]    ``lane_busy``       RO      Lane l holds a slice (bit l), from its
+                                     dispatch until its trailer leaves the
+                                     lane, which can be before the trailer is
+                                     sent; bits of lanes that the block lacks
+                                     read 0
 [4]      ``receiving``       RO      A slice has started and not ended
 [5]      ``pending``         RO      A slice is accepted and not retired
 [8]      ``malformed``       W1C     A malformed slice was dropped (sticky)
@@ -262,8 +274,13 @@ The slave accepts a write when both the address and the data are valid
 (``s_axil_awready`` and ``s_axil_wready`` rise together) and no write response
 is waiting, and it gives ``s_axil_bvalid`` on the next ``reg_clk`` cycle. It
 accepts a read when no read data is waiting and gives ``s_axil_rvalid`` on the
-next ``reg_clk`` cycle. A read and a write may be accepted in the same cycle. If
-they name the same register, the read returns the value from before the write.
+next ``reg_clk`` cycle. ``s_axil_awready`` and ``s_axil_wready`` rise together
+for one ``reg_clk`` cycle after a ``reg_clk`` edge at which both valid inputs
+are high and no write response remains waiting, so a write is accepted one
+``reg_clk`` cycle after it is first offered, and never at the edge that takes
+the previous response. ``s_axil_arready`` does the same for a read. A read and
+a write may be accepted in the same cycle. If they name the same register, the
+read returns the value from before the write.
 Each write reaches the core logic as a pulse of exactly one core cycle, so a
 counter is cleared once and a sticky bit is cleared once.
 
@@ -329,7 +346,7 @@ high from the first such edge. Let E0 be the first ``core_clk`` edge at which
   E0 + 5 at the earliest. Two ``reg_clk`` edges seen by the register interface
   out of reset are always two core cycles apart.
 * ``s_axis_tready`` and ``m_axis_tvalid`` are low in reset. ``s_axis_tready``
-  rises no later than E0 + 8.
+  is high at edge E0 + 8 at the latest.
 * Every register holds its reset value, the queues and lanes are empty, and the
   counters are 0.
 
@@ -394,8 +411,9 @@ In shift mode (10 ns) the budgets are 30% of the period in both grades.
 --------------
 
 Both grades and the three-lane derivative take the same number of cycles in
-a lane. A lane solves a full slice (96 crossings, 16 iterations) in 3,854 core
-cycles from its last input word to its trailer. With four lanes busy a slice
+a lane. A lane solves a full slice (96 crossings, 16 iterations) in at most
+3,854 core cycles (edges from the transfer of its last input word to that of
+its trailer). With four lanes busy a slice
 is retired every 963 cycles on average, and with the derivative's three lanes
 busy every 1,284 cycles. The rates are given below; the derivative runs at
 1,062.5 MHz only.
