@@ -193,7 +193,6 @@ module slice_ingest #(
   logic        write_load;
   logic [6:0]  word_offset;
   logic [1:0]  write_valid;
-  logic [1:0]  write_valid_next;
   logic [1:0]  write_drain;
   logic [7:0]  write_address [2];
   logic [63:0] write_data [2];
@@ -209,14 +208,13 @@ module slice_ingest #(
     logic load_here;
 
     assign load_here          = write_load & fill_slot[0] == 1'(sram);
-    assign write_drain[sram]  = write_valid[sram] & ~(read_active & read_sram == 1'(sram));
-    assign write_valid_next[sram] = load_here | (write_valid[sram] & ~write_drain[sram]);
+    assign write_drain[sram] = write_valid[sram] & ~(read_active & read_sram == 1'(sram));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_valid[sram] <= 1'b0;
       end else begin
-        write_valid[sram] <= write_valid_next[sram];
+        write_valid[sram] <= load_here | (write_valid[sram] & ~write_drain[sram]);
       end
     end
 
@@ -239,25 +237,50 @@ module slice_ingest #(
 
   // Ready is a flop and is worked out for the word after this edge. A slice
   // in progress waits for an order queue entry, a staged word also for its
-  // slot and for the write register of its SRAM.
-  logic       staged_next;
-  logic       queue_room;
-  logic       slot_taken_next;
-  logic       write_blocked_next;
-  logic       ready_next;
-
-  assign staged_next = in_slice_next & ~dropping_next
-                     & (header_taken ? header_count[6:0] != 7'd0 : crossing_count != 7'd0);
+  // slot and for the write register of its SRAM. Each outcome of the edge is
+  // worked out from registers and the offered word, and the transfer only
+  // selects among them, since s_axis_tvalid arrives late.
+  logic queue_room;
+  logic slot_taken_next;
+  logic write_held;
+  logic write_loaded;
+  logic read_next_here;
+  logic ready_idle;
+  logic ready_header;
+  logic ready_body;
+  logic body_dropping;
+  logic ready_next;
 
   assign queue_room      = ~queue_full & ~(queue_nearly_full & queue_push);
   assign slot_taken_next = slot_full_next[fill_slot_next];
+  assign write_held      = write_valid[fill_slot_next[0]] & ~write_drain[fill_slot_next[0]];
+  assign write_loaded    = write_needed & fill_slot[0] == fill_slot_next[0];
+  assign read_next_here  = read_active_next & read_sram_next == fill_slot_next[0];
+  assign body_dropping   = dropping | last_position;
 
-  assign write_blocked_next = write_valid_next[fill_slot_next[0]] & read_active_next
-                            & read_sram_next == fill_slot_next[0];
+  assign ready_idle = in_slice ? ~(~dropping & ~queue_room)
+                                 & ~(write_needed & (slot_taken_next | (write_held & read_next_here)))
+                               : enable;
 
-  assign ready_next = in_slice_next ? ~(~dropping_next & ~queue_room)
-                                      & ~(staged_next & (slot_taken_next | write_blocked_next))
-                                    : enable;
+  assign ready_header = ~(header_legal & ~queue_room)
+                      & ~(header_legal & header_count != 8'd0
+                          & (slot_taken_next | (write_held & read_next_here)));
+
+  assign ready_body = ~(~body_dropping & ~queue_room)
+                    & ~(~body_dropping & crossing_count != 7'd0
+                        & (slot_taken_next | ((write_loaded | write_held) & read_next_here)));
+
+  always_comb begin
+    if (!transfer) begin
+      ready_next = ready_idle;
+    end else if (s_axis_tlast) begin
+      ready_next = enable;
+    end else if (in_slice) begin
+      ready_next = ready_body;
+    end else begin
+      ready_next = ready_header;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
