@@ -116,7 +116,7 @@ Unit (module)             Function                                           Mem
                           output pass
 ``output_packer``         Order queue, trailers for empty slices, lane       none                      block level   3,145
                           result collection, formatting, transmitter
-``slice_ingest``          Receiver with skid buffer, header and length       two ``sram_sp_256x64``    block level   1,255
+``slice_ingest``          Receiver decoding at the port, header and length   two ``sram_sp_256x64``    block level   1,255
                           checks, four slot descriptors, staging, dispatch
 ``register_file``         AXI4-Lite slave on ``reg_clk``, configuration,     none                      block level   1,224
                           status, counters, distribution pipeline
@@ -213,7 +213,10 @@ cycles, load and output included, so that four lanes retire one slice every
 1,025 cycles. Each pass issues its SRAM reads while the previous pass drains,
 which leaves at most three idle cycles between passes. Staging slots alternate
 between the two staging SRAMs, and a dispatch read has priority over an ingest
-write, so a load is never stretched. The budget is derived below.
+write, so a load is never stretched. A word for an SRAM that a load reads waits
+in that SRAM's write register, and the port takes no further word for it until
+the load ends. Words are decoded as they cross the port, so a slice's queue
+entry, counts and status never wait for a load. The budget is derived below.
 
 ====================================================  ===================  ===================
 Phase                                                 Budget (cycles)      Lane RTL (cycles)
@@ -227,7 +230,7 @@ Total, against 4,100                                  3,961                3,846
 The lane spends 96 + 1 + 32 + 1 + 96 cycles on an iteration of a full slice,
 with one idle cycle after the forward pass and one after the residual pass. The
 pass after an update starts at once for N of 8 or more and waits 8 - N cycles
-for smaller slices. The testbench measures 3,854 cycles from the last input
+for smaller slices. The testbench measures 3,853 cycles from the last input
 word of a full slice to its trailer, and a mean of 963 cycles between retired
 slices with four lanes busy, so one lane's share is 3,852 cycles against 4,100.
 
