@@ -37,7 +37,7 @@ export FLOW_NETLIST  := $(FLOW)/synth/$(DESIGN).v
 .PHONY: FORCE test model-test bench eco1-bench compare-proof compare-proof-fails synth floorplan pdn scan_swap global stitch place congestion picture \
 	cts grt route eco final hold-causes views routed-picture signoff signoff-timing \
 	check-place equivalence check-floorplan check-floorplan-placed check-floorplan-fails \
-	signoff-early ci-flow ci-flow-g1200 ci-flow-3lane clean-flow
+	signoff-early ci-flow ci-flow-eco1 ci-flow-g1200 ci-flow-3lane clean-flow
 
 # ============================================================================
 # Content stamps
@@ -65,7 +65,7 @@ FORCE:
 # The test command of the README, run by continuous integration
 test: model-test bench eco1-model-test eco1-bench eco1-bench-fails-on-release eco1-locked-bench-fails-on-eco1 \
 	3lane-cases-at-four-lanes 3lane-bench-on-release 3lane-locked-bench-fails-on-3lane \
-	3lane-bench compare-proof compare-proof-fails ci-flow ci-flow-g1200 ci-flow-3lane
+	3lane-bench compare-proof compare-proof-fails ci-flow ci-flow-eco1 ci-flow-g1200 ci-flow-3lane
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -152,17 +152,10 @@ $(FLOW)/7_1_shift.odb: $(call stamp,flow/eco.tcl) $(call stamp,$(SETTINGS)) $(ca
 $(FLOW)/7_2_eco.odb: $(call stamp,flow/eco.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/7_1_shift.odb
 	$(call layout,flow/eco.tcl,$(LOGS)/7_2_eco.log)
 
-# The final database, DEF, netlist and SPEF. A make of an ECO's layout
-# (LAYOUT=eco1) reaches only the views, GDS and checks of the ECO's final
-# DEF, which the ECO's own stages make.
-ifeq ($(LAYOUT),)
+# The final database, DEF, netlist and SPEF
 $(FINAL)/$(DESIGN).def: $(call stamp,flow/finish.tcl) $(call stamp,$(SETTINGS)) $(call stamp,$(FLOW_HOOKS)) $(FLOW)/7_2_eco.odb
 	@mkdir -p $(FINAL)
 	$(call layout,flow/finish.tcl,$(LOGS)/8_1_final.log)
-else
-$(FINAL)/$(DESIGN).def:
-	@echo "$@ is missing: make eco1-final makes it"; exit 1
-endif
 
 # The GDS, merged by KLayout from the final DEF and the cells' layouts with the
 # flow scripts' own merge. The SRAM abstracts have no layout and stay empty
@@ -380,7 +373,7 @@ signoff: $(FINAL)/$(DESIGN).gds views
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) || failed="$$failed release"; \
 	$(MAKE) own-checks || failed="$$failed release-own-checks"; \
-	$(MAKE) eco1-views || failed="$$failed eco1-layout"; \
+	$(MAKE) eco1-views eco1-final || failed="$$failed eco1-layout"; \
 	signoff run signoff/$(DESIGN)_eco1.toml --out build/signoff/$(DESIGN)_eco1 -j $(THREADS) || failed="$$failed eco1"; \
 	$(MAKE) eco1-own-checks || failed="$$failed eco1-own-checks"; \
 	$(MAKE) g1200-views g1200-final || failed="$$failed g1200-layout"; \
@@ -476,26 +469,23 @@ cell-kinds-fails:
 	@echo "cell kinds failed with a hold cell left out of its list and with a stage's list missing, as it must"
 
 # ============================================================================
-# ECO 1: patched copy and its synthesis
+# ECO 1: patched copy
 # ============================================================================
 
 # Release 1.3 stays as committed. The patches of eco/eco1 are applied in
-# name order to a copy of the RTL, testbench, model and cases, and the copy's
-# RTL is synthesized with the release's script and constraints. That netlist
-# is the reference of the metal-only change.
+# name order to a copy of the RTL, testbench, model and cases, from which
+# release 1.4, the grade and the derivative are built.
 ECO1         := build/eco1
 ECO1_SRC     := $(ECO1)/src
-ECO1_FLOW    := $(ECO1)/flow
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_BASE    := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/models/*.sv model/*.py \
 	tests/cases/* tests/model/*.py tests/own/*.sv)) design.json
 ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(RTL))
 ECO1_BENCH   := $(ECO1_SRC)/tb/griselinia_cs_tb.sv
 
-.PHONY: eco1-source eco1-synth eco1-model-test
+.PHONY: eco1-source eco1-model-test
 
 eco1-source: $(ECO1_SRC)/patched
-eco1-synth: $(ECO1)/synth/$(DESIGN).v
 
 $(ECO1_SRC)/patched: $(call stamp,$(ECO1_BASE)) $(call stamp,$(ECO1_PATCHES))
 	rm -rf $(ECO1_SRC)
@@ -505,13 +495,6 @@ $(ECO1_SRC)/patched: $(call stamp,$(ECO1_BASE)) $(call stamp,$(ECO1_PATCHES))
 		patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
 	touch $@
-
-$(ECO1)/synth/$(DESIGN).v: $(ECO1_SRC)/patched $(call stamp,constraints/func.sdc) $(call stamp,$(SYNTH_SCRIPT)) $(call stamp,flow/settings.tcl)
-	@mkdir -p $(ECO1)/synth
-	$(call synthesize,$(DESIGN),$(ECO1)/synth,constraints/func.sdc,$(ECO1_RTL)) > $(ECO1)/synth/synth.log 2>&1 \
-		|| { tail -n 40 $(ECO1)/synth/synth.log; exit 1; }
-	python3 scripts/cell_counts.py $@ > $(ECO1)/synth/units.txt
-	cat $(ECO1)/synth/units.txt
 
 # Each release's testbench on the other release's RTL, against committed
 # lists of the error lines
@@ -526,115 +509,31 @@ eco1-bench: $(ECO1_SRC)/patched
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-eco1
 
 # ============================================================================
-# ECO 1: metal-only change on the release's final database
+# Release 1.4 layout
 # ============================================================================
 
-# The logic goes onto spare cells of the release's final database, and the
-# patched netlist is proved against the resynthesized RTL before any wire is
-# drawn. The changed nets alone are then routed and copied into the patched
-# database, and the final netlist is proved again. The final DEF must equal
-# the patched DEF with the routed nets spliced in, so that no other wire has
-# moved. The ECO's views, GDS and own checks come from a make of its own
-# layout.
-ECO1_LOGS  := $(ECO1_FLOW)/logs
-ECO1_FINAL := $(ECO1_FLOW)/final
-ECO1_GATES := $(ECO1_FLOW)/reports/9_1_spares.gates
-ECO1_MAKE   = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) LAYOUT=eco1 SPARES_USED=$(ECO1_GATES) \
-	NETLIST=$(ECO1_FINAL)/$(DESIGN).v DEF=$(ECO1_FINAL)/$(DESIGN).def SPEF=$(ECO1_FINAL)/$(DESIGN).spef \
-	COMMITTED_DIR=views/eco1 CHECKS=build/eco1/checks BENCH_TB=$(ECO1_BENCH) \
-	STITCH_LOG=$(LOGS)/4_2_stitched.log SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json PICTURE_NAME=eco1_
+# Release 1.4's function at release 1.3's clocks in release 1.3's slot. Its
+# make runs the same stages in a folder of its own, on the ECO copy's RTL,
+# and copies release 1.3's die, macros, pins and supply straps from release
+# 1.3's final DEF. Its floorplan check holds the outline, the start and the
+# placed pins to release 1.3's abstract.
+ECO1_FLOW     := $(ECO1)/flow
+ECO1_SETTINGS := flow/settings_eco1.tcl
+ECO1_MAKE      = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) \
+	SETTINGS_FILE=$(ECO1_SETTINGS) FROZEN_FLOORPLAN=$(FINAL)/$(DESIGN).def \
+	RTL="$(ECO1_RTL)" RTL_DIR=$(ECO1_SRC)/rtl DESIGN_FILE=$(ECO1_SRC)/design.json \
+	CONFIG=signoff/$(DESIGN)_eco1.toml LIMITS=signoff/$(DESIGN)_eco1.limits.toml \
+	FLOORPLAN_CHECK="--frozen-lef views/$(DESIGN).lef" \
+	NETLIST=$(ECO1_FLOW)/final/$(DESIGN).v DEF=$(ECO1_FLOW)/final/$(DESIGN).def \
+	SPEF=$(ECO1_FLOW)/final/$(DESIGN).spef COMMITTED_DIR=views/eco1 CHECKS=$(ECO1)/checks \
+	BENCH_TB=$(ECO1_BENCH) STITCH_LOG=$(ECO1_FLOW)/logs/4_2_stitched.log KINDS_POWER=$(ECO1)/checks/power \
+	EARLY_OUT=$(ECO1)/signoff-early SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json \
+	PICTURE_NAME=eco1_
 
-# $(call eco1_layout,script,log)
-eco1_layout = FLOW_BUILD=$(ECO1_FLOW) ECO_RELEASE_BUILD=$(FLOW) $(call layout,$(1),$(2))
-
-.PHONY: eco1-spares eco1-route eco1-final eco1-views eco1-committed-views eco1-own-checks eco1-spares-fails eco1-changes-fails
-
-# The ECO's own make, which reaches its views and checks, sees none of these
-# rules, in which its final DEF would depend on itself.
-ifeq ($(LAYOUT),)
-
-eco1-spares: $(ECO1_FLOW)/equivalence_spares.passed
-eco1-route:  $(ECO1_FLOW)/9_2_route.scratch.def
-eco1-final:  $(ECO1_FLOW)/equivalence_final.passed $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_FLOW)/reports/eco_changes.txt
-
-$(ECO1_FLOW)/9_1_spares.odb: $(call stamp,eco/eco1/spares.tcl) $(call stamp,$(SETTINGS)) $(FINAL)/$(DESIGN).def
-	@mkdir -p $(ECO1_FLOW)/reports $(ECO1_LOGS)
-	$(call eco1_layout,eco/eco1/spares.tcl,$(ECO1_LOGS)/9_1_spares.log)
-	cat $(ECO1_GATES)
-
-$(ECO1_FLOW)/equivalence_spares.passed: $(ECO1_FLOW)/9_1_spares.odb $(ECO1)/synth/$(DESIGN).v $(call stamp,tools/equivalence.sh)
-	@rm -f $@
-	$(call equivalence,$(ECO1_FLOW)/9_1_spares.v,$(ECO1)/synth/stages,$(ECO1_FLOW)/equivalence_spares,$(ECO1_SRC)/rtl) \
-		> $(ECO1_LOGS)/equivalence_spares.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/equivalence_spares.log; exit 1; }
-	grep Verdict $(ECO1_LOGS)/equivalence_spares.log
-	touch $@
-
-$(ECO1_FLOW)/9_2_route.scratch.def: $(call stamp,eco/eco1/route.tcl) $(ECO1_FLOW)/equivalence_spares.passed
-	$(call eco1_layout,eco/eco1/route.tcl,$(ECO1_LOGS)/9_2_route.log)
-
-$(ECO1_FINAL)/$(DESIGN).def: $(call stamp,eco/eco1/finish.tcl) $(call stamp,scripts/splice_nets.py) $(ECO1_FLOW)/9_2_route.scratch.def
-	@mkdir -p $(ECO1_FINAL)
-	$(call eco1_layout,eco/eco1/finish.tcl,$(ECO1_LOGS)/8_1_final.log)
-	python3 scripts/splice_nets.py $(ECO1_FLOW)/9_1_spares.def $(ECO1_FLOW)/9_2_route.scratch.def \
-		--nets $(ECO1_FLOW)/reports/9_1_spares.nets --out $(ECO1_FLOW)/9_2_route.spliced.def
-	cmp $(ECO1_FLOW)/9_2_route.spliced.def $@ \
-		|| { echo "FAIL the final DEF differs from the patched DEF with the routed nets spliced in"; rm -f $@; exit 1; }
-
-# Nets rerouted and masks changed against the release, for the ECO record
-$(ECO1_FLOW)/reports/eco_changes.txt: $(ECO1_FINAL)/$(DESIGN).def $(call stamp,scripts/eco_changes.py)
-	python3 scripts/eco_changes.py $(FINAL)/$(DESIGN).def $(ECO1_FINAL)/$(DESIGN).def \
-		--report $(ECO1_FLOW)/reports/eco_changes.json > $@.new || { cat $@.new; exit 1; }
-	mv $@.new $@
-	tail -n 13 $@
-
-$(ECO1_FLOW)/equivalence_final.passed: $(ECO1_FINAL)/$(DESIGN).def
-	@rm -f $@
-	$(call equivalence,$(ECO1_FINAL)/$(DESIGN).v,$(ECO1)/synth/stages,$(ECO1_FLOW)/equivalence_final,$(ECO1_SRC)/rtl) \
-		> $(ECO1_LOGS)/equivalence_final.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/equivalence_final.log; exit 1; }
-	grep Verdict $(ECO1_LOGS)/equivalence_final.log
-	touch $@
-
-$(ECO1_FINAL)/$(DESIGN).gds: $(ECO1_FINAL)/$(DESIGN).def
-	@mkdir -p $(ECO1_LOGS)
-	$(ECO1_MAKE) $@
-
-eco1-views: eco1-final
-	$(ECO1_MAKE) views
-
-eco1-committed-views: eco1-views
-	$(ECO1_MAKE) committed-views
-
-eco1-own-checks: eco1-views
-	@status=0; \
-	$(ECO1_MAKE) own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-spares-fails || status=1; \
-	$(MAKE) --no-print-directory eco1-changes-fails || status=1; \
-	exit $$status
-
-# The spare check on the ECO layout without the used list, and with one used
-# spare left off it, which must both fail
-eco1-spares-fails: $(ECO1_FINAL)/$(DESIGN).def
-	@mkdir -p build/eco1/checks/wrong
-	! python3 scripts/check_spares.py $(ECO1_FINAL)/$(DESIGN).def --settings flow/settings.tcl \
-		--report build/eco1/checks/wrong/unlisted.json > build/eco1/checks/wrong/unlisted.log
-	grep -q "^FAIL spare_02_and0/Y is not open: it drives eco1_malformed_keep$$" build/eco1/checks/wrong/unlisted.log
-	grep -v "^spare_01_inv0 " $(ECO1_GATES) > build/eco1/checks/wrong/gates
-	! python3 scripts/check_spares.py $(ECO1_FINAL)/$(DESIGN).def --settings flow/settings.tcl \
-		--report build/eco1/checks/wrong/short.json --used build/eco1/checks/wrong/gates > build/eco1/checks/wrong/short.log
-	grep -q "^FAIL spare_01_inv0/Y is not open: it drives eco1_read_bit9$$" build/eco1/checks/wrong/short.log
-	@echo "spare check failed on the ECO layout without its used list and with one used spare unlisted, as it must"
-
-# The change report on an ECO DEF with one spare gate moved by a site, which
-# must fail
-eco1-changes-fails: $(ECO1_FINAL)/$(DESIGN).def
-	@mkdir -p build/eco1/checks/wrong
-	sed 's/^\(    - spare_02_and0 .* FIXED ( \)1944 /\12160 /' $(ECO1_FINAL)/$(DESIGN).def > build/eco1/checks/wrong/moved.def
-	! python3 scripts/eco_changes.py $(FINAL)/$(DESIGN).def build/eco1/checks/wrong/moved.def \
-		--report build/eco1/checks/wrong/changes.json > build/eco1/checks/wrong/changes.log
-	grep -q "^FAIL eco changes: COMPONENTS differ$$" build/eco1/checks/wrong/changes.log
-	@echo "change report failed on an ECO layout with a moved spare gate, as it must"
-
-endif
+# Any target of the flow for release 1.4: make eco1-synth, eco1-place,
+# eco1-final, eco1-views, eco1-own-checks and so on
+eco1-%: $(ECO1_SRC)/patched $(FINAL)/$(DESIGN).def FORCE
+	$(ECO1_MAKE) $*
 
 # ============================================================================
 # Speed grade at 1,200 MHz
@@ -818,6 +717,10 @@ ci-flow: check-place equivalence check-floorplan check-floorplan-fails signoff-e
 # checks. Its floorplan check holds the frozen outline, the start utilization
 # and the placed pins to release 1.3's abstract.
 ci-flow-g1200: g1200-check-place g1200-equivalence g1200-check-floorplan g1200-signoff-early
+
+# Release 1.4's synthesis and flow through global placement, with the same
+# checks, held to release 1.3's outline and pins as the grade is
+ci-flow-eco1: eco1-check-place eco1-equivalence eco1-check-floorplan eco1-signoff-early
 
 # The derivative's synthesis and flow through global placement, with the same
 # checks, and the floorplan check's failing cases on its lanes and outline

@@ -88,9 +88,11 @@ set row_height             0.270
 set core_utilization       0.52
 set die_aspect             5.0
 
-# Fixed outline in um once frozen; empty while it follows the netlist
-set die_width              ""
-set die_height             ""
+# Fixed outline in um. Release 1.3's outline, 52% at its RTL freeze, is kept
+# by every later layout of the four-lane block, so that the slot and pins of
+# the chip top stay as they are.
+set die_width              314.928
+set die_height             62.640
 
 # A final DEF whose die, macro places and pins the floorplan copies; empty
 # while they follow the netlist

@@ -1,5 +1,5 @@
 # ============================================================================
-# griselinia_cs_eco1.toml : sign-off configuration of metal-only ECO 1
+# griselinia_cs_eco1.toml : sign-off configuration of release 1.4
 # ============================================================================
 
 include = "signoff/griselinia_cs_eco1.limits.toml"
@@ -12,52 +12,20 @@ design  = "build/eco1/src/design.json"
 # slowest start, so a busier machine still fits.
 patience = 5
 
-# The reference is the patched RTL's own synthesis. The layout is release
-# 1.3's final database with the ECO's spare gates wired in metal.
 [files]
-synth = "build/eco1/synth/griselinia_cs.v"
+synth = "build/eco1/flow/synth/griselinia_cs.v"
 def   = "build/eco1/flow/final/griselinia_cs.def"
 gds   = "build/eco1/flow/final/griselinia_cs.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen base layers
+# Frozen slot
 # ----------------------------------------------------------------------------
 
-# V7 and V8 are the vias that reach the supply straps on M8 and M9.
 [frozen]
 start  = "build/flow/final/griselinia_cs.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "a metal-only change on the base layers of release 1.3, whose supply straps stay as they are"
-
-# ----------------------------------------------------------------------------
-# ECO targets
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# The ECO script lists 16 nets whose connections it changes (reports of its
-# spare stage): the 5 new nets of the spare gates, the 9 register-file nets
-# that gain or lose a pin, and the 2 tie nets that lose the used spare
-# inputs. Every other net keeps its wires, since the router sees them as
-# fixed shapes, so no further net is added to the bound.
-[[goal]]
-figure = "nets_rerouted"
-max    = 16
+keep   = ["pins", "pin_order", "outline", "ports"]
+layers = ["M8", "M9", "V8"]
+reason = "release 1.4 drops into release 1.3's slot, with the same outline, signal pins and supply straps"
 
 # ----------------------------------------------------------------------------
 # Modes
