@@ -56,8 +56,7 @@
       "+test=hazard",
       "+test=idle",
       "+test=onelane",
-      "+test=counters",
-      "+test=accepted"
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -961,9 +961,9 @@ reset          Resets in mid-traffic and at the minimum length, an access in the
 hazard         Accumulator hazards, saturation, and N = 1 and 2 at 16 iterations
 idle           Clock running with no slice
 onelane        One lane busy, the others idle
-counters       65,539 one-word malformed slices, so that MALFORMED carries into its upper half
-accepted       65,538 empty slices at one word per cycle, so that ACCEPTED and RETIRED carry into
-               their upper halves (2,163,100 cycles, the longest run by far)
+counters       65,539 one-word malformed slices, so that MALFORMED carries into its upper half,
+               then 65,538 empty slices at one word per cycle, so that ACCEPTED and RETIRED carry
+               into theirs (2,228,800 cycles, the longest run by far)
 =============  ================================================================================
 
 The sign-off limits hold ``bench_slice_cycles`` and
@@ -1035,7 +1035,7 @@ are BUFx2 (section 9.1). Release 1.3 is commit 7bab1da. The mutant check's
 proof limit stays pending against the sign-off command, as in release 1.1.1
 (section 12), and a machine that cannot prove mutant 23 within it ends
 ``SIGNOFF OPEN``. The whole sign-off takes about 40 to 60 minutes, most of it
-the gate-level simulation of the ``accepted`` run, and ``make signoff`` runs it
+the gate-level simulation of the ``counters`` run, and ``make signoff`` runs it
 for release 1.3, then for ECO 1 and then for the 1,200 MHz grade. Release 1.4
 is this layout with ECO 1 (section 8.3), which adds, removes, moves and
 resizes no cell, so every placed figure below holds for release 1.4 as well. The size of the closing layout is

@@ -5,11 +5,13 @@
 include = "signoff/griselinia_cs_1200.limits.toml"
 design  = "build/g1200/design.json"
 
-# The accepted run is the longest gate-level simulation. One start of it on
-# the final netlist took 42.4 min (2,546 s) by hand beside the four starts of
-# the gatesim check, which took 42.3 min each (2,536 to 2,541 s), and the whole
-# gatesim check took 48.5 min. A time-out of 5 x 20 = 100 min is 2.4 times the
-# slowest start, so a busier machine still fits.
+# The counters run is the longest gate-level simulation. Its accepted-slice
+# carry, then a run of its own, took 42.4 min (2,546 s) for one start on the
+# final netlist by hand beside the four starts of the gatesim check, which
+# took 42.3 min each (2,536 to 2,541 s), and the whole gatesim check took
+# 48.5 min. The malformed-slice carry adds 3% in cycles, so a time-out of
+# 5 x 20 = 100 min is 2.3 times the slowest start and a busier machine still
+# fits.
 patience = 5
 
 # The reference is the grade's own synthesis of the ECO copy's RTL at 833 ps.

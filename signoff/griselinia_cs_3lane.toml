@@ -5,7 +5,7 @@
 include = "signoff/griselinia_cs_3lane.limits.toml"
 design  = "build/3lane/src/design.json"
 
-# As for release 1.4: the longest gate-level simulation takes about 42 min,
+# As for release 1.4: the longest gate-level simulation takes about 44 min,
 # and a time-out of 5 x 20 = 100 min leaves room on a busy machine.
 patience = 5
 

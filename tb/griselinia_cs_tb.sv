@@ -31,7 +31,7 @@ module griselinia_cs_tb;
   localparam int EMPTY_CHUNK    = 1024;
   localparam int ACCEPTED_LOW   = 65535;
   localparam int ACCEPTED_STEPS = 3;
-  localparam int ACCEPTED_EDGES = 2250000;
+  localparam int COUNTER_EDGES  = 2350000;
 
   // register addresses that the counter runs use
   localparam logic [7:0] CONTROL_ADDRESS    = 8'h00;
@@ -621,16 +621,33 @@ module griselinia_cs_tb;
   // ==========================================================================
 
   // The counters run is built here rather than by the model, because its
-  // 65,539 slices do not fit the vector files. Each slice is one header word
-  // with tlast, so it is malformed and takes one cycle.
-  function automatic void build_counters();
-    int          entry;
+  // 131,078 slices do not fit the vector files. It carries MALFORMED, then
+  // ACCEPTED and RETIRED, into their upper halves.
+  function automatic void build_counters_run();
+    int entry;
+    int expect_entry;
+
+    entry = 0;
+    expect_entry = 0;
+    expected[expect_entry++] = {EXPECT_SEGMENT, 3'b0, 1'b0, 64'h0};
+    stim[entry++] = {OP_READ_ID, 8'h00, 16'h0, 32'h0, 64'h0};
+    build_malformed_carry(entry, expect_entry);
+
+    // counters and flag back to 0
+    stim[entry++] = {OP_WRITE, CONTROL_ADDRESS, 16'h1, 32'h3, 64'h0};
+    stim[entry++] = {OP_WRITE, STATUS_ADDRESS, 16'hF, 32'h100, 64'h0};
+    build_accepted_carry(entry, expect_entry);
+
+    stim[entry++] = {OP_END, 8'h00, 16'h0, 32'h0, 64'h0};
+    expected[expect_entry] = {EXPECT_END, 3'b0, 1'b0, 64'h0};
+  endfunction
+
+  // 65,539 slices of one header word with tlast, each malformed and taken in
+  // one cycle
+  function automatic void build_malformed_carry(ref int entry, ref int expect_entry);
     int          remaining;
     int          total;
     logic [31:0] slice_id;
-
-    entry = 0;
-    stim[entry++] = {OP_READ_ID, 8'h00, 16'h0, 32'h0, 64'h0};
 
     // up to just below the carry
     remaining = COUNTER_LOW;
@@ -658,7 +675,8 @@ module griselinia_cs_tb;
     stim[entry++] = {OP_SEND, 8'h00, 16'h0, 32'h0, {16'h0, 8'd0, 8'h2A, slice_id}};
     for (int group = 0; group < 32; group++)
       stim[entry++] = {OP_SEND, 8'h00, 16'(group == 31), 32'h0, 64'(group)};
-    stim[entry++] = {OP_WAIT_EXPECT, 8'h00, 16'h0, 32'd2, 64'h0};
+    expected[expect_entry++] = {EXPECT_WORD, 3'b0, 1'b1, slice_id, 8'h2A, 24'h0};
+    stim[entry++] = {OP_WAIT_EXPECT, 8'h00, 16'h0, 32'(expect_entry), 64'h0};
     stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
     stim[entry++] = {OP_READ, ACCEPTED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
     stim[entry++] = {OP_READ, RETIRED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
@@ -674,16 +692,7 @@ module griselinia_cs_tb;
     stim[entry++] = {OP_FLOOD, 8'h00, 16'h0, 32'd1, 64'h0};
     stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
     stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
-    stim[entry++] = {OP_END, 8'h00, 16'h0, 32'h0, 64'h0};
-
-    expected[0] = {EXPECT_SEGMENT, 3'b0, 1'b0, 64'h0};
-    expected[1] = {EXPECT_WORD, 3'b0, 1'b1, slice_id, 8'h2A, 24'h0};
-    expected[2] = {EXPECT_END, 3'b0, 1'b0, 64'h0};
   endfunction
-
-  // ==========================================================================
-  // Accepted-slice carry run
-  // ==========================================================================
 
   function automatic logic [31:0] empty_slice_id(int number);
     return 32'h00E0_0000 + 32'(number);
@@ -705,16 +714,15 @@ module griselinia_cs_tb;
     stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'd0, 64'hFFFF_FFFF};
   endfunction
 
-  // The accepted run is built here too. Its 65,538 slices are empty (N = 0),
-  // the shortest well-formed slice at 33 words, so no lane is woken and each
-  // slice is answered by its trailer alone. Every trailer is compared.
-  function automatic void build_accepted();
-    int entry;
+  // 65,538 empty slices (N = 0), the shortest well-formed slice at 33 words,
+  // so no lane is woken and each slice is answered by its trailer alone.
+  // Every trailer is compared.
+  function automatic void build_accepted_carry(ref int entry, ref int expect_entry);
+    int first;
     int remaining;
     int total;
 
-    entry = 0;
-    stim[entry++] = {OP_READ_ID, 8'h00, 16'h0, 32'h0, 64'h0};
+    first = expect_entry;
 
     // one iteration and the highest threshold, the least work a slice can ask for
     stim[entry++] = {OP_WRITE, ITERATIONS_ADDRESS, 16'h1, 32'd1, 64'h0};
@@ -730,7 +738,7 @@ module griselinia_cs_tb;
       remaining -= EMPTY_CHUNK;
     end
     total = ACCEPTED_LOW;
-    stim[entry++] = {OP_WAIT_EXPECT, 8'h00, 16'h0, 32'(1 + total), 64'h0};
+    stim[entry++] = {OP_WAIT_EXPECT, 8'h00, 16'h0, 32'(first + total), 64'h0};
     stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
     read_counts(entry, total, total);
     stim[entry++] = {OP_READ, STATUS_ADDRESS, 16'h0, 32'h0, 64'h13F};
@@ -739,7 +747,7 @@ module griselinia_cs_tb;
     for (int step = 0; step < ACCEPTED_STEPS; step++) begin
       total++;
       stim[entry++] = {OP_EMPTY, 8'h00, 16'h0, 32'd1, 64'h0};
-      stim[entry++] = {OP_WAIT_EXPECT, 8'h00, 16'h0, 32'(1 + total), 64'h0};
+      stim[entry++] = {OP_WAIT_EXPECT, 8'h00, 16'h0, 32'(first + total), 64'h0};
       stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
       read_counts(entry, total, total);
     end
@@ -749,12 +757,9 @@ module griselinia_cs_tb;
     stim[entry++] = {OP_WRITE, CONTROL_ADDRESS, 16'h1, 32'h3, 64'h0};
     stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
     read_counts(entry, 0, 0);
-    stim[entry++] = {OP_END, 8'h00, 16'h0, 32'h0, 64'h0};
 
-    expected[0] = {EXPECT_SEGMENT, 3'b0, 1'b0, 64'h0};
     for (int number = 0; number < total; number++)
-      expected[1 + number] = {EXPECT_WORD, 3'b0, 1'b1, empty_slice_id(number), 8'(number), 24'h0};
-    expected[1 + total] = {EXPECT_END, 3'b0, 1'b0, 64'h0};
+      expected[expect_entry++] = {EXPECT_WORD, 3'b0, 1'b1, empty_slice_id(number), 8'(number), 24'h0};
   endfunction
 
   // ==========================================================================
@@ -1111,9 +1116,7 @@ module griselinia_cs_tb;
     for (int index = 0; index < EXPECT_DEPTH; index++)
       expected[index] = '0;
     if (test_name == "counters")
-      build_counters();
-    else if (test_name == "accepted")
-      build_accepted();
+      build_counters_run();
     else if (test_name == "random") begin
       $readmemh($sformatf("tests/cases/random_%0d.stim.hex", seed), stim);
       $readmemh($sformatf("tests/cases/random_%0d.expect.hex", seed), expected);
@@ -1125,7 +1128,7 @@ module griselinia_cs_tb;
 
     // bench state
     edge_count        = 0;
-    edge_limit        = (test_name == "accepted") ? ACCEPTED_EDGES : MAX_EDGES;
+    edge_limit        = (test_name == "counters") ? COUNTER_EDGES : MAX_EDGES;
     errors            = 0;
     finished          = 1'b0;
     prior_rst_n       = 1'b0;

@@ -2,7 +2,7 @@
 +++ b/tb/griselinia_cs_tb.sv
 @@ -33,6 +33,9 @@
    localparam int ACCEPTED_STEPS = 3;
-   localparam int ACCEPTED_EDGES = 2250000;
+   localparam int COUNTER_EDGES  = 2350000;
  
 +  // vectors of the ECO copy, read from the repository root
 +  localparam string CASES = "build/eco1/src/tests/cases/";
@@ -50,7 +50,7 @@
              fail($sformatf("ID register reads %h", seen_rdata));
          end
          last_rdata  = seen_rdata;
-@@ -664,13 +677,13 @@
+@@ -682,13 +695,13 @@
      stim[entry++] = {OP_READ, RETIRED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
      stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'(total), 64'hFFFF_FFFF};
  
@@ -66,7 +66,7 @@
      stim[entry++] = {OP_FLOOD, 8'h00, 16'h0, 32'd1, 64'h0};
      stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
      stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
-@@ -892,6 +905,40 @@
+@@ -897,6 +910,40 @@
          return 1'b1;
        end
  
@@ -107,7 +107,7 @@
        OP_WAIT_AXI:
          return write_state == CHANNEL_IDLE && read_state == CHANNEL_IDLE;
  
-@@ -1067,10 +1114,11 @@
+@@ -1072,10 +1119,11 @@
      // slice input
      if (s_fired)
        s_axis_tvalid = 1'b0;
@@ -120,9 +120,9 @@
      end
      else if (!s_axis_tvalid) begin
        s_axis_tdata = {next_random(), next_random()};
-@@ -1115,12 +1163,12 @@
-     else if (test_name == "accepted")
-       build_accepted();
+@@ -1118,12 +1166,12 @@
+     if (test_name == "counters")
+       build_counters_run();
      else if (test_name == "random") begin
 -      $readmemh($sformatf("tests/cases/random_%0d.stim.hex", seed), stim);
 -      $readmemh($sformatf("tests/cases/random_%0d.expect.hex", seed), expected);
@@ -137,7 +137,7 @@
      end
  
      // bench state
-@@ -1172,6 +1220,9 @@
+@@ -1175,6 +1223,9 @@
      booting           = 1'b1;
      flood_count       = 0;
      empty_count       = 0;
@@ -1362,7 +1362,7 @@
      ],
      "seconds": 40,
      "plusargs": [
-@@ -61,7 +61,7 @@
+@@ -60,7 +60,7 @@
      ]
    },
    "spec": "doc/specification.rst",
