@@ -36,6 +36,7 @@ KNOBS       = 0x0C
 CHECK_STALL = 0x0D
 REPORT      = 0x0E
 READ_ID     = 0x0F
+HOLD        = 0x13
 
 # REPORT modes
 REPORT_WORKLOAD     = 1
@@ -79,16 +80,18 @@ class Scenario:
         self.next_slice_id += 1
         return slice_id
 
-    def send_words(self, words):
+    def send_words(self, words, limit=0):
+        """Queue stream words. With a limit, each must be taken within that
+        many cycles of its first offer."""
         for tlast, data in words:
-            self.op(SEND, aux=int(tlast), y=data)
+            self.op(SEND, aux=(limit << 8) | int(tlast), y=data)
             for result in self.block.receive(tlast, data):
                 self.expect.append((EXPECT_WORD, int(result[0]), result[1]))
 
-    def send(self, item, reserved=None):
+    def send(self, item, reserved=None, limit=0):
         """Send a slice and return the expect index of its first output word."""
         first = len(self.expect)
-        self.send_words(gm.slice_words(item, reserved))
+        self.send_words(gm.slice_words(item, reserved), limit)
         if item.count:
             self.in_flight = True
         return first
@@ -119,8 +122,8 @@ class Scenario:
 
     # ---- registers ---------------------------------------------------------
 
-    def write(self, address, data, strobe=0xF, wait=True):
-        if self.in_flight and (address in CONFIG_REGISTERS or address == gm.CONTROL):
+    def write(self, address, data, strobe=0xF, wait=True, drain=True):
+        if drain and self.in_flight and (address in CONFIG_REGISTERS or address == gm.CONTROL):
             self.drain()
         self.op(WRITE if wait else WRITE_ASYNC, address, strobe, data)
         self.block.write(address, data, strobe)
@@ -156,6 +159,10 @@ class Scenario:
 
     def knobs(self, gap=0, back_pressure=0, register_back_pressure=0):
         self.op(KNOBS, aux=(back_pressure << 8) | gap, x=register_back_pressure)
+
+    def hold(self, index):
+        """Hold the result stream from the given expect index on (0 releases)."""
+        self.op(HOLD, x=index)
 
     def reset(self, length):
         self.op(RESET, x=length)

@@ -62,6 +62,7 @@ module griselinia_cs_tb;
   localparam logic [7:0] OP_READ_ID     = 8'h0F;
   localparam logic [7:0] OP_FLOOD       = 8'h10;
   localparam logic [7:0] OP_EMPTY       = 8'h11;
+  localparam logic [7:0] OP_HOLD        = 8'h13;
 
   // report modes
   localparam int REPORT_WORKLOAD     = 1;
@@ -227,8 +228,9 @@ module griselinia_cs_tb;
   int           back_pressure_percent;
   int           register_back_pressure_percent;
 
-  // slice input
-  logic [64:0]  send_queue [$];
+  // slice input, each entry its wait limit, tlast and data
+  logic [72:0]  send_queue [$];
+  int           offer_edge;
   int           send_position;
   int           send_count;
   bit           first_after_reset;
@@ -236,6 +238,7 @@ module griselinia_cs_tb;
   // result checking
   int           expect_index;
   int           results_checked;
+  int           hold_index;
 
   // register channels
   int           write_state;
@@ -471,8 +474,13 @@ module griselinia_cs_tb;
 
   function automatic void take_input();
     logic [63:0] data;
+    int          limit;
 
-    data = send_queue[0][63:0];
+    data  = send_queue[0][63:0];
+    limit = int'(send_queue[0][72:65]);
+    if (limit != 0 && edge_count - offer_edge > limit)
+      fail($sformatf("slice word %h taken %0d cycles after it was offered, limit %0d",
+                     data, edge_count - offer_edge, limit));
     if (send_position == 0)
       send_count = int'(data[47:40]);
     if (s_axis_tlast) begin
@@ -702,9 +710,9 @@ module griselinia_cs_tb;
     logic [31:0] slice_id;
 
     slice_id = empty_slice_id(number);
-    send_queue.push_back({1'b0, 16'h0, 8'd0, 8'(number), slice_id});
+    send_queue.push_back({8'd0, 1'b0, 16'h0, 8'd0, 8'(number), slice_id});
     for (int group = 0; group < 32; group++)
-      send_queue.push_back({group == 31, slice_id, 32'(group)});
+      send_queue.push_back({8'd0, group == 31, slice_id, 32'(group)});
   endfunction
 
   function automatic void read_counts(ref int entry, input int accepted, input int retired);
@@ -817,7 +825,7 @@ module griselinia_cs_tb;
 
     case (code)
       OP_SEND: begin
-        send_queue.push_back({aux[0], y});
+        send_queue.push_back({aux[15:8], aux[0], y});
         return 1'b1;
       end
 
@@ -871,7 +879,7 @@ module griselinia_cs_tb;
       OP_FLOOD: begin
         if (op_count == 0) begin
           for (int index = 0; index < int'(x); index++)
-            send_queue.push_back({1'b1, 16'd0, 8'(index), 8'(flood_count + index),
+            send_queue.push_back({8'd0, 1'b1, 16'd0, 8'(index), 8'(flood_count + index),
                                   32'(flood_count + index)});
           flood_count += int'(x);
           op_count = 1;
@@ -894,6 +902,11 @@ module griselinia_cs_tb;
           return 1'b0;
         if (edge_count - op_start_edge > SLICE_WORDS * int'(x))
           fail($sformatf("%0d empty slices took %0d cycles", x, edge_count - op_start_edge));
+        return 1'b1;
+      end
+
+      OP_HOLD: begin
+        hold_index = int'(x);
         return 1'b1;
       end
 
@@ -1076,6 +1089,7 @@ module griselinia_cs_tb;
       s_axis_tvalid = 1'b1;
       s_axis_tdata  = send_queue[0][63:0];
       s_axis_tlast  = send_queue[0][64];
+      offer_edge    = edge_count;
     end
     else if (!s_axis_tvalid) begin
       s_axis_tdata = {next_random(), next_random()};
@@ -1084,6 +1098,8 @@ module griselinia_cs_tb;
 
     // result stream
     m_axis_tready = first_after_reset || !chance(back_pressure_percent);
+    if (hold_index != 0 && expect_index >= hold_index)
+      m_axis_tready = 1'b0;
 
     // register interface
     if (after_register_edge)
@@ -1159,11 +1175,13 @@ module griselinia_cs_tb;
     back_pressure_percent          = 0;
     register_back_pressure_percent = 0;
     send_queue.delete();
+    offer_edge        = 0;
     send_position     = 0;
     send_count        = 0;
     first_after_reset = 1'b0;
     expect_index      = 0;
     results_checked   = 0;
+    hold_index        = 0;
     write_edge        = 0;
     read_edge         = 0;
     paired_write_edge = MAX_EDGES;

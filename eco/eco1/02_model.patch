@@ -59,18 +59,10 @@
  REPORT      = 0x0E
  READ_ID     = 0x0F
 +MEET        = 0x12
+ HOLD        = 0x13
  
  # REPORT modes
- REPORT_WORKLOAD     = 1
-@@ -119,12 +120,19 @@
- 
-     # ---- registers ---------------------------------------------------------
- 
--    def write(self, address, data, strobe=0xF, wait=True):
--        if self.in_flight and (address in CONFIG_REGISTERS or address == gm.CONTROL):
-+    def write(self, address, data, strobe=0xF, wait=True, drain=True):
-+        if drain and self.in_flight and (address in CONFIG_REGISTERS or address == gm.CONTROL):
-             self.drain()
+@@ -128,6 +129,13 @@
          self.op(WRITE if wait else WRITE_ASYNC, address, strobe, data)
          self.block.write(address, data, strobe)
  
@@ -84,7 +76,7 @@
      def read(self, address, mask=gm.MASK32, wait=True, expected=None):
          if expected is None:
              if address in (gm.STATUS, gm.ACCEPTED, gm.RETIRED, gm.MALFORMED, gm.RESULTS):
-@@ -251,6 +259,15 @@
+@@ -258,6 +266,15 @@
      return uniform_slice(rng, slice_id, count)
  
  
@@ -100,7 +92,7 @@
  def empty_slice(scenario):
      return Slice(scenario.new_slice_id(), scenario.rng.randrange(256))
  
-@@ -479,6 +496,14 @@
+@@ -486,6 +503,14 @@
          scenario.op(WAIT_SENT)
          scenario.cycles(100)
          scenario.read(gm.STATUS, mask=(1 << lanes) - 1, expected=(1 << lanes) - 1)
@@ -115,7 +107,7 @@
      scenario.finish()
      return scenario
  
-@@ -518,6 +543,55 @@
+@@ -525,6 +550,55 @@
      scenario.send(physical_slice(rng, scenario.new_slice_id(), 3))
      scenario.check_counters()
      scenario.write(gm.STATUS, gm.STATUS_MALFORMED)

@@ -15,10 +15,10 @@
    localparam logic [7:0] OP_FLOOD       = 8'h10;
    localparam logic [7:0] OP_EMPTY       = 8'h11;
 +  localparam logic [7:0] OP_MEET        = 8'h12;
+   localparam logic [7:0] OP_HOLD        = 8'h13;
  
    // report modes
-   localparam int REPORT_WORKLOAD     = 1;
-@@ -264,6 +268,11 @@
+@@ -267,6 +271,11 @@
    int           flood_count;
    int           empty_count;
  
@@ -30,10 +30,10 @@
    // throughput
    int           full_last_edges    [$];
    int           full_trailer_edges [$];
-@@ -473,6 +482,10 @@
-     logic [63:0] data;
- 
-     data = send_queue[0][63:0];
+@@ -481,6 +490,10 @@
+     if (limit != 0 && edge_count - offer_edge > limit)
+       fail($sformatf("slice word %h taken %0d cycles after it was offered, limit %0d",
+                      data, edge_count - offer_edge, limit));
 +    if (meet_queued) begin
 +      meet_take_edge = edge_count;
 +      meet_queued    = 1'b0;
@@ -41,7 +41,7 @@
      if (send_position == 0)
        send_count = int'(data[47:40]);
      if (s_axis_tlast) begin
-@@ -530,7 +543,7 @@
+@@ -538,7 +551,7 @@
                           register_name(read_address), seen_rdata, wanted, read_mask));
          if (read_is_id) begin
            lanes = int'(seen_rdata[7:0]);
@@ -50,7 +50,7 @@
              fail($sformatf("ID register reads %h", seen_rdata));
          end
          last_rdata  = seen_rdata;
-@@ -682,13 +695,13 @@
+@@ -690,13 +703,13 @@
      stim[entry++] = {OP_READ, RETIRED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
      stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'(total), 64'hFFFF_FFFF};
  
@@ -66,7 +66,7 @@
      stim[entry++] = {OP_FLOOD, 8'h00, 16'h0, 32'd1, 64'h0};
      stim[entry++] = {OP_WAIT_CYCLES, 8'h00, 16'h0, 32'd8, 64'h0};
      stim[entry++] = {OP_READ, MALFORMED_ADDRESS, 16'h0, 32'd1, 64'hFFFF_FFFF};
-@@ -897,6 +910,40 @@
+@@ -910,6 +923,40 @@
          return 1'b1;
        end
  
@@ -87,7 +87,7 @@
 +        end
 +        if (op_count == 1 && write_state == CHANNEL_ADDRESS && seen_awready === 1'b1 &&
 +            seen_phase === 1'b0) begin
-+          send_queue.push_back({1'b1, y});
++          send_queue.push_back({8'd0, 1'b1, y});
 +          meet_queued = 1'b1;
 +          meet_due    = 1'b1;
 +          op_count    = 2;
@@ -107,7 +107,7 @@
        OP_WAIT_AXI:
          return write_state == CHANNEL_IDLE && read_state == CHANNEL_IDLE;
  
-@@ -1072,10 +1119,11 @@
+@@ -1085,11 +1132,12 @@
      // slice input
      if (s_fired)
        s_axis_tvalid = 1'b0;
@@ -116,11 +116,12 @@
        s_axis_tvalid = 1'b1;
        s_axis_tdata  = send_queue[0][63:0];
        s_axis_tlast  = send_queue[0][64];
+       offer_edge    = edge_count;
 +      meet_due      = 1'b0;
      end
      else if (!s_axis_tvalid) begin
        s_axis_tdata = {next_random(), next_random()};
-@@ -1118,12 +1166,12 @@
+@@ -1134,12 +1182,12 @@
      if (test_name == "counters")
        build_counters_run();
      else if (test_name == "random") begin
@@ -137,7 +138,7 @@
      end
  
      // bench state
-@@ -1175,6 +1223,9 @@
+@@ -1193,6 +1241,9 @@
      booting           = 1'b1;
      flood_count       = 0;
      empty_count       = 0;
