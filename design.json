@@ -56,7 +56,8 @@
       "+test=hazard",
       "+test=idle",
       "+test=onelane",
-      "+test=counters"
+      "+test=counters",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -964,6 +964,9 @@ onelane        One lane busy, the others idle
 counters       65,539 one-word malformed slices, so that MALFORMED carries into its upper half,
                then 65,538 empty slices at one word per cycle, so that ACCEPTED and RETIRED carry
                into theirs (2,228,800 cycles, the longest run by far)
+stall          Result stream held: STATUS.pending with trailers waiting, and slices whose last words
+               meet a lane load of their staging SRAM, with an empty slice right behind them and a
+               clear and a write of 1 to clear after them
 =============  ================================================================================
 
 The sign-off limits hold ``bench_slice_cycles`` and

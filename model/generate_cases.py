@@ -729,6 +729,146 @@ def onelane():
     return scenario
 
 
+# ----------------------------------------------------------------------------
+# Held result stream
+# ----------------------------------------------------------------------------
+
+STATUS_PENDING = 1 << 5
+PROMPT_CYCLES  = 4
+
+# Counters and status show a transfer within 8 core cycles of it, so a write
+# that must come after a slice's end is accepted at least 9 cycles later.
+SHOW_CYCLES = 9
+
+# A full slice's load takes 130 cycles, and at two iterations the slice holds
+# its lane for about 680 cycles, load included.
+LOAD_CYCLES  = 150
+SOLVE_CYCLES = 1000
+
+# The last words of a slice are sent one at a time, the first well after the
+# load that they must meet has started and the others soon enough that all
+# arrive before its 128 reads end.
+TAIL_START = 24
+TAIL_GAP   = 12
+
+
+def stall(lanes=4):
+    scenario = Scenario("stall", 19)
+    rng = scenario.rng
+    block = scenario.block
+    scenario.start()
+    scenario.write(gm.ITERATIONS, 2)
+
+    def read_counts(waiting, status_mask=gm.MASK32):
+        scenario.read(gm.ACCEPTED, expected=block.read(gm.ACCEPTED))
+        scenario.read(gm.RETIRED, expected=block.read(gm.RETIRED) - waiting)
+        scenario.read(gm.STATUS, status_mask, expected=STATUS_PENDING | block.read(gm.STATUS))
+
+    # trailers waiting
+    for waiting in (1, 2, 3):
+        scenario.hold(len(scenario.expect))
+        for _ in range(waiting):
+            scenario.send(empty_slice(scenario))
+        scenario.op(WAIT_SENT)
+        scenario.cycles(40)
+        read_counts(waiting)
+        scenario.hold(0)
+        scenario.read(gm.STATUS)
+
+    # results sent, trailer waiting
+    # lane_busy is masked, because a lane may let go of its slice before the
+    # trailer is sent.
+    item = physical_slice(rng, scenario.new_slice_id(), 12)
+    trailer = len(scenario.expect) + len(gm.slice_results(item, block.config)) - 1
+    assert trailer > len(scenario.expect)
+    scenario.hold(trailer)
+    scenario.send(item)
+    scenario.wait_expect(trailer)
+    scenario.cycles(40)
+    read_counts(1, status_mask=0x130)
+    scenario.hold(0)
+    scenario.read(gm.STATUS)
+
+    # slice ends behind a lane load
+    # At the highest threshold a slice gives its trailer alone, so each entry
+    # let through the held stream frees one lane. With lanes + 4 full slices,
+    # every lane holds one, the output buffer takes two trailers, the lanes
+    # that they free take two more and two wait in slots. Slice X (N = 53)
+    # then fills the slot two places after the first waiting one, in the same
+    # staging SRAM, and its last words are sent while that SRAM is read to load
+    # the lane that one more trailer frees. With one full slice fewer, X lies
+    # in the other SRAM, which covers an output buffer of another depth.
+    scenario.write(gm.THRESHOLD, gm.CHARGE_MAX)
+
+    def meet_load(full, tail):
+        first = len(scenario.expect)
+        scenario.hold(first)
+        for _ in range(full):
+            scenario.send(physical_slice(rng, scenario.new_slice_id(), gm.MAX_CROSSINGS))
+        assert len(scenario.expect) == first + full
+        scenario.op(WAIT_SENT)
+        scenario.cycles(SOLVE_CYCLES)
+
+        words = gm.slice_words(physical_slice(rng, scenario.new_slice_id(), 53))
+        scenario.send_words(words[:-tail])
+        scenario.op(WAIT_SENT)
+        scenario.hold(first + 1)
+        scenario.cycles(TAIL_START)
+        for index, word in enumerate(words[-tail:]):
+            if index:
+                scenario.op(WAIT_SENT)
+                scenario.cycles(TAIL_GAP)
+            scenario.send_words([word])
+
+    def recover():
+        scenario.op(WAIT_SENT)
+        scenario.hold(0)
+        scenario.drain()
+
+    # empty slice right behind X
+    for full in (lanes + 4, lanes + 3):
+        for tail in (3, 2):
+            meet_load(full, tail)
+            scenario.send(empty_slice(scenario), limit=PROMPT_CYCLES)
+            recover()
+            scenario.check_counters()
+
+    # CONTROL.clear after X's last word
+    meet_load(lanes + 4, 2)
+    scenario.op(WAIT_SENT)
+    scenario.cycles(SHOW_CYCLES)
+    scenario.write(gm.CONTROL, gm.CONTROL_ENABLE | gm.CONTROL_CLEAR, drain=False)
+    scenario.send(empty_slice(scenario), limit=PROMPT_CYCLES)
+    scenario.op(WAIT_SENT)
+    scenario.cycles(SHOW_CYCLES)
+    scenario.read(gm.ACCEPTED, expected=block.read(gm.ACCEPTED))
+
+    # The trailers of the held slices leave after the clear, where the model
+    # counts them at their last word, so a clear after the drain brings
+    # RETIRED back to the model's.
+    recover()
+    scenario.write(gm.CONTROL, gm.CONTROL_ENABLE | gm.CONTROL_CLEAR)
+
+    # W1C and CONTROL.clear after a malformed slice behind X
+    for address, data in ((gm.STATUS, gm.STATUS_MALFORMED),
+                          (gm.CONTROL, gm.CONTROL_ENABLE | gm.CONTROL_CLEAR)):
+        meet_load(lanes + 4, 2)
+        scenario.send_words(malformed_words(rng, "header", 0))
+        scenario.op(WAIT_SENT)
+        scenario.cycles(SHOW_CYCLES)
+        scenario.write(address, data, drain=False)
+        scenario.cycles(LOAD_CYCLES)
+        scenario.read(gm.STATUS, gm.STATUS_MALFORMED, expected=block.read(gm.STATUS))
+        scenario.read(gm.MALFORMED, expected=block.read(gm.MALFORMED))
+        scenario.read(gm.ACCEPTED, expected=block.read(gm.ACCEPTED))
+        recover()
+        scenario.write(gm.STATUS, gm.STATUS_MALFORMED)
+        scenario.write(gm.CONTROL, gm.CONTROL_ENABLE | gm.CONTROL_CLEAR)
+
+    scenario.finish()
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "mixed": mixed,
@@ -740,6 +880,7 @@ RUNS = {
     "hazard": hazard,
     "idle": idle,
     "onelane": onelane,
+    "stall": stall,
 }
 
 

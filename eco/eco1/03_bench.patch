@@ -1289,6 +1289,26 @@
  042c00000000000000000000ffffffff
  04fc00000000000000000000ffffffff
  0310000f000012340000000000000000
+--- a/tests/cases/stall.stim.hex
++++ b/tests/cases/stall.stim.hex
+@@ -30,7 +30,7 @@
+ 09000000000000010000000000000000
+ 0a000000000000180000000000000000
+ 042400000000000000000000ffffffff
+-042800004743010000000000ffffff00
++042800004743020000000000ffffff00
+ 042c00000000000000000000ffffffff
+ 04fc00000000000000000000ffffffff
+ 0204000f000000020000000000000000
+@@ -8277,7 +8277,7 @@
+ 0a000000000000090000000000000000
+ 0200000f000000030000000000000000
+ 0a000000000000960000000000000000
+-04140000000001000000000000000100
++04140000000000000000000000000100
+ 042000000000000000000000ffffffff
+ 041800000000000000000000ffffffff
+ 08000000000000000000000000000000
 --- a/tests/cases/workload.stim.hex
 +++ b/tests/cases/workload.stim.hex
 @@ -30,7 +30,7 @@
@@ -1363,7 +1383,7 @@
      ],
      "seconds": 40,
      "plusargs": [
-@@ -60,7 +60,7 @@
+@@ -61,7 +61,7 @@
      ]
    },
    "spec": "doc/specification.rst",
