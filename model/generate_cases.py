@@ -751,6 +751,9 @@ SOLVE_CYCLES = 1000
 TAIL_START = 24
 TAIL_GAP   = 12
 
+# All but the last words of that slice take about 84 cycles, one a cycle.
+HEAD_CYCLES = 100
+
 
 def stall(lanes=4):
     scenario = Scenario("stall", 19)
@@ -809,9 +812,12 @@ def stall(lanes=4):
         scenario.op(WAIT_SENT)
         scenario.cycles(SOLVE_CYCLES)
 
+        # With the stream held, the block need take no more than lanes + 4
+        # slices with crossings, so the trailer is let through after a set
+        # time, not once X's first words are taken.
         words = gm.slice_words(physical_slice(rng, scenario.new_slice_id(), 53))
         scenario.send_words(words[:-tail])
-        scenario.op(WAIT_SENT)
+        scenario.cycles(HEAD_CYCLES)
         scenario.hold(first + 1)
         scenario.cycles(TAIL_START)
         for index, word in enumerate(words[-tail:]):
