@@ -30,7 +30,8 @@ test=idle | read ID: got 47430104, expected 47430200 under mask ffffff00
 test=onelane | ID register reads 47430104
 test=onelane | read ID: got 47430104, expected 47430200 under mask ffffff00
 test=counters | ID register reads 47430104
-test=accepted | ID register reads 47430104
+test=stall | ID register reads 47430104
+test=stall | read ID: got 47430104, expected 47430200 under mask ffffff00
 
 # A write of 0 to ITERATIONS stores 1 where 16 is expected: two writes of 0,
 # the register map read-back after them, and the read taken with a write of 0
@@ -46,10 +47,12 @@ test=config | result 358: got ec000016ec00001e last 0, expected ec000016ec00009b
 test=config | result 359: got ec000016ec0100bc last 0, expected ec000016ec0103c4 last 0
 
 # CONTROL.clear leaves STATUS.malformed set: with four lanes busy, after the
-# clear at the end of the malformed run, and after the counters run's clear
+# clear at the end of the malformed run, after the counters run's clear, and
+# after the stall run's clear behind a malformed slice
 test=malformed | read STATUS: got 0000012f, expected 0000002f under mask 0000013f
 test=malformed | read STATUS: got 00000100, expected 00000000 under mask ffffffff
 test=counters | read STATUS: got 00000100, expected 00000000 under mask 00000100
+test=stall | read STATUS: got 0000012f, expected 00000000 under mask 00000100
 
 # Not a change of ECO 1. The reset operation withdraws a read request in the
 # same time step as a reg_clk edge, and this simulator lets the read data

@@ -30,7 +30,8 @@ test=idle | read ID: got 47430204, expected 47430100 under mask ffffff00
 test=onelane | ID register reads 47430204
 test=onelane | read ID: got 47430204, expected 47430100 under mask ffffff00
 test=counters | ID register reads 47430204
-test=accepted | ID register reads 47430204
+test=stall | ID register reads 47430204
+test=stall | read ID: got 47430204, expected 47430100 under mask ffffff00
 
 # A write of 0 to ITERATIONS stores 16 where 1 is expected: two writes of 0,
 # the register map read-back after them, and the read taken with a write of 0
@@ -39,8 +40,10 @@ test=config | read ITERATIONS: got 00000010, expected 00000001 under mask ffffff
 test=config | read ITERATIONS: got 00000010, expected 00000001 under mask ffffffff
 test=config | read ITERATIONS: got 00000010, expected 00000001 under mask ffffffff
 
-# CONTROL.clear also clears STATUS.malformed, which the counters run reads
+# CONTROL.clear also clears STATUS.malformed, which the counters run reads,
+# and the stall run after its clear behind a malformed slice
 test=counters | read STATUS: got 00000000, expected 00000100 under mask 00000100
+test=stall | read STATUS: got 0000002f, expected 00000100 under mask 00000100
 
 # Not a change of ECO 1. The reset operation withdraws a read request in the
 # same time step as a reg_clk edge, and this simulator lets the read data
