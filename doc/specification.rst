@@ -973,9 +973,10 @@ The sign-off limits hold ``bench_slice_cycles`` and
 ``bench_slice_interval_cycles * bench_lanes`` to at most 4,100.
 
 The testbench is locked and is the same in release 1.4. The ECO 1 patch
-changes a copy of it, whose ``config``, ``malformed`` and ``counters`` runs
-check the behaviour of version 0x02 (testbench notes, section 8). Two make
-targets show that each release's testbench fails on the other release's RTL.
+changes a copy of it, whose ``config``, ``malformed``, ``counters`` and
+``stall`` runs check the behaviour of version 0x02 (testbench notes, section
+8). Two make targets show that each release's testbench fails on the other
+release's RTL.
 
 The mutant check of the sign-off command needs 26 of 30 mutants of its main
 draw caught. Four survivors change no port in any run, and the testbench notes
