@@ -57,7 +57,7 @@
       "+test=idle",
       "+test=onelane",
       "+test=counters",
-      "+test=accepted"
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -964,18 +964,22 @@ reset          Resets in mid-traffic and at the minimum length, an access in the
 hazard         Accumulator hazards, saturation, and N = 1 and 2 at 16 iterations
 idle           Clock running with no slice
 onelane        One lane busy, the others idle
-counters       65,539 one-word malformed slices, so that MALFORMED carries into its upper half
-accepted       65,538 empty slices at one word per cycle, so that ACCEPTED and RETIRED carry into
-               their upper halves (2,163,100 cycles, the longest run by far)
+counters       65,539 one-word malformed slices, so that MALFORMED carries into its upper half,
+               then 65,538 empty slices at one word per cycle, so that ACCEPTED and RETIRED carry
+               into theirs (2,228,800 cycles, the longest run by far)
+stall          Result stream held: STATUS.pending with trailers waiting, and slices whose last words
+               meet a lane load of their staging SRAM, with an empty slice right behind them and a
+               clear and a write of 1 to clear after them
 =============  ================================================================================
 
 The sign-off limits hold ``bench_slice_cycles`` and
 ``bench_slice_interval_cycles * bench_lanes`` to at most 4,100.
 
 The testbench is locked and is the same in release 1.4. The ECO 1 patch
-changes a copy of it, whose ``config``, ``malformed`` and ``counters`` runs
-check the behaviour of version 0x02 (testbench notes, section 8). Two make
-targets show that each release's testbench fails on the other release's RTL.
+changes a copy of it, whose ``config``, ``malformed``, ``counters`` and
+``stall`` runs check the behaviour of version 0x02 (testbench notes, section
+8). Two make targets show that each release's testbench fails on the other
+release's RTL.
 
 The mutant check of the sign-off command needs 26 of 30 mutants of its main
 draw caught. Four survivors change no port in any run, and the testbench notes
@@ -1038,7 +1042,7 @@ are BUFx2 (section 9.1). Release 1.3 is commit 7bab1da. The mutant check's
 proof limit stays pending against the sign-off command, as in release 1.1.1
 (section 12), and a machine that cannot prove mutant 23 within it ends
 ``SIGNOFF OPEN``. The whole sign-off takes about 40 to 60 minutes, most of it
-the gate-level simulation of the ``accepted`` run, and ``make signoff`` runs it
+the gate-level simulation of the ``counters`` run, and ``make signoff`` runs it
 for release 1.3, then for ECO 1 and then for the 1,200 MHz grade. Release 1.4
 is this layout with ECO 1 (section 8.3), which adds, removes, moves and
 resizes no cell, so every placed figure below holds for release 1.4 as well. The size of the closing layout is
