@@ -198,8 +198,9 @@ module slice_ingest #(
   logic [63:0] write_data [2];
   logic        read_active;
   logic        read_active_next;
+  logic        read_last;
+  logic        dispatch_go;
   logic        read_sram;
-  logic        read_sram_next;
 
   assign write_load  = body_taken & write_needed;
   assign word_offset = word_index[6:0] - 7'd1;
@@ -243,8 +244,9 @@ module slice_ingest #(
   logic queue_room;
   logic slot_taken_next;
   logic write_held;
+  logic write_waits;
   logic write_loaded;
-  logic read_next_here;
+  logic load_meets_read;
   logic ready_idle;
   logic ready_header;
   logic ready_body;
@@ -255,20 +257,26 @@ module slice_ingest #(
   assign slot_taken_next = slot_full_next[fill_slot_next];
   assign write_held      = write_valid[fill_slot_next[0]] & ~write_drain[fill_slot_next[0]];
   assign write_loaded    = write_needed & fill_slot[0] == fill_slot_next[0];
-  assign read_next_here  = read_active_next & read_sram_next == fill_slot_next[0];
   assign body_dropping   = dropping | last_position;
 
+  // A held word waits behind a load, and no load starts while one runs, so
+  // it still waits after this edge unless the load ends now. A word loaded
+  // now waits if a load of its SRAM runs on or starts now.
+  assign write_waits     = write_held & ~read_last;
+  assign load_meets_read = (read_active & ~read_last & read_sram == fill_slot_next[0])
+                         | (dispatch_go & dispatch_slot[0] == fill_slot_next[0]);
+
   assign ready_idle = in_slice ? ~(~dropping & ~queue_room)
-                                 & ~(write_needed & (slot_taken_next | (write_held & read_next_here)))
+                                 & ~(write_needed & (slot_taken_next | write_waits))
                                : enable;
 
   assign ready_header = ~(header_legal & ~queue_room)
                       & ~(header_legal & header_count != 8'd0
-                          & (slot_taken_next | (write_held & read_next_here)));
+                          & (slot_taken_next | write_waits));
 
   assign ready_body = ~(~body_dropping & ~queue_room)
                     & ~(~body_dropping & crossing_count != 7'd0
-                        & (slot_taken_next | ((write_loaded | write_held) & read_next_here)));
+                        & (slot_taken_next | write_waits | (write_loaded & load_meets_read)));
 
   always_comb begin
     if (!transfer) begin
@@ -338,7 +346,6 @@ module slice_ingest #(
   logic [LANES-1:0] claimed;
   logic [1:0]       free_lane;
   logic             lane_available;
-  logic             dispatch_go;
   logic [1:0]       dispatch_lane;
 
   always_comb begin
@@ -384,13 +391,11 @@ module slice_ingest #(
   logic [7:0] read_address;
   logic [7:0] read_end;
   logic       read_first;
-  logic       read_last;
 
   assign read_last    = read_active & read_address == read_end;
   assign release_slot = read_last;
 
   assign read_active_next = dispatch_go | (read_active & ~read_last);
-  assign read_sram_next   = dispatch_go ? dispatch_slot[0] : read_sram;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
