@@ -282,8 +282,33 @@ proc port_names {patterns} {
     lsort -dictionary [lmap port [get_ports $patterns] { get_name $port }]
 }
 
-# A frozen floorplan's signal pins are copied shape for shape.
-if {$frozen_floorplan eq ""} {
+# A frozen floorplan's signal pins are copied shape for shape, and so are a
+# frozen abstract's when only the pins are frozen.
+if {$frozen_floorplan eq "" && $frozen_pins ne ""} {
+    set tech [[ord::get_db] getTech]
+    set handle [open $frozen_pins]
+    set abstract_text [read $handle]
+    close $handle
+    set copied 0
+    foreach {- name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)} $abstract_text] {
+        if {![string match "*USE SIGNAL ;*" $body]} continue
+        if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x0 y0 x1 y1]} {
+            error "floorplan: unread pin $name in $frozen_pins"
+        }
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+            error "floorplan: $frozen_pins has pin $name, which the netlist lacks"
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [$tech findLayer $layer] [um $x0] [um $y0] [um $x1] [um $y1]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    if {$copied != [llength [$block getBTerms]]} {
+        error "floorplan: $copied pins copied for [llength [$block getBTerms]] ports"
+    }
+    puts "floorplan: $copied pins copied from $frozen_pins"
+} elseif {$frozen_floorplan eq ""} {
     set centre [expr {($pin_field_west + $pin_field_east) / 2}]
     set field  [expr {min($pin_field_east - $pin_field_west, 40.0) / 2}]
     set span   [format "%.3f-%.3f" [expr {$centre - $field}] [expr {$centre + $field}]]

@@ -98,6 +98,10 @@ set die_height             62.640
 # while they follow the netlist
 set frozen_floorplan       ""
 
+# An abstract whose signal pins the floorplan copies when the floorplan is
+# not frozen. Release 1.3 keeps the pins of its committed abstract.
+set frozen_pins            views/griselinia_cs.lef
+
 # Lanes west of the centre column, west to east; empty for the first half of
 # the lanes
 set west_lanes             ""

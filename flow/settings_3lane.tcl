@@ -17,6 +17,9 @@ set die_height             56.160
 # Lanes west of the centre column, west to east. The rest lie east of it.
 set west_lanes             {0 1}
 
+# The derivative keeps the pins of its own committed abstract.
+set frozen_pins            views/3lane/griselinia_cs.lef
+
 # ============================================================================
 # Spare cells
 # ============================================================================
