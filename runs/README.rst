@@ -55,6 +55,23 @@ G3   GDS, whole sign-off         +31.9     0         +12.5      0         0     
 G3   GDS, whole sign-off         +31.9     0         +12.5      0         0      10,870      ``17_release_1_5.rst``
 D1   GDS, layout checks only     +45.9     0         +11.5      --        0      8,878       ``18_three_lane.rst``
 D3   GDS, whole sign-off         +66.8     0         +11.9      0         0      8,821       ``18_three_lane.rst``
+10   GDS, slack and electrical   +21.0     0         +12.4      --        0      10,964      ``20_ingest_fix.rst``
+11   GDS, flow only              +28.3     0         +12.9      --        --     10,816      ``20_ingest_fix.rst``
+E2   GDS, flow only              +31.3     0         +11.4      --        0      10,800      ``20_ingest_fix.rst``
+G4   GDS, flow only              +2.4      0         +11.1      --        --     10,930      ``20_ingest_fix.rst``
+D4   GDS, flow only              +23.8     0         +12.1      --        --     8,823       ``20_ingest_fix.rst``
+12   GDS, flow only              +53.6     0         +12.4      --        --     10,807      ``20_ingest_fix.rst``
+E3   GDS, flow only              +37.7     0         +12.0      --        --     10,847      ``20_ingest_fix.rst``
+G5   GDS, flow only              +6.4      0         +12.7      --        --     10,907      ``20_ingest_fix.rst``
+D5   GDS, flow only              +48.1     0         +11.7      --        --     8,855       ``20_ingest_fix.rst``
+13   GDS, flow only              +26.4     0         +11.9      --        0      10,811      ``20_ingest_fix.rst``
+E4   GDS, flow only              +37.2     0         +12.3      --        0      10,765      ``20_ingest_fix.rst``
+G6   GDS, flow only              +25.2     0         +12.4      --        0      10,856      ``20_ingest_fix.rst``
+D6   GDS, flow only              +28.7     0         +12.2      --        0      8,824       ``20_ingest_fix.rst``
+14   GDS, whole sign-off         +34.5     0         +10.7      2         0      10,716      ``20_ingest_fix.rst``
+E5   GDS, whole sign-off         +39.1     0         +1.8       5         0      10,693      ``20_ingest_fix.rst``
+G7   GDS, whole sign-off         +31.5     0         +11.1      0         0      10,807      ``20_ingest_fix.rst``
+D7   GDS, whole sign-off         +27.1     0         +10.9      1         0      8,754       ``20_ingest_fix.rst``
 ===  ==========================  ========  ========  =========  ========  =====  ==========  ==============================
 
 DRC is not run before detailed routing. The timing of runs 5 and 6 is from a
@@ -95,3 +112,15 @@ queue, which the derivative's RTL patch fixed; its global route log was not
 kept. Run D2 placed the other lane arrangement (lane 0 alone west) for comparison
 only; its figures are in the record, not in the table. D3 is the
 derivative's closing layout, whose figures ``signoff.csv`` keeps.
+
+Runs 10 to 14 lay out the RTL of the ingest and pending fix (release 1.7),
+and runs E2 to E5, G4 to G7 and D4 to D7 lay out release 1.4, the grade and
+the derivative from the same commits as runs 11 to 14, the grade at 833 ps.
+Release 1.4 is now laid out from its RTL in release 1.3's slot, so its runs
+route every net. Run 10's timing is from sign-off's slack and electrical
+checks; the rows marked "flow only" give the flow's own figures, and their
+DRC column is the detailed router's count where its log was read. Each
+closing layout (14, E5, G7 and D7) ran its whole sign-off with ``--record``,
+and ``signoff.csv`` keeps its figures. In these rows the overflow is the
+global route's final count over the adjusted capacity, with free tracks on
+every such edge.
