@@ -20,7 +20,9 @@ it. The review of the plan of the 1,200 MHz grade (release 1.5) added cases
 41 to 45, and cases 46 to 53 are faults found in building it. The review of
 the plan of the three-lane derivative (release 1.6) added cases 54 to 58, and
 cases 59 to 63 are faults found in building it or in the review of release
-1.5. Each finding below was fixed in the plan, or the row gives the reason for no fix, and the
+1.5. Cases 64 and 65 are faults of the RTL that every configuration shares,
+found against the interface datasheet after release 1.6, and cases 66 to 71
+were found in fixing them (release 1.7). Each finding below was fixed in the plan, or the row gives the reason for no fix, and the
 last column names the test or run that covers it. Every test and run named for
 cases 1 to 30 exists and was run on the design, with the results given in the
 flow records. Cases 31 to 40 name the ECO's own make targets and checks of its
@@ -34,7 +36,11 @@ floorplan check holds the placement, which G3 keeps from the grade's first
 layout (flow run G1). Cases 54 to 63 name the derivative's make targets
 (``make 3lane-TARGET``) and checks of its sign-off configuration, run on its
 closing layout (flow run D3), with the results given in the specification
-(section 8.5). Figures marked as estimates are hand calculations, not runs.
+(section 8.5). Cases 64 to 71 name the ``stall`` testbench run, make
+targets and checks of the four sign-off configurations, run on the closing
+layouts of release 1.7 (flow runs 14, E5, G7 and D7), with the results given
+in the flow record of those runs. Figures marked as estimates are hand
+calculations, not runs.
 
 .. list-table::
    :header-rows: 1
@@ -652,3 +658,93 @@ closing layout (flow run D3), with the results given in the specification
        inputs that met hold narrowly. The grade's layout is unchanged.
      - ``flow/sram_hold.tcl`` on the grade's and release 1.3's tree stages
        (record of the grade, section 7)
+   * - 64
+     - With ``m_axis_tready`` held low, ``STATUS.pending`` read 0 while one,
+       two or three trailers waited, with ``ACCEPTED`` ahead of ``RETIRED``.
+       A trailer left the order queue when it entered the output skid buffer,
+       and pending came from the order queue alone.
+     - high
+     - Pending also covers every word that the output buffer holds.
+     - The ``stall`` testbench run (fails on the RTL before the fix) on every
+       configuration's RTL, in ``make test`` and each sign-off's bench and
+       gate-level checks
+   * - 65
+     - A lane load on the staging SRAM being written held the write stage,
+       and the input skid buffer had taken the slice's last word and the next
+       header. The slice's end was decoded behind them, so its queue entry,
+       count and malformed flag waited up to 128 cycles for the load, the port
+       refused an empty slice for no reason of the datasheet, and a clear or
+       W1C written meanwhile saw stale counts.
+     - high
+     - Words are decoded as they cross the port. Each staging SRAM has one
+       write register, and the registered ready refuses a staged word only
+       while its slot is taken or its SRAM's write register waits behind a
+       load. Loads still never wait.
+     - The ``stall`` run: the empty slice's words are each taken within 4
+       cycles, ``ACCEPTED`` reads 1 after a clear, and ``STATUS.malformed``
+       and ``MALFORMED`` read 0 after a W1C and a clear written more than 8
+       cycles after the last word
+   * - 66
+     - With the decode at the port, the counter events came an edge earlier,
+       and a malformed slice taken at the edge that accepts a clear no longer
+       met it in one core cycle. ECO 1's ``malformed`` run failed on the
+       flag.
+     - medium
+     - The accepted and malformed events take one edge more than the queue
+       push, the delay of a register write's clear pulse.
+     - ECO 1's and the derivative's ``malformed`` runs (the meet cases)
+   * - 67
+     - The port decode put ``s_axis_tvalid`` (360 ps budget) in front of the
+       slot ring, the header gate and the ready flop. Release 1.3's first
+       layout of the fix closed at +21.0 ps in sign-off against +20, and the
+       grade's at +6.4 ps in the flow, on a path from the dispatch decision to
+       the ready flop.
+     - medium
+     - The slot commit moved an edge after the last word, the header
+       register loads every offered word between slices, the ready is worked
+       out for each outcome of the transfer and selected by it, and a held
+       word's wait does not read the dispatch decision. Each step was proved
+       equivalent to the one before by induction.
+     - Sign-off slack of flow runs 14, E5, G7 and D7
+   * - 68
+     - Release 1.3's die followed the synthesis and its pins the placer's
+       assignment. The fix's synthesis shrank the die to 314.064 um, and with
+       the die fixed 223 of 252 signal pins still moved, so the chip top's slot
+       would have changed.
+     - high
+     - The settings fix release 1.3's outline at 314.928 x 62.640 um, and the
+       floorplan copies release 1.3's and the derivative's signal pins from
+       their committed abstracts. Release 1.4 and the grade copy theirs from
+       release 1.3's final DEF.
+     - ``make check-floorplan`` of release 1.3 and the derivative against
+       their committed abstracts, in ``make test``; the views check and
+       sign-off's ``rebuilt`` check (every abstract rebuilt byte for byte)
+   * - 69
+     - ECO 1's five spare gates cannot carry the ingest fix, so release 1.4
+       could no longer be release 1.3's database with a metal change.
+     - medium
+     - Release 1.4 is laid out from its RTL in release 1.3's slot, as the
+       grade is, with its ``[frozen]`` table holding pins, pin order, outline,
+       ports and the M8, V8 and M9 straps to release 1.3. The metal change's
+       scripts stay in ``eco/eco1`` and ``scripts/`` and run at commit
+       9f65bfc.
+     - ``make ci-flow-eco1`` in ``make test``; sign-off ``frozen`` of flow
+       run E5
+   * - 70
+     - Sign-off takes at most twelve testbench runs, and twelve were listed,
+       so the new run had no place.
+     - low
+     - The ``accepted`` run, built by the testbench, is folded into the
+       ``counters`` run with every check of both, and the new cases form one
+       generated run (``stall``).
+     - The ``counters`` run on every configuration's RTL
+   * - 71
+     - Release 1.4's layout of release 1.7 keeps +4.9 ps of hold at FF in
+       functional mode and +1.8 ps in shift mode (``scan_en`` to lane 3's
+       accumulator entries) in sign-off, below the specification's +5 ps,
+       where the flow's own analysis gave +5.8 ps.
+     - medium
+     - None yet: it stands in the pending list. An ECO round on the routed
+       database with a larger hold margin, then a whole sign-off, is the next
+       step.
+     - Sign-off ``slack`` of flow run E5

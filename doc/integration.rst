@@ -51,21 +51,20 @@ constraints state it. The second has the BUFx4 driver of the specification on
 ======  ===================  ======================
 Corner  Ideal edge at clk    BUFx4 driver on clk
 ======  ===================  ======================
-SS      366.8 ps             393.9 ps
-TT      --                   273.6 ps
-FF      195.8 ps             205.5 ps
+SS      351.7 ps             364.3 ps
+TT      --                   253.6 ps
+FF      185.2 ps             191.0 ps
 ======  ===================  ======================
 
-These are the figures of release 1.3 (flow run 9). They lie within 2 ps of
-release 1.2's (365.0 and 195.4 ps from an ideal edge; 394.0, 272.8 and 205.0
-ps with the driver), so release 1.3 changes no interface. Release 1.2 had
-moved the SS figure 11.0 ps later than release 1.1.1 (354.0 ps from an ideal
-edge, 381.1 ps with the driver); a top balanced on release 1.1.1's figures
-must take the new SS figure.
+These are the figures of release 1.3's function in release 1.7 (flow run
+14). From an ideal edge the SS figure is 15.1 ps earlier than release 1.3's
+layout gave (366.8 ps) and the FF figure 10.6 ps earlier (195.8 ps), so a top
+balanced on release 1.3 must take the new figures.
 
 The block's port budgets count from that mean arrival, not from the edge at
-``clk``. The registers on port paths arrive within 22.5 ps of the mean at
-every corner (22.5 ps in release 1.3), against a limit of 30 ps. The top's tree must therefore deliver
+``clk``. The registers on port paths arrive within 25.9 ps of the mean at
+every corner (shift mode, SS; 10.5 ps in functional mode), against a limit of
+30 ps. The top's tree must therefore deliver
 ``clk`` to each instance so that its neighbours meet the budgets below, with
 the block's insertion delay counted. Every minimum delay is 0.
 
@@ -82,9 +81,8 @@ The hand-off constraints give the same budgets with the mean arrival of each
 corner folded in (input delay plus the arrival, output delay less it), so
 that they read on the Liberty model as well as on the netlist.
 
-Release 1.4 keeps the clock tree of release 1.3, which its frozen check holds
-unchanged, and the same constraints. Its timing models differ from release
-1.3's by at most 0.88 ps at SS and 0.36 ps at FF (section 11).
+Release 1.4 has the same constraints and a clock tree of its own, whose
+figures section 11 gives.
 
 3 Register clock phase
 ======================
@@ -118,30 +116,27 @@ E0 + 8      ``s_axis_tready`` is high at edge E0 + 8 at the latest
 
 VDD and VSS enter on the M8 and M9 straps of section 1, which are the block's
 supply pins. Power at the typical corner over the testbench's windows on the
-final netlist of run 9 is given below. The SRAM figures rest on the SRAMs'
+final netlist of run 14 is given below. The SRAM figures rest on the SRAMs'
 typical-only views and are estimates.
 
 ====================================  ==========  ==========  ==========
 Power (mW)                            Idle        One lane    Full load
 ====================================  ==========  ==========  ==========
-Standard cells                        0.842       4.235       14.896
-SRAMs (estimate)                      0.773       4.793       17.276
-Total (estimate)                      1.615       9.028       32.172
+Standard cells                        0.856       4.206       15.050
+SRAMs (estimate)                      0.773       4.794       17.276
+Total (estimate)                      1.630       9.000       32.326
 ====================================  ==========  ==========  ==========
 
 The grid was checked for static drop with the supplies ideal at the M9 pins
 and each SRAM counted at the power that the specification states for it
 (1.5 mW for a lane SRAM, 2.5 mW for a staging SRAM). The block's share of the
-drop is 3% on each rail, of which run 9 uses 1.56% (10.9 mV) at the
-workload's power of 41.5 mW, an estimate. The 35,714 decap cells of the fill
-(7,902 um2) hold charge on the rails; they are not in the drop or power
+drop is 3% on each rail, of which run 14 uses 1.26% on VDD and 1.56% (10.9
+mV) on VSS at the workload's power of 41.6 mW, an estimate. The 35,747 decap
+cells of the fill (7,962 um2) hold charge on the rails; they are not in the drop or power
 figures, since the kit has no model of them. The top's grid must hold the drop at
 the M9 pins within the chip's budget less that 3%, since the two add.
 
-In release 1.4 the own power check at TT gives 0.842123 mW for the standard
-cells at idle, against 0.842001 mW in release 1.3 (+0.01%), with the idle and
-one-lane ratios of release 1.3 (5.65% and 28.43% of full load). The other
-figures of the table are those of run 9.
+Release 1.4's figures differ with its own layout, and section 11 gives them.
 
 6 Test
 ======
@@ -149,7 +144,7 @@ figures of the table are those of run 9.
 Scan is entered with ``scan_en`` high, and ``clk`` runs at up to 100 MHz in
 shift (10 ns, the shift-mode constraints). The block has eight chains from
 ``scan_in[i]`` to ``scan_out[i]``, and ``scan_out[i]`` is driven by the last
-flop of chain i. Chains 0 to 3 hold 1,812 flops and chains 4 to 7 hold 1,811.
+flop of chain i. Chains 0 and 1 hold 1,805 flops and chains 2 to 7 hold 1,804.
 The scan flops have only an inverted output, so each flop inverts, and the
 chain's inverters add to that. The parity of each chain is given below, as the
 scan check traced it on the final netlist. It follows the layout, so it must
@@ -158,16 +153,17 @@ be taken again from any new layout.
 =======  =======  =========  =================================
 Chain    Flops    Inverters  ``scan_out`` after N shifts
 =======  =======  =========  =================================
-0        1,812    12         ``scan_in`` unchanged
-1        1,812    2          ``scan_in`` unchanged
-2, 3     1,812    4          ``scan_in`` unchanged
-4, 6     1,811    2          ``scan_in`` inverted
-5, 7     1,811    0          ``scan_in`` inverted
+0        1,805    10         ``scan_in`` inverted
+1        1,805    8          ``scan_in`` inverted
+2        1,804    10         ``scan_in`` unchanged
+3, 5     1,804    4          ``scan_in`` unchanged
+4        1,804    0          ``scan_in`` unchanged
+6, 7     1,804    2          ``scan_in`` unchanged
 =======  =======  =========  =================================
 
 The 42 spare flops are on no chain; their scan and data inputs are tied low
-and their outputs open. ECO 1 rewires no flop pin and uses no spare flop, so
-release 1.4 has the chains and parity above.
+and their outputs open. Release 1.4 has chains of the same lengths and
+parity, with 4, 8, 6, 4, 0, 4, 4 and 0 inverters on chains 0 to 7.
 
 The clock gates' test enables are ``scan_en``, so every gated flop shifts.
 In functional mode ``scan_en`` must be held low. The 1,200 MHz grade has a
@@ -258,9 +254,9 @@ Each of the eight instances carries 42 spare groups for fixes made in metal
 alone. A group holds an ``SDFHx1`` scan flop, two ``INVx1``, two
 ``NAND2x1``, two ``NOR2x1``, an ``AND2x2``, an ``AOI21x1``, an ``OAI22x1``,
 an ``XOR2x2``, a ``BUFx4`` and its ``TIEHIx1`` and ``TIELOx1``, named
-``spare_NN_KINDi``. In release 1.3, every logic cell of the lanes, the
-ingest, the packer and the register file lies within 25 um of a spare of each
-kind (23.1 um at most). The inputs of the NAND and AND gates are tied to the
+``spare_NN_KINDi``. Every logic cell of the lanes, the ingest, the packer and
+the register file lies within 25 um of a spare of each kind (23.2 um at most
+in release 1.3's function). The inputs of the NAND and AND gates are tied to the
 group's TIEHI and all others to its TIELO; a fix cuts the inputs it uses from
 the tie net and leaves the rest tied. Every output is open. Each spare flop is clocked
 from a gated branch that is closed while the block is idle: a lane's
@@ -269,20 +265,19 @@ gate, by column. A fix that needs a flop on another clock must rewire its
 clock pin in metal too. The spare map in the hand-off set gives each cell's
 place, which is the same in every instance before mirroring.
 
-In release 1.4, ECO 1 uses five spares of two groups on the west edge, listed
-in section 11, and the spare map's last column marks each spare ``used`` or
-``free``. The free spares still reach every logic cell within 23.14 um for
-every kind but NAND2, for which the reach is 25.08 um, since both NAND2 of
-``spare_02`` are used. The spare check reports this reach for a layout with
-used spares and does not hold it to 25 um.
+Every spare is free in every configuration. The reach above holds for each
+layout, and the release notes give each one's figure.
 
 11 Release 1.4
 ==============
 
-Release 1.4 is release 1.3 with ECO 1, a change of function made in metal on
-spare cells of release 1.3's base layers. The eight instances share one mask
-set, so every instance gets the same change. What the top sees against
-release 1.3 is listed below.
+Release 1.4 is release 1.3's function with ECO 1's register changes, laid out
+from its RTL in release 1.3's slot. Its die, macro places, signal pins and
+supply straps are copied from release 1.3's final layout, and its placement,
+lower grid and clock tree are its own. Up to commit 9f65bfc it was release
+1.3's database with the change made in metal on five spare gates, which the
+ingest fix of release 1.7 cannot use. What the top sees against release 1.3
+is listed below.
 
 ==========================  ====================================================
 Item                        Release 1.4 against release 1.3
@@ -290,13 +285,9 @@ Item                        Release 1.4 against release 1.3
 Outline, pins, pin order    Unchanged. The abstract equals release 1.3's, byte
                             for byte.
 Constraints, port budgets   Unchanged
-Timing models               Moved by at most 0.88 ps (SS) and 0.36 ps (FF),
-                            since the new wires add a little capacitance near
-                            the register file
-Masks                       11 changed: M1 to M6 and V1 to V5. M7, V6, V7, M8,
-                            V8, M9 and every base layer are unchanged.
-Cells                       None added, removed, moved or resized. Five spares
-                            carry the new logic.
+Timing models               Its own, from its own layout, in ``views/eco1/``
+Masks                       Its own below M8. The M8 and M9 straps and V8 are
+                            release 1.3's.
 Register behaviour          ``ID`` version 0x02, a changed ``ITERATIONS`` write
                             of 0 and ``CONTROL.clear`` (interface datasheet,
                             sections 5.1, 5.2 and 5.4)
@@ -309,37 +300,24 @@ in release 1.4 and 0x01 in releases 1.0 to 1.3. A driver that writes 0 to
 ``ITERATIONS`` or relies on ``CONTROL.clear`` leaving ``STATUS.malformed``
 set must check the version first.
 
-The spares used are listed below, with the lower-left corner of each cell.
-The specification gives their connections (section 8.3).
+The frozen check of release 1.4's sign-off holds its pins, pin order,
+outline, ports and the M8, V8 and M9 straps to release 1.3's final layout.
+Its clock arrival, port-register offset, power and drop are given below, from
+its closing layout (flow run E5). The SRAM figures are estimates.
 
-==================  =======  =============  ==============================
-Spare               Cell     Place (um)     Function
-==================  =======  =============  ==============================
-``spare_02_nand1``  NAND2x1  0.540, 56.970  ``ITERATIONS`` write of 0
-``spare_02_nand0``  NAND2x1  0.216, 56.970  ``ITERATIONS`` bit 4
-``spare_02_and0``   AND2x2   1.944, 56.700  ``STATUS.malformed`` hold term
-``spare_01_nor1``   NOR2x1   1.188, 33.480  ``ID`` read data bit 9
-``spare_01_inv0``   INVx1    2.592, 33.210  ``ID`` read data bit 9
-==================  =======  =============  ==============================
+==============================================  ==========================
+Figure                                          Release 1.4
+==============================================  ==========================
+Mean clock arrival, ideal edge, SS and FF       370.0 ps, 195.5 ps
+Mean clock arrival, BUFx4 driver, SS and FF     393.9 ps, 204.0 ps
+Port registers from the mean, worst             29.5 ps (shift, SS),
+                                                12.2 ps functional
+Standard cells, idle, one lane, full load       1.019, 4.501, 15.026 mW
+Static drop, VDD and VSS                        1.26%, 1.56% (10.9 mV)
+==============================================  ==========================
 
-The frozen check of the ECO's sign-off compares the final layout with release
-1.3's final layout. On the first ECO layout it found no change to the base
-layers, pins, pin order, outline, ports, clock tree or the supply layers M8,
-M9, V7 and V8, no cell added, removed, resized or moved, and 16 nets
-rerouted, the bound of its goal.
-
-The known limits of release 1.4 are listed below.
-
-* The whole sign-off of release 1.4 gave the clock arrival, port-register
-  offset, static drop and power of sections 2 and 5 unchanged from run 9
-  (power +0.0001 mW). The release notes give its figures.
-* The reach of the free NAND2 spares is 25.08 um, above the 25 um that the
-  spare groups were placed for.
-* The twelve testbench runs of the ECO configuration took 51 to 60 s in its
-  sign-off bench checks, against the bench's aim of 40 s (43 to 44 s already
-  in release 1.3). Sign-off notes this and does not fail on it.
-* The mutant check's proof limit stays pending against the sign-off command
-  for both configurations, as in release 1.3.
+Its hold slack at FF is +4.9 ps in functional mode and +1.8 ps in shift
+mode, below the specification's +5 ps, which stays open in the pending list.
 
 12 1,200 MHz grade
 ==================
@@ -380,19 +358,19 @@ Spare cells                 The same 42 groups at the same places, none used
 ==========================  ====================================================
 
 The mean clock arrival at the registers is given below, from an ideal edge at
-``clk`` with 5% derate, as the hand-off constraints state it. Release 1.4
-has release 1.3's clock tree and figures.
+``clk`` with 5% derate, as the hand-off constraints state it, for the closing
+layouts of release 1.7 (flow runs E5 and G7).
 
 =============  ======  ===========  ===============  ========
 Clock          Corner  Release 1.4  1,200 MHz grade  Change
 =============  ======  ===========  ===============  ========
-``core_clk``   SS      366.8 ps     352.3 ps         -14.5 ps
-``core_clk``   FF      195.8 ps     185.8 ps         -10.0 ps
-``reg_clk``    SS      358.6 ps     348.7 ps         -9.9 ps
-``reg_clk``    FF      193.1 ps     189.7 ps         -3.4 ps
+``core_clk``   SS      370.0 ps     345.8 ps         -24.2 ps
+``core_clk``   FF      195.5 ps     181.9 ps         -13.6 ps
+``reg_clk``    SS      373.4 ps     342.8 ps         -30.6 ps
+``reg_clk``    FF      200.0 ps     180.8 ps         -19.2 ps
 =============  ======  ===========  ===============  ========
 
-The core clock arrives 14.5 ps earlier at SS and 10.0 ps earlier at FF, which
+The core clock arrives 24.2 ps earlier at SS and 13.6 ps earlier at FF, which
 is an interface change. The top's tree balances the instances and their
 neighbours on these figures, so a top built for release 1.4 must take the
 grade's.
@@ -403,14 +381,14 @@ it, the mean arrival of ``core_clk`` is given below.
 ======  ===========  ===============
 Corner  Release 1.4  1,200 MHz grade
 ======  ===========  ===============
-SS      393.9 ps     371.5 ps
-TT      273.6 ps     257.7 ps
-FF      205.5 ps     193.8 ps
+SS      393.9 ps     367.7 ps
+TT      272.2 ps     253.8 ps
+FF      204.0 ps     190.4 ps
 ======  ===========  ===============
 
-In functional mode the registers on port paths arrive within 8.0 ps of the
+In functional mode the registers on port paths arrive within 8.5 ps of the
 mean at every corner. In shift mode, where every scan flop is a port register,
-they arrive within 18.5 ps (22.5 ps in release 1.4), against the limit of
+they arrive within 16.5 ps (29.5 ps in release 1.4), against the limit of
 30 ps.
 
 The hand-off constraints fold the arrival into the budgets, as in section 2.
@@ -422,10 +400,10 @@ arrival itself, added on inputs and taken off on outputs.
 ==========================================  ===========  ===========  ===========  ===========
 Ports                                       SS input     SS output    FF input     FF output
 ==========================================  ===========  ===========  ===========  ===========
-``s_axis_*``                                712.3 ps     7.7 ps       545.8 ps     174.2 ps
-``m_axis_*``                                682.3 ps     -22.3 ps     515.8 ps     144.2 ps
-``s_axil_*``                                1,198.7 ps   501.3 ps     1,039.7 ps   660.3 ps
-``rst_n``, ``scan_*``, ``reg_clk_phase``    768.8 ps     64.2 ps      602.3 ps     230.7 ps
+``s_axis_*``                                705.8 ps     14.2 ps      541.9 ps     178.1 ps
+``m_axis_*``                                675.8 ps     -15.8 ps     511.9 ps     148.1 ps
+``s_axil_*``                                1,192.8 ps   507.2 ps     1,030.8 ps   669.2 ps
+``rst_n``, ``scan_*``, ``reg_clk_phase``    762.3 ps     70.7 ps      598.4 ps     234.6 ps
 ==========================================  ===========  ===========  ===========  ===========
 
 The chains of the grade have the lengths of section 6 and the parity below,
@@ -434,12 +412,13 @@ as the scan check traced it on the grade's final netlist.
 =======  =======  =========  =================================
 Chain    Flops    Inverters  ``scan_out`` after N shifts
 =======  =======  =========  =================================
-0        1,812    16         ``scan_in`` unchanged
-1, 2     1,812    6          ``scan_in`` unchanged
-3        1,812    8          ``scan_in`` unchanged
-4, 7     1,811    0          ``scan_in`` inverted
-5        1,811    2          ``scan_in`` inverted
-6        1,811    4          ``scan_in`` inverted
+0        1,805    6          ``scan_in`` inverted
+1        1,805    10         ``scan_in`` inverted
+2, 5     1,804    6          ``scan_in`` unchanged
+3        1,804    10         ``scan_in`` unchanged
+4        1,804    0          ``scan_in`` unchanged
+6        1,804    4          ``scan_in`` unchanged
+7        1,804    2          ``scan_in`` unchanged
 =======  =======  =========  =================================
 
 Power at the typical corner over the testbench's windows at 833 ps, on the
@@ -449,29 +428,27 @@ section 5.
 ====================================  ==========  ==========  ==========
 Power (mW)                            Idle        One lane    Full load
 ====================================  ==========  ==========  ==========
-Standard cells                        0.962       4.750       17.212
-SRAMs (estimate)                      0.773       5.314       19.416
-Total (estimate)                      1.736       10.064      36.627
+Standard cells                        0.991       4.833       17.069
+SRAMs (estimate)                      0.773       5.315       19.416
+Total (estimate)                      1.764       10.148      36.485
 ====================================  ==========  ==========  ==========
 
-Leakage of the standard cells at idle is 15.3 uW. The grade's sign-off counts
+Leakage of the standard cells at idle is 18.4 uW. The grade's sign-off counts
 1.70 mW for each lane SRAM and 2.85 mW for each staging SRAM in the static
 drop, the figures of section 5 scaled to 1,200 MHz. At the workload's power of
-47.2 mW, an estimate, the drop is 1.42% (9.91 mV) on VDD and 1.76% (12.3 mV)
-on VSS, within the block's share of 3%.
+47.1 mW, an estimate, the drop is 1.41% (9.90 mV) on VDD and 1.76% (12.3 mV) on VSS, within the block's share of 3%.
 
 The known limits of the grade are listed below.
 
-* The whole sign-off of the grade's closing layout ended ``SIGNOFF PASS``,
-  with +31.9 ps setup at SS and +12.5 ps hold at FF, and its own checks
-  passed, from the working build and from the clean checkout of release 1.5
-  (``runs/17_release_1_5.rst``).
+* The whole sign-off of the grade's closing layout (run G7) ended ``SIGNOFF
+  OPEN``: every check passed but the mutant check, whose proof of mutant 23
+  was stopped at its time limit beside the sign-off's own gate-level runs.
+  ECO 1's sign-off proved the same mutant of the same draw. Setup is +31.5 ps
+  at SS and hold +11.1 ps at FF, and the grade's own checks passed.
 * No check of the project fails on a shift-mode port-register offset over
   30 ps. Sign-off's bar in shift mode is 0.5 ns, so the grade's figure is read
   from its report.
-* The grade has 65 hold cells on SRAM inputs, where release 1.4 has none:
-  its root tree is one level deeper, and staging SRAM 0's port gate rose one
-  level instead of two (``runs/16_grade_1200.rst``, section 7).
+* The grade has 160 hold cells on SRAM inputs, of its 847.
 * The mutant check's proof limit stays pending against the sign-off command
   for the grade's configuration too.
 
@@ -483,7 +460,8 @@ lanes, in a full-layer layout of its own in a smaller strip for a readout ASIC
 that needs a lower slice rate. Its slot is new: nothing of it is frozen
 against release 1.3, and the top places it in a strip of its own between the
 cell builder (south) and the clustering block (north). The figures of this
-section are those of the derivative's closing layout (flow run D3).
+section are those of the derivative's closing layout in release 1.7 (flow run
+D7), and release 1.4's are those of its closing layout (run E5).
 
 ==========================  ====================================================
 Item                        Three-lane derivative against release 1.4
@@ -508,8 +486,8 @@ Register behaviour          Version 0x02. ``ID`` reads 0x4743_0203, and
                             ``STATUS.lane_busy`` bit 3 reads 0
 Throughput                  827,500 full slices per second, three quarters of
                             release 1.4's (interface datasheet, section 8.2)
-Scan chains                 Eight chains of 1,443 or 1,442 flops (below)
-Spare cells                 39 groups of its own, none used
+Scan chains                 Eight chains of 1,435 flops (below)
+Spare cells                 40 groups of its own, none used
 ==========================  ====================================================
 
 The signal pins lie on the edges below. Every pin is 0.024 x 0.084 um, as in
@@ -549,27 +527,28 @@ BUFx4 driver of the specification on ``clk``, as sign-off measures it.
 =============  ======  ===========================  ===========================
 Clock          Corner  Ideal edge, release 1.4      Ideal edge, derivative
 =============  ======  ===========================  ===========================
-``core_clk``   SS      366.8 ps                     337.4 ps
-``core_clk``   FF      195.8 ps                     178.4 ps
-``reg_clk``    SS      358.6 ps                     333.4 ps
-``reg_clk``    FF      193.1 ps                     175.6 ps
+``core_clk``   SS      370.0 ps                     378.7 ps
+``core_clk``   FF      195.5 ps                     202.3 ps
+``reg_clk``    SS      373.4 ps                     370.8 ps
+``reg_clk``    FF      200.0 ps                     197.3 ps
 =============  ======  ===========================  ===========================
 
 ======  ===========================  ===========================
 Corner  BUFx4 driver, release 1.4    BUFx4 driver, derivative
 ======  ===========================  ===========================
-SS      393.9 ps                     363.3 ps
-TT      273.6 ps                     251.1 ps
-FF      205.5 ps                     188.4 ps
+SS      393.9 ps                     406.4 ps
+TT      272.2 ps                     282.1 ps
+FF      204.0 ps                     212.0 ps
 ======  ===========================  ===========================
 
-The shorter strip gives a shallower trunk, so the core clock arrives 29.4 ps
-earlier than release 1.4's at SS and 17.4 ps earlier at FF, from the ideal
-edge. The top's tree balances the instances and their
-neighbours on these figures, so a top built for release 1.4 must take the
-derivative's. In functional mode the registers on port paths arrive within
-11.9 ps of the mean at every corner. In shift mode, where every scan flop is a
-port register, they arrive within 21.3 ps, against the limit of 30 ps.
+From the ideal edge the core clock arrives 8.7 ps later than release 1.4's at
+SS and 6.8 ps later at FF. The derivative's layout of release 1.6 had it 41.3
+ps earlier at SS (337.4 ps) and 23.9 ps earlier at FF (178.4 ps), so a top
+built for release 1.6 must take the figures above. The top's tree balances
+the instances and their neighbours on these figures. In functional mode the
+registers on port paths arrive within 14.2 ps of the mean at every corner. In
+shift mode, where every scan flop is a port register, they arrive within
+28.8 ps, against the limit of 30 ps.
 
 The hand-off constraints fold the arrival into the budgets, as in section 2.
 Their maximum delays are given below. The minimum delays are the arrival
@@ -578,10 +557,10 @@ itself, added on inputs and taken off on outputs.
 ==========================================  ===========  ===========  ===========  ===========
 Ports                                       SS input     SS output    FF input     FF output
 ==========================================  ===========  ===========  ===========  ===========
-``s_axis_*``                                697.4 ps     22.6 ps      538.4 ps     181.6 ps
-``m_axis_*``                                667.4 ps     -7.4 ps      508.4 ps     151.6 ps
-``s_axil_*``                                1,183.4 ps   516.6 ps     1,025.6 ps   674.4 ps
-``rst_n``, ``scan_*``, ``reg_clk_phase``    807.9 ps     133.1 ps     648.9 ps     292.1 ps
+``s_axis_*``                                738.7 ps     -18.7 ps     562.3 ps     157.7 ps
+``m_axis_*``                                708.7 ps     -48.7 ps     532.3 ps     127.7 ps
+``s_axil_*``                                1,220.8 ps   479.2 ps     1,047.3 ps   652.7 ps
+``rst_n``, ``scan_*``, ``reg_clk_phase``    849.2 ps     91.8 ps      672.8 ps     268.2 ps
 ==========================================  ===========  ===========  ===========  ===========
 
 The chains have the lengths and parity below, as the scan check traced them on
@@ -590,12 +569,7 @@ the derivative's final netlist.
 =======  =======  =========  =================================
 Chain    Flops    Inverters  ``scan_out`` after N shifts
 =======  =======  =========  =================================
-0        1,443    0          ``scan_in`` inverted
-1        1,443    16         ``scan_in`` inverted
-2, 4, 7  1,442    4          ``scan_in`` unchanged
-3        1,442    28         ``scan_in`` unchanged
-5        1,442    0          ``scan_in`` unchanged
-6        1,442    2          ``scan_in`` unchanged
+0 to 7   1,435    0          ``scan_in`` inverted
 =======  =======  =========  =================================
 
 Power at the typical corner over the testbench's windows at 941 ps, on the
@@ -605,12 +579,11 @@ in section 5.
 ====================================  ==========  ==========  ==========
 Power (mW)                            Idle        One lane    Full load
 ====================================  ==========  ==========  ==========
-Standard cells                        0.776       4.105       11.151
-SRAMs (estimate)                      0.644       4.664       13.069
-Total (estimate)                      1.420       8.769       24.220
+Standard cells                        0.849       4.162       11.191
+SRAMs (estimate)                      0.644       4.665       13.069
+Total (estimate)                      1.493       8.827       24.260
 ====================================  ==========  ==========  ==========
 
 The derivative's sign-off counts 1.5 mW for each lane SRAM and 2.5 mW for each
-staging SRAM in the static drop, as release 1.3's. At the workload's power of 31.9 mW, an estimate,
-the drop is 1.61% (11.2 mV) on VDD and 1.17% (8.17 mV) on VSS, within the
-block's share of 3%.
+staging SRAM in the static drop, as release 1.3's. At the workload's power of
+31.9 mW, an estimate, the drop is 1.60% (11.20 mV) on VDD and 1.17% (8.17 mV) on VSS, within the block's share of 3%.

@@ -345,135 +345,35 @@ so their leakage is not in any power figure.
 8.3 ECO 1
 ---------
 
-ECO 1 is the first change of function after release 1.3, made in metal on the
-spare cells of section 8.1, and it gives release 1.4. It changes three register
-behaviours, which the interface datasheet gives with the version that has each
-(sections 5.1, 5.2 and 5.4): the value stored by an ``ITERATIONS`` write of 0,
-the clear of ``STATUS.malformed`` by ``CONTROL.clear``, and the ``ID`` version.
-The ports, pins, constraints and every other function are those of release
-1.3.
+ECO 1 is the first change of function after release 1.3, and it gives release
+1.4. It changes three register behaviours, which the interface datasheet
+gives with the version that has each (sections 5.1, 5.2 and 5.4): the value
+stored by an ``ITERATIONS`` write of 0, the clear of ``STATUS.malformed`` by
+``CONTROL.clear``, and the ``ID`` version. The ports, pins, constraints and
+every other function are those of release 1.3.
 
-The base layers of release 1.3 are frozen. Its RTL, constraints and flow
-scripts stay as committed, so make still rebuilds the layout of release 1.3.
-The change is kept as three patches in ``eco/eco1``, applied by make in name
-order to a copy of the sources: the register file, then the model with its
-case generator and model tests, then the testbench with its cases and the
-design file of the copy. The copy's RTL is synthesized with the release's
-synthesis script and constraints. That netlist has the same 14,492 registers
-under the same names, and it is the reference of the ECO's equivalence proofs
-and of its sign-off.
+Release 1.3's RTL, constraints and flow scripts stay as committed. The change
+is kept as three patches in ``eco/eco1``, applied by make in name order to a
+copy of the sources: the register file, then the model with its case
+generator and model tests, then the testbench with its cases and the design
+file of the copy. The grade and the derivative are built from the same copy.
 
-The ECO runs as three stages on release 1.3's final database, in under a
-minute with the synthesis of the copy excluded.
+Up to commit 9f65bfc release 1.4 was release 1.3's final database with the
+change made in metal on five spare gates, by the stage scripts in
+``eco/eco1`` (the record of ECO 1 in ``runs/`` gives the stages, the spares
+and the masks). The ingest fix of release 1.7 changes logic that spare gates
+cannot carry, so release 1.4 is now laid out from the copy's RTL by the
+release's flow scripts in ``build/eco1`` (``make eco1-TARGET``), with the
+settings ``flow/settings_eco1.tcl``. These copy release 1.3's die, macro
+places, signal pins and supply straps from release 1.3's final DEF, as the
+grade's do. The placement, the lower grid and the clock tree are release
+1.4's own. Its sign-off configuration has the locked limits of release 1.3,
+takes the design, testbench and cases from the copy, and its frozen table
+holds pins, pin order, outline, ports and the M8, V8 and M9 straps to release
+1.3's final layout. The metal change's scripts stay in the tree, and make no
+longer runs them.
 
-1. Spares. The stage finds the input cones of the five changed registers by
-   query, takes the nearest spare group to each change and rewires it. It
-   lists the nets whose connections it changes and the spare gates that it
-   uses. The patched netlist is proved equivalent to the resynthesized RTL
-   before any wire is drawn.
-2. Routing. A session is started from the patched DEF in which every other
-   net (42,394) is a special net, whose shapes the router avoids and never
-   moves. The 16 changed nets alone are routed, global and detailed, with 0
-   violations.
-3. Finish. The routed nets' wires are copied into the patched database, which
-   keeps every other object, the port order included, so the abstract equals
-   release 1.3's. The stage reads the parasitics before the constraints, as
-   every routed stage does, and writes the final DEF, netlist, parasitics and
-   constraints. The final DEF must equal the patched DEF with the routed nets
-   spliced in, and the final netlist is proved equivalent again.
-
-The same proof of release 1.3's final netlist against the patched RTL fails,
-as it must. It finds a difference at ``s_axil_rdata[8]``, and its five
-undecided points are exactly configuration bits 36 and 40 (``ITERATIONS``
-bits 0 and 4), read data bits 8 and 9 and the malformed flag.
-
-The spare cells used are listed below. Places are the lower-left corners of
-the cells, and the nets named are those of the register file.
-
-==================  =======  ==============  ==========================================  =====================================
-Spare               Cell     Place (um)      Inputs                                      Output
-==================  =======  ==============  ==========================================  =====================================
-``spare_02_nand1``  NAND2x1  0.540, 56.970   A: written bits 3 to 1 all 0 (``_0547_``)   ``eco1_iterations_zero_n``, low when
-                                             B: written bit 0 inverted (``_0003_``)      written bits 3 to 0 are all 0
-``spare_02_nand0``  NAND2x1  0.216, 56.970   A: written bit 4 inverted (``_0007_``)      ``eco1_iterations_bit4``, written bit
-                                             B: ``eco1_iterations_zero_n``               4 or bits 3 to 0 all 0
-``spare_02_and0``   AND2x2   1.944, 56.700   A: status clear pulse inverted              ``eco1_malformed_keep``, the hold term
-                                             (``_0291_``)                                of the malformed flag
-                                             B: control clear pulse inverted
-                                             (``_0285_``)
-``spare_01_nor1``   NOR2x1   1.188, 33.480   A: other sources of read data bit 9         ``eco1_read_bit9_n``
-                                             (``_0652_``)
-                                             B: ``ID`` address decode (``_0608_``)
-``spare_01_inv0``   INVx1    2.592, 33.210   A: ``eco1_read_bit9_n``                     ``eco1_read_bit9``
-==================  =======  ==============  ==========================================  =====================================
-
-The inputs of five existing cells of the register file are rewired as below.
-No cell is added, removed, moved or resized.
-
-==========  =====  ====================  ===  ======================  ========================================
-Cell        Kind   Function              Pin  Before                  After
-==========  =====  ====================  ===  ======================  ========================================
-``_1465_``  OA211  ``ITERATIONS`` bit 0  A2   zero test of written    written bit 4 (``_0506_``). The gate's
-                                              bits 3 to 1             own inverted bit 4 input then cancels
-                                                                      the OR term, which gives d[0] and not
-                                                                      d[4].
-``_1478_``  AO221  ``ITERATIONS`` bit 4  B1   written bit 4           ``eco1_iterations_bit4``
-``_2044_``  AO32   malformed flag        A3   status clear pulse      ``eco1_malformed_keep``
-                                              inverted
-``_1564_``  NOR2   read data bit 8       A    ``ID`` address decode   the net of its input B (``_0646_``),
-                                                                      so that it inverts that alone
-``_1572_``  OA21   read data bit 9       A1   ``_0652_``              ``eco1_read_bit9``
-==========  =====  ====================  ===  ======================  ========================================
-
-Two groups on the west edge are used: ``spare_02`` (north, at x 0.2 um and
-y 56.7 um) gives both NAND2 and the AND2, and ``spare_01`` (middle, y 33.2 um)
-a NOR2 and an inverter. That is 5 of the 588 spare cells. The other 40 groups
-are untouched and every spare flop stays free, since no flop was needed and
-no clock pin is rewired. The tie net ``spare_02_high`` loses all six of its
-loads and keeps its TIEHI driver alone, and ``spare_01_low`` loses the inputs
-of the NOR2 and the inverter. Every unused spare input stays tied.
-
-Sixteen nets are rerouted, the nets of the spare stage's list: the five
-new nets, nine register-file nets that gain or lose a pin (``_0003_``,
-``_0007_``, ``_0285_``, ``_0291_``, ``_0506_``, ``_0547_``, ``_0608_``,
-``_0646_`` and ``_0652_``) and the two tie nets. They add 183 um of wire and
-157 vias. Eleven masks change (M1 to M6 and V1 to V5). M7, V6, V7, M8, V8, M9
-and every base layer are unchanged. M5 and M6 change because three of the
-rerouted register-file nets (``_0007_``, ``_0646_`` and ``_0652_``) ran on
-them in release 1.3, and a net that is routed again loses its old shapes,
-while the new wiring of two nets also uses them.
-
-The ECO has its own sign-off configuration, with the locked limits of release
-1.3. It takes the design, testbench and cases from the patched copy and the
-resynthesized netlist as reference. Its frozen table holds the base layers,
-pins, pin order, outline, ports, clock tree and the supply layers M8, M9, V7
-and V8 to release 1.3's final DEF. Its goals hold cells added, removed,
-resized and moved to 0, and nets rerouted to at most 16, the count of the
-spare stage's list. A further net may join that bound only where the goal's
-reason names it with the router's error code. None was needed. The frozen
-check on the first ECO layout found 0 changes in every frozen item and every
-cell goal, and 16 nets rerouted.
-
-The flow's final timing of the ECO layout is +36.0 ps setup and +11.9 ps hold,
-the figures of release 1.3's final stage. The paths through the spares are
-given below, from the same reports (ps).
-
-=================  ============  =========  =========  ========  ========
-Spares             Clock         Setup SS   Setup FF   Hold SS   Hold FF
-=================  ============  =========  =========  ========  ========
-NAND2 pair         ``reg_clk``   +1,473.6   +1,679.8   +155.8    +66.8
-AND2               ``core_clk``  +690.9     +807.6     +140.3    +61.6
-NOR2 and inverter  ``reg_clk``   +546.1     +741.1     +172.2    +72.1
-=================  ============  =========  =========  ========  ========
-
-The spare check of a layout with used spares takes the ECO's gate list. Each
-listed spare must have every pin connected and carry logic, every other spare
-must stay tied and open, and the reach of the free spares is reported and no
-longer held to 25 um. On the ECO layout the free spares reach every logic cell
-within 23.14 um for every kind but NAND2, whose free spares lie within 25.08
-um, since both NAND2 of ``spare_02`` are used. Standard-cell power at idle (TT, testbench
-activity) is 0.842123 mW against 0.842001 mW in release 1.3 (+0.01%), and the
-idle and one-lane ratios are 5.65% and 28.43% of full load, as in release 1.3.
+The closing layout of release 1.4 is flow run E5 (section 15).
 
 8.4 1,200 MHz grade
 -------------------
@@ -481,12 +381,10 @@ idle and one-lane ratios are 5.65% and 28.43% of full load, as in release 1.3.
 The 1,200 MHz grade (release 1.5) is the function of release 1.4 in a
 full-layer layout of its own, closed at 833 ps inside release 1.3's outline
 and behind its pins. It takes the place of release 1.4 at the chip top without
-any change to the top's floorplan. Its RTL is release 1.4's, unchanged:
-release 1.3's frozen RTL with the ECO 1 register-file patch, as make writes it
-into the copy in ``build/eco1/src``. ``ID`` therefore reads 0x4743_0204, as in
-release 1.4, and the grade runs release 1.4's testbench. Releases 1.3 and 1.4
-stay as they are, and their final DEF and netlist rebuild byte for byte with
-the flow scripts as changed for the grade.
+any change to the top's floorplan. Its RTL is release 1.4's: release 1.3's
+RTL with the ECO 1 register-file patch, as make writes it into the copy in
+``build/eco1/src``. ``ID`` therefore reads 0x4743_0204, as in release 1.4,
+and the grade runs release 1.4's testbench.
 
 The period is set in one place, ``core_period`` in ``flow/settings_1200.tcl``
 (833 ps). That file sources the release's settings and changes only what
@@ -526,13 +424,12 @@ on M2 to M7. The spare groups and the decap fill are placed by the rules of
 sections 8.1 and 8.2, and the 42 groups (588 cells, 63.07 um2) stand at
 release 1.3's places, so the grade can take a fix in metal as release 1.3
 did. They make up 0.76% of the grade's standard-cell area, and every logic
-cell lies within 22.63 um of a spare of each kind. The abstract of the grade
+cell lies within 23.06 um of a spare of each kind. The abstract of the grade
 is byte for byte that of release 1.3.
 
-The outline no longer follows the netlist, so the starting utilization is
-whatever the grade's synthesis gives at the frozen outline. The floorplan
-check measures 52.5% (52.2% for release 1.3 by the same check) and holds it to
-at most 55%.
+The outline is frozen, so the starting utilization is whatever the grade's
+synthesis gives at it. The floorplan check measures 52.4% (52.0% for release
+1.3's function by the same check) and holds it to at most 55%.
 
 The sign-off configuration of the grade has its own limits, equal to release
 1.3's except for the two periods and the SRAM power of the drop analysis. That
@@ -560,65 +457,61 @@ leaves, 12 of them in the output packer, and took the flow's setup at SS down
 to +13.6 ps, so the limit is 30 ps. The first pads were BUFx2 (run G2). A
 BUFx2 drives the 21 registers of a leaf too slowly, and sign-off's clocks
 check failed G2 on a clock slew of 62.5 ps at TT against its 60 ps. The
-grade's closing layout (run G3) has BUFx4 pads and the placement of G1.
+grade's layouts since have BUFx4 pads.
 
 .. image:: img/g1200_routed.png
    :width: 100%
-   :alt: Routed layout of the 1,200 MHz grade, flow run G3
+   :alt: Routed layout of the 1,200 MHz grade, flow run G7
 
-The closing layout of the grade is compared below with release 1.3's closing
-layout. Timing, offsets and drop are those of each layout's whole sign-off,
+The closing layout of the grade (flow run G7) is compared below with that of
+release 1.3's function (run 14). Timing, offsets and drop are those of each layout's whole sign-off,
 with the grade's flow timing on its own extraction beside them. Power is that
 of the own check at TT over the testbench windows, at 833 ps for the grade.
 Cells at synthesis are counted as sign-off counts them.
 
 ======================================  =========================  ===================================
-Item                                    Release 1.3                1,200 MHz grade
+Item                                    Release 1.3's function     1,200 MHz grade
 ======================================  =========================  ===================================
-Cells at synthesis                      35,803 at 941 ps           36,605 at 833 ps
-Placed cells, fill and taps excluded    41,544                     41,981
-Hold cells among them                   906, none on SRAM inputs   780, 65 on SRAM inputs
-Standard-cell area                      8,243.7 um2                8,341.8 um2 (limit 9,070 um2)
-Starting utilization (floorplan check)  52.2%                      52.5% (limit 55%)
-Final utilization                       55.0%                      55.5%
-Setup at SS                             +48.4 ps                   +26.7 ps flow, +31.9 ps sign-off
-Hold, worst of SS and FF                +11.8 ps                   +12.6 ps flow, +12.5 ps sign-off (FF)
-Port-register offset, worst             22.5 ps (shift, SS)        18.5 ps (shift, SS), limit 30 ps
+Cells at synthesis                      35,591 at 941 ps           36,507 at 833 ps
+Placed cells, fill and taps excluded    40,898                     42,069
+Hold cells among them                   752, 100 on SRAM inputs    847, 160 on SRAM inputs
+Standard-cell area                      8,188.1 um2                8,278.9 um2 (limit 9,070 um2)
+Starting utilization (floorplan check)  52.0%                      52.4% (limit 55%)
+Final utilization                       54.7%                      55.2%
+Setup at SS                             +34.5 ps                   +28.1 ps flow, +31.5 ps sign-off
+Hold, worst of SS and FF                +10.7 ps                   +11.3 ps flow, +11.1 ps sign-off (FF)
+Port-register offset, worst             25.9 ps (shift, SS)        16.5 ps (shift, SS), limit 30 ps
 Static drop, worst rail                 1.56%                      1.76% (limit 3%)
-Full-load standard-cell power           14.896 mW                  17.212 mW (limit 18.5 mW)
-Idle and one-lane power over full load  5.7% and 28.4%             5.6% and 27.6%
+Full-load standard-cell power           15.050 mW                  17.069 mW (limit 18.5 mW)
+Idle and one-lane power over full load  5.7% and 27.9%             5.8% and 28.3%
 SLVT cells                              0%                         0%
-Gated flops                             99.5% of 14,534            99.5% of 14,534
+Gated flops                             99.5% of 14,476            99.5% of 14,476
 ======================================  =========================  ===================================
 
-No setup endpoint failed at any stage of the flow. At 833 ps the accumulate
-loops hold the most endpoints within 100 ps of failing (4,783 on the final
-layout, the worst at +44.2 ps), while the update datapaths give the worst
-slack of the flow (+26.7 ps). Sign-off's worst setup path is an update
-datapath path too, from ``shift[1]`` of lane 3 to ``u_update.shifted_held[3]``
-(+31.9 ps). Full-load power is 2.3% above release 1.3's 14.896 mW scaled by
-the clock (16.83 mW), and leakage at idle is 15.3 uW. The static drop of 1.76%
-is that of VSS (12.3 mV) at the workload's power of 47.2 mW, with the SRAM
-power of the grade's limits, and is an estimate. Unlike release 1.3, the grade
-meets the SRAMs' 50 ps hold time on 65 SRAM inputs with hold cells, which
-section 9.1 avoids by clocking the SRAMs early. The hold time applies at every
-corner, since the SRAM views are typical only. The cycle counts of section 6
-are unchanged, and the interface datasheet gives the rates in slices per
-second (section 8).
+No setup endpoint failed at any stage of the flow. Sign-off's worst setup
+path runs from ``s_axis_tvalid`` to the clock gate of the ingest's write
+register for staging SRAM 1 (+31.5 ps), and its worst hold path lies in lane
+2's update datapath at FF (+11.1 ps). Full-load power is 0.4% above release
+1.3's function's 15.050 mW scaled by the clock (17.00 mW), and leakage at
+idle is 18.4 uW. The static drop of 1.76% is that of VSS (12.3 mV)
+at the workload's power of 47.1 mW, with the SRAM power of the grade's
+limits, and is an estimate. The grade meets the SRAMs' 50 ps hold time on 160
+SRAM inputs with hold cells, and release 1.3's function on 100. The hold time
+applies at every corner, since the SRAM views are typical only. The cycle
+counts of section 6 are unchanged, and the interface datasheet gives the rates
+in slices per second (section 8).
 
-The registers on port paths arrive within 8.0 ps of the mean clock arrival in
+The registers on port paths arrive within 8.5 ps of the mean clock arrival in
 functional mode at every corner. In shift mode every scan flop is a port
-register, and the farthest, a flop of the output packer's order queue, arrives
-18.5 ps before the mean at SS, within the 30 ps of section 9.1. On the flow's
-extraction the padded configuration stage lies inside that spread. Sign-off's
-own bar in shift mode is 0.5 ns, so the 30 ps is read from its figure. The
-flow's port-skew report gives 6.7 ps for the registers of the functional
-ports.
+register, and the farthest arrives 16.5 ps from the mean at SS, within the 30
+ps of section 9.1. Sign-off's own bar in shift mode is 0.5 ns, so the 30 ps is
+read from its figure.
 
 The grade runs the same flow scripts in ``build/g1200`` (``make g1200-TARGET``
 for any flow target), and ``make signoff`` runs its whole sign-off and own
-checks after those of release 1.3 and ECO 1. The whole sign-off of run G3
-ended ``SIGNOFF PASS`` with 30 checks passed, and its own checks passed.
+checks after those of release 1.3 and release 1.4. The whole sign-off of run G7 ended
+``SIGNOFF OPEN`` with 29 checks passed, open only on the mutant check's proof
+limit (section 12), and its own checks passed.
 
 8.5 Three-lane derivative
 -------------------------
@@ -744,99 +637,94 @@ and three VSS pairs over the 56.160 um height (VSS at 4.0, 25.6 and 47.2 um),
 and the M9 straps cross it at the same pitch, 13 VDD and 14 VSS over the
 287.712 um width, which are the block's supply pins. Each of the five SRAMs
 gets the dense macro grid of section 9.2. The static drop, with 1.5 mW for
-each lane SRAM and 2.5 mW for each staging SRAM, is 1.61% (11.2 mV) on VDD, at lane 2's SRAM, and 1.17% (8.17 mV)
-on VSS, within 3%.
+each lane SRAM and 2.5 mW for each staging SRAM, is 1.60% (11.20 mV) on VDD and 1.17% (8.17 mV) on VSS, within 3%.
 
 **Spares and fill.** Spare groups and decap fill follow the rules of sections
 8.1 and 8.2, so the derivative can take a metal-only ECO as release 1.3 did.
-The 39 groups (546 cells) make up 0.89% of the standard-cell area, and every
-logic cell lies within 22.25 um of a spare of each kind.
+The 40 groups (560 cells) make up 0.92% of the standard-cell area, and every
+logic cell lies within 22.14 um of a spare of each kind.
 
 .. image:: img/3lane_routed.png
    :width: 100%
-   :alt: Routed layout of the three-lane derivative, flow run D3
+   :alt: Routed layout of the three-lane derivative, flow run D7
 
-**Closing layout.** The derivative's closing layout (flow run D3) is compared
-below with release 1.3's. Timing, offsets and drop are those of the
+**Closing layout.** The derivative's closing layout (flow run D7) is compared
+below with that of release 1.3's function (run 14). Timing, offsets and drop are those of the
 derivative's whole sign-off; power is that of the own check at TT at 941 ps
 over the testbench's windows.
 
 ======================================  =========================  =====================================
-Item                                    Release 1.3                Three-lane derivative
+Item                                    Release 1.3's function     Three-lane derivative
 ======================================  =========================  =====================================
-Cells at synthesis                      35,803                     28,645 at 941 ps
-Placed cells, fill and taps excluded    41,544                     33,106
-Hold cells among them                   906, none on SRAM inputs   636, none on SRAM inputs
-Standard-cell area                      8,243.7 um2                6,573.5 um2 (limit 6,760 um2)
+Cells at synthesis                      35,591                     28,274 at 941 ps
+Placed cells, fill and taps excluded    40,898                     32,752
+Hold cells among them                   752, 100 on SRAM inputs    547, none on SRAM inputs
+Standard-cell area                      8,188.1 um2                6,506.5 um2 (limit 6,760 um2)
 Die                                     19,727.1 um2               16,157.9 um2 (limit 17,000 um2)
-Starting utilization                    52.2%                      52.3% (52% within 1.5%)
-Final utilization                       55.0%                      55.0%
-Setup at SS                             +48.4 ps                   +60.9 ps flow, +66.8 ps sign-off
-Hold, worst of SS and FF                +11.8 ps                   +12.1 ps flow, +11.9 ps sign-off (FF)
-Port-register offset, worst             22.5 ps (shift, SS)        21.3 ps (shift, SS), 11.9 ps functional, limit 30 ps
-Static drop, worst rail                 1.56%                      1.61% (VDD) (limit 3%)
-Full-load standard-cell power           14.896 mW                  11.151 mW (limit 11.92 mW)
-Idle and one-lane power over full load  5.7% and 28.4%             7.0% and 36.8% (one lane of three)
+Starting utilization                    52.0%                      52.0% (52% within 1.5%)
+Final utilization                       54.7%                      54.6%
+Setup at SS                             +34.5 ps                   +24.3 ps flow, +27.1 ps sign-off
+Hold, worst of SS and FF                +10.7 ps                   +11.3 ps flow, +10.9 ps sign-off (FF)
+Port-register offset, worst             25.9 ps (shift, SS)        28.8 ps (shift, SS), 14.2 ps functional, limit 30 ps
+Static drop, worst rail                 1.56%                      1.60% (limit 3%)
+Full-load standard-cell power           15.050 mW                  11.191 mW (limit 11.92 mW)
+Idle and one-lane power over full load  5.7% and 27.9%             7.6% and 37.2% (one lane of three)
 SLVT cells                              0%                         0%
-Gated flops                             99.5% of 14,534            99.4% of 11,577
+Gated flops                             99.5% of 14,476            99.4% of 11,520
 ======================================  =========================  =====================================
 
-No setup endpoint failed at any stage of the flow, and no class of path came
-within 40 ps of failing (run record of the derivative): 156 endpoints lie
-within 100 ps on the routed layout, against 4,783 in the 1,200 MHz grade.
-Sign-off's worst setup path runs in lane 2's weight multiplier, from
-``weight_held[1]`` to ``scaled[20]`` (+66.8 ps), and its worst hold path is a
-scan link between two entries of lane 2's output buffer at FF (+11.9 ps). The lanes and the
-block level are release 1.4's logic at the same period, and the shorter strip
-takes 20% of the wire out (250,203 um against 311,096 um), so the
-derivative keeps more slack than release 1.3 with RVT and LVT cells alone.
-Cells at synthesis are counted as sign-off counts them; the synthesis log's
-own count is 28,650.
+No setup endpoint failed at any stage of the flow. Sign-off's worst setup
+path runs from ``scan_in[1]`` to an accumulator entry of lane 0 (+27.1 ps),
+and its worst hold path lies in lane 2's accumulator selects at FF (+10.9
+ps). The shorter strip takes 19% of the wire out (251,614 um against 310,046
+um in release 1.3's function). Cells at synthesis are counted as sign-off
+counts them.
 
-In shift mode every scan flop is a port register. The farthest, the register
-file's ``configuration_update`` flop, arrives 21.3 ps before the mean at SS,
-within 30 ps, and in functional mode the port registers arrive within 11.9 ps
-of the mean at every corner. The derivative sets no ``early_leaf_limit``. The
-mean arrival of ``core_clk`` with the BUFx4 driver on ``clk`` is 363.3 ps at
-SS and 188.4 ps at FF (integration notes, section 13). The SRAMs meet their
-50 ps hold time without hold cells, as in release 1.3.
+In shift mode every scan flop is a port register. The farthest arrives
+28.8 ps from the mean at SS, within 30 ps, and in functional mode the port
+registers arrive within 14.2 ps of the mean at every corner. The derivative
+sets no ``early_leaf_limit``. The mean arrival of ``core_clk`` with the BUFx4
+driver on ``clk`` is 406.4 ps at SS and 212.0 ps at FF (integration notes,
+section 13). The SRAMs meet their 50 ps hold time without hold cells.
 
-**Throughput.** A lane takes the same 3,854 core cycles from a full slice's
-last input word to its trailer as in release 1.4, within the 4,100 of section
-6. With three lanes busy a slice retires every 1,284 cycles on average, and
-1,284 x 3 = 3,852 cycles, within 4,100. At 1,062.5 MHz that is 275,700 full
-slices per second in one lane and 827,500 with three lanes, three quarters of
-release 1.4's 1.103 million.
+**Throughput.** A lane takes the same cycles from a full slice's last input
+word to its trailer as in release 1.4, 3,853 in the testbench and at most
+3,854, within the 4,100 of section 6. With three lanes busy a slice retires
+every 1,284 cycles on average, and 1,284 x 3 = 3,852 cycles, within 4,100. At
+1,062.5 MHz that is at least 275,700 full slices per second in one lane and
+827,500 with three lanes, three quarters of release 1.4's 1.103 million.
 
-**Power.** Full-load standard-cell power is 11.151 mW, 74.9% of release 1.3's
-14.896 mW and within the 11.92 mW (80%) of the derivative's targets. The
+**Power.** Full-load standard-cell power is 11.191 mW, 74.4% of release 1.3's
+function's 15.050 mW and within the 11.92 mW of the derivative's targets. The
 testbench's full-load window ends at the 17th trailer, while every lane is
 busy: the lane gates are open for at least 99% of it (3.00 busy lanes by the
 gates). With three lanes the one-lane share is about I + (1 - I)/3 for an idle
-share I (section 9.3), which is within 40% for I within 10%. Idle is 7.0% and
-one lane 36.8%; in proportion to three busy lanes the one-lane share would be
-38.0%. The breakdown at TT is given below in mW.
+share I (section 9.3), which is within 40% for I within 10%. Idle is 7.6% and
+one lane 37.2%; in proportion to three busy lanes the one-lane share would be
+38.4%. The breakdown at TT is given below in mW.
 
 ====================================  ======  ========  =========
 Part                                  Idle    One lane  Full load
 ====================================  ======  ========  =========
-Lanes, each busy one                  0.000   2.159     2.24 to 2.26
-Root clock tree (``clk``)             0.422   0.422     0.422
-Lane gated clock trees, each busy     0.001   0.953     0.99 to 1.06
-Other gated clock trees               0.056   0.066     0.085
-Slice ingest                          0.133   0.149     0.115
-Lane-pair stages, packer, registers,  0.080   0.093     0.116
+Lanes, each busy one                  0.000   2.166     2.25 to 2.26
+Root clock tree (``clk``)             0.446   0.446     0.446
+Lane gated clock trees, each busy     0.001   0.941     0.97 to 1.12
+Other gated clock trees               0.057   0.065     0.081
+Slice ingest                          0.199   0.208     0.121
+Lane-pair stages, packer, registers,  0.079   0.091     0.115
 reset, divider and top logic
-Repair, hold and port buffers         0.072   0.252     0.566
-Leakage                               0.012   0.011     0.010
-Standard cells                        0.776   4.105     11.151
-SRAMs (estimate)                      0.644   4.664     13.069
+Repair, hold and port buffers         0.055   0.232     0.513
+Leakage                               0.012   0.012     0.011
+Standard cells                        0.849   4.162     11.191
+SRAMs (estimate)                      0.644   4.665     13.069
 ====================================  ======  ========  =========
 
-The idle floor is the free-running root tree (0.422 mW, 54% of idle), the
-slice ingest's input handshake and the ungated flops (valid bits, reset
-stages, the clock divider and handshakes, 70 of 11,577 flops). Leakage is
-10 to 12 uW.
+The idle floor is the free-running root tree (0.446 mW, 53% of idle), the
+slice ingest and the ungated flops (valid bits, reset stages, the clock
+divider and handshakes, 71 of 11,520 flops). The testbench drives random
+words on ``s_axis_tdata`` while ``s_axis_tvalid`` is low, and the port decode
+and the data inputs of the header and write registers follow them, so the
+ingest takes 0.199 mW at idle. Leakage is 11 to 12 uW.
 
 The derivative runs the same flow scripts in ``build/3lane`` (``make
 3lane-TARGET`` for any flow target), and ``make signoff`` runs its whole
@@ -975,10 +863,9 @@ stall          Result stream held: STATUS.pending with trailers waiting, and sli
 The sign-off limits hold ``bench_slice_cycles`` and
 ``bench_slice_interval_cycles * bench_lanes`` to at most 4,100.
 
-The testbench is locked and is the same in release 1.4. The ECO 1 patch
-changes a copy of it, whose ``config``, ``malformed``, ``counters`` and
-``stall`` runs check the behaviour of version 0x02 (testbench notes, section
-8). Two make targets show that each release's testbench fails on the other
+Release 1.4 runs a copy of the testbench that the ECO 1 patch changes, whose
+``config``, ``malformed``, ``counters`` and ``stall`` runs check the behaviour
+of version 0x02 (testbench notes, section 8). Two make targets show that each release's testbench fails on the other
 release's RTL.
 
 The mutant check of the sign-off command needs 26 of 30 mutants of its main
@@ -992,7 +879,7 @@ ECO 1 leaves the update datapath as it is, so the pending row of the proof
 limit covers the sign-off configurations of release 1.3 and of ECO 1, and the
 own proof stands in for both. The 1,200 MHz grade has the RTL of ECO 1, so
 mutant 23 stays in its draw too, and the same row and proof cover it. The grade
-runs the copy's testbench, whose patch is now locked as well.
+runs the copy's testbench.
 
 13 Flow
 =======
@@ -1000,20 +887,21 @@ runs the copy's testbench, whose patch is now locked as well.
 The flow is the project's own Tcl, one script for each stage, each saving a
 checkpoint: synthesis, floorplan (outline, macros, pins, taps, spare cells),
 grid, scan swap, placement with scan stitching, clock tree, routing, ECO, and
-finishing (decap and filler fill, GDS, views, spare map). ECO 1 adds a spare
-stage, a routing stage of the changed nets and its own finishing stage on the
-final database (section 8.3). The 1,200 MHz grade runs the same stages in a
-folder of its own, with its own settings and constraints (section 8.4). Make
+finishing (decap and filler fill, GDS, views, spare map). Release 1.4 and the
+1,200 MHz grade run the same stages in folders of their own, with their own
+settings, and the grade with its own constraints (sections 8.3 and 8.4). Make
 drives the flow and Python does the analysis. The tools that run each step,
 with their versions, are listed in the tool notes of the repository.
 
 14 RTL freeze
 =============
 
-The RTL is frozen at commit ffa8644, the last commit that changed ``rtl/``. The
-first whole sign-off of the routed block (run 4 of the flow records) found no
-fault whose cause lies in the RTL, so the freeze follows it without further
-RTL change. The frozen outline and size are given below.
+The RTL was frozen at commit ffa8644. The first whole sign-off of the routed
+block (run 4 of the flow records) found no fault whose cause lies in the RTL,
+so the freeze followed it. The frozen outline and size are given below. In
+release 1.7 two faults against the interface datasheet changed ``rtl/``, in
+the slice ingest and the output packer (section 6 and the flow record of runs
+10 to 14), and every configuration was laid out again in its outline.
 
 ==========================================  =================================
 Item                                        Value
@@ -1028,34 +916,38 @@ Cells at placement, taps excluded           38,244
 
 From here on, an RTL change needs a reason from a report, a review or a
 failing test, and that reason is recorded in the flow records. A change of
-function after release 1.3 leaves ``rtl/`` as it is and is made as an ECO, with
-its RTL change as a patch applied to a copy (section 8.3).
+function after release 1.3 leaves ``rtl/`` as it is and is kept as a patch
+applied to a copy (section 8.3); a fault in logic that every configuration
+shares is mended in ``rtl/``.
 
-15 Closing layout
-=================
+15 Closing layouts
+==================
 
-The closing layout is that of flow run 9, from the sources of commit 6dcacec.
-It keeps the RTL, the constraints, the outline and the pins of run 8, whose
-clock tree and hold repair it also keeps, and adds the spare groups of
-section 8.1 and the decap fill of section 8.2; the root tree's delay pads
-are BUFx2 (section 9.1). Release 1.3 is commit 7bab1da. The mutant check's
-proof limit stays pending against the sign-off command, as in release 1.1.1
-(section 12), and a machine that cannot prove mutant 23 within it ends
-``SIGNOFF OPEN``. The whole sign-off takes about 40 to 60 minutes, most of it
-the gate-level simulation of the ``counters`` run, and ``make signoff`` runs it
-for release 1.3, then for ECO 1 and then for the 1,200 MHz grade. Release 1.4
-is this layout with ECO 1 (section 8.3), which adds, removes, moves and
-resizes no cell, so every placed figure below holds for release 1.4 as well. The size of the closing layout is
-given below.
+The closing layouts are those of release 1.7, from the RTL with the ingest
+decoding at the port (section 6) and the flow scripts of commit b3f2ed4:
+flow run 14 for release 1.3's function, E5 for release 1.4's, G7 for the
+1,200 MHz grade and D7 for the three-lane derivative. Each keeps its
+configuration's outline, pins and supply straps; release 1.4 and the grade
+copy release 1.3's die, macros, pins and straps from run 14. The spare
+groups of section 8.1 and the decap fill of section 8.2 are in each, and the
+root tree's delay pads are BUFx2 (section 9.1). The mutant check's proof
+limit stays pending against the sign-off command (section 12), and a whole
+sign-off whose machine cannot prove mutant 23 within it ends ``SIGNOFF
+OPEN``. The whole sign-off takes about an hour, most of it the gate-level
+simulation of the ``counters`` run, and ``make signoff`` runs it for each of
+the four. The size of each closing layout is given below.
 
-==========================================  =================================
-Item                                        Value
-==========================================  =================================
-Cells at synthesis                          35,803
-Placed cells, fill and taps excluded        41,544, of them 588 spare cells
-Hold cells among them                       906 (none on SRAM inputs)
-Cell area and macro area                    8,243.7 um2 (63.1 um2 of spares)
-                                            and 2,528.1 um2
-Decap cells                                 35,714 (7,902.1 um2)
-Final utilization                           55.0%
-==========================================  =================================
+=========================================  ==============  ==============  ==============  ==============
+Item                                       Run 14          E5              G7              D7
+=========================================  ==============  ==============  ==============  ==============
+Cells at synthesis                         35,591          35,571          36,507          28,274
+Placed cells, fill and taps excluded       40,898          40,546          42,069          32,752
+Spare cells among them                     588             588             588             560
+Hold cells among them                      752             429             847             547
+Of those, on SRAM inputs                   100             176             160             0
+Cell area, spares included (um2)           8,188.1         8,165.1         8,278.9         6,506.5
+Macro area (um2)                           2,528.1         2,528.1         2,528.1         2,247.2
+Decap cells                                35,747          35,880          35,669          29,287
+Decap area (um2)                           7,961.6         7,990.0         7,857.2         6,530.3
+Final utilization                          54.7%           54.6%           55.2%           54.6%
+=========================================  ==============  ==============  ==============  ==============

@@ -1,4 +1,94 @@
-# Griselinia-CS release 1.6
+# Griselinia-CS release 1.7
+
+Release 1.7 fixes two faults of the RTL that every configuration shares and
+delivers the four configurations again, each laid out from the fixed RTL:
+release 1.3's function (`griselinia_cs`, flow run 14), release 1.4's
+(`griselinia_cs_eco1`, run E5), the 1,200 MHz grade (`griselinia_cs_1200`,
+run G7) and the three-lane derivative (`griselinia_cs_3lane`, run D7). The
+configurations keep their functions, register versions and `ID` values, their
+outlines, pins, pin order, supply straps and port budgets, and their
+testbenches gain one run. A release is named by its commit. Release 1.7 is
+commit 4382a8e.
+
+**Where it stands.** Each closing layout ran its whole sign-off with `--record`
+on the AMD EPYC machine of 15 cores, one after another
+(`runs/20_ingest_fix.rst`). Release 1.4's (run E5) gave `SIGNOFF PASS
+griselinia_cs_eco1: 30 passed`, and the derivative's (run D7) `SIGNOFF PASS griselinia_cs_3lane: 29 passed`. Release 1.3's function (run 14) and the grade
+(run G7) gave `SIGNOFF OPEN` with every check passed but the mutant check,
+whose proof of mutant 23 was stopped at its 20 CPU s limit beside the
+sign-off's own gate-level runs, the fault of the command that `signoff/pending`
+lists; the mutant check alone on release 1.3's function then proved it in 3.1
+CPU s and passed, and ECO 1's run proved it in the grade's draw. Every own
+check passed on the four layouts. Release 1.4's hold at FF, +4.9 ps in
+functional mode and +1.8 ps in shift mode, is below the specification's +5 ps
+and stands in the pending list. A clean-checkout `make signoff` and the
+`--release` runs were not run for this release.
+
+## Changes of release 1.7 since release 1.6
+
+- **`STATUS.pending`** also covers the words held in the output buffer, so it
+  reads 1 while a trailer waits at a stalled result stream (interface
+  datasheet, section 5.2). It read 0 with one, two or three trailers held.
+- **Slice ends at the port.** The ingest decodes every word as it crosses the
+  port. A slice's queue entry, `ACCEPTED`, `MALFORMED` and `STATUS.malformed`
+  follow its last word's transfer within 4 core cycles, whatever a lane load
+  is doing; they waited up to 128 cycles behind a load of the SRAM being
+  written, and a clear or W1C written meanwhile saw stale counts.
+- **`s_axis_tready`** is low only for the reasons of datasheet section 2.2.
+  The input skid buffer and the single write stage are replaced by one write
+  register for each staging SRAM. A staged word is refused while its SRAM's
+  write register waits behind a load, and a slice that waits for a slot or an
+  order queue entry is refused at its first group word. An empty slice behind
+  a slice whose last words met a load was refused for up to 128 cycles.
+- **Throughput.** A lone full slice takes 3,853 cycles from its last input
+  word to its trailer (3,854 before), and the slice interval stays 963 cycles
+  at four lanes and 1,284 at three.
+- **Release 1.4's layout.** The fix cannot be made on spare gates, so release
+  1.4 is laid out from its RTL in release 1.3's slot, as the grade is, with a
+  `[frozen]` table that holds its pins, pin order, outline, ports and the M8,
+  V8 and M9 straps to release 1.3's layout. Its abstract is release 1.3's,
+  byte for byte. The metal change's scripts stay in `eco/eco1/` and
+  `scripts/` and run at commit 9f65bfc.
+- **Outlines and pins.** Release 1.3's settings fix its outline at 314.928 x
+  62.640 um, and the floorplan copies release 1.3's and the derivative's
+  signal pins from their committed abstracts. Every abstract is byte for byte
+  that of release 1.6.
+- **Testbench.** The `stall` run checks `STATUS.pending` with one, two and
+  three trailers held, an empty slice behind a slice whose last words meet a
+  lane load of their SRAM (each word taken within 4 cycles of being offered),
+  and a clear, a W1C and a clear after a malformed slice written after such a
+  slice's last word. It fails on the RTL before the fix of every
+  configuration. The `accepted` run is folded into the `counters` run, since
+  sign-off takes at most twelve runs. `SEND` takes a wait limit, and `HOLD`
+  holds `m_axis_tready` low.
+- **Datasheet.** The register handshake, the timing of the counters and
+  status, `lane_busy`, the enable, the ready after reset, the word at which a
+  waiting slice stops and the slices taken with a stalled result stream are
+  stated, and the full-slice count is a bound of at most 3,854 cycles.
+
+The figures below are from each whole sign-off with `--record`, from the own
+power check at TT, `make cell-kinds` and `make own-spares` on the final
+layouts.
+
+| Figure | Release 1.3 function, run 14 | Release 1.4 function, run E5 | Grade, run G7 | Derivative, run D7 |
+|---|---|---|---|---|
+| Whole sign-off with `--record` | `SIGNOFF OPEN`, 28 passed, open: mutants | `SIGNOFF PASS`, 30 passed | `SIGNOFF OPEN`, 29 passed, open: mutants | `SIGNOFF PASS`, 29 passed |
+| Setup at SS | +34.5 ps | +39.1 ps | +31.5 ps (833 ps) | +27.1 ps |
+| Hold at SS / FF, worst mode | +32.0 / +10.7 ps | +14.5 / +4.9 ps (functional), +1.8 ps (shift FF) | +31.2 / +11.1 ps | +30.7 / +10.9 ps |
+| Hold cells | 752, 100 on SRAM inputs | 429, 176 on SRAM inputs | 847, 160 on SRAM inputs | 547, none on SRAM inputs |
+| Port registers from the mean, functional / shift | 10.5 / 25.9 ps | 12.2 / 29.5 ps | 8.5 / 16.5 ps | 14.2 / 28.8 ps |
+| Mean `core_clk` arrival, ideal edge, SS / FF | 351.7 / 185.2 ps | 370.0 / 195.5 ps | 345.8 / 181.9 ps | 378.7 / 202.3 ps |
+| Static drop, VDD / VSS | 1.26% / 1.56% | 1.26% / 1.56% | 1.41% / 1.76% | 1.60% / 1.17% |
+| Start / final utilization | 52.0% / 54.7% | 52.0% / 54.6% | 52.4% / 55.2% | 52.0% / 54.6% |
+| Standard-cell area | 8,188.1 um2 | 8,165.1 um2 | 8,278.9 um2 | 6,506.5 um2 |
+| Standard cells, idle / one lane / full load (TT) | 0.856 / 4.206 / 15.050 mW | 1.019 / 4.501 / 15.026 mW | 0.991 / 4.833 / 17.069 mW | 0.849 / 4.162 / 11.191 mW |
+| Idle / one lane over full load | 5.7% / 27.9% | 6.8% / 30.0% | 5.8% / 28.3% | 7.6% / 37.2% |
+| Gated flops | 99.5% of 14,476 | 99.5% of 14,476 | 99.5% of 14,476 | 99.4% of 11,520 |
+| Spares, share and reach | 0.77%, 23.22 um | 0.77%, 23.14 um | 0.76%, 23.06 um | 0.92%, 22.14 um |
+| Slice in one lane, interval x lanes | 3,853; 963 x 4 = 3,852 | 3,853; 963 x 4 = 3,852 | 3,853; 963 x 4 = 3,852 | 3,853; 1,284 x 3 = 3,852 |
+| Coverage, lines / branches; mutants, main / control | 98.9% / 98.6%; 25 of 30 (26 alone) / 19 of 20 | 98.9% / 98.6%; 26 of 30 / 19 of 20 | 98.9% / 98.6%; 25 of 30 / 19 of 20 | 98.9% / 98.1%; 26 of 30 / 19 of 20 |
+
+## Release 1.6
 
 Release 1.6 is the first derivative of the block: release 1.4's function with
 three lanes instead of four, laid out in full at 941 ps in a smaller strip of
@@ -546,7 +636,7 @@ Release 1.0 is commit 40bd5b3 (`runs/07_closing_run.rst`).
 - Constraints of the functional and shift modes
 - Layout scripts from synthesis to GDS, and the sign-off configuration
 - The committed LEF abstract, Liberty models of both modes at SS and FF and the spare map in `views/`
-- ECO 1: its patches and stage scripts in `eco/eco1/`, its sign-off configuration, and the committed abstract, Liberty models and spare map of release 1.4 in `views/eco1/`
+- ECO 1: its patches in `eco/eco1/`, with the metal change's stage scripts that run at commit 9f65bfc, release 1.4's settings, its sign-off configuration, and the committed abstract, Liberty models and spare map of release 1.4 in `views/eco1/`
 - The 1,200 MHz grade: its settings, its sign-off configuration and locked limits, and the committed abstract, Liberty models and spare map of release 1.5 in `views/g1200/`
 - The three-lane derivative: its patches and checks in `derivative/3lane/`, its settings, its sign-off configuration and locked limits, and the committed abstract, Liberty models and spare map of release 1.6 in `views/3lane/`
 - Datasheet, specification, integration notes and flow run records in `doc/`
@@ -557,7 +647,7 @@ Release 1.0 is commit 40bd5b3 (`runs/07_closing_run.rst`).
 `make views` rebuilds the layout of release 1.3 if needed and writes its
 hand-off set into `build/flow/views/`, and `make views-check` reads it back.
 `make eco1-views` writes release 1.4's set, with the same files, into
-`build/eco1/flow/views/` from the final layout of ECO 1, and `make
+`build/eco1/flow/views/` from release 1.4's final layout, and `make
 eco1-own-checks` reads it back among the own checks. `make g1200-views`
 writes release 1.5's set into `build/g1200/flow/views/`, with constraints at
 833 ps, and `make g1200-own-checks` reads it back in a clean environment.
@@ -573,60 +663,59 @@ and `make 3lane-own-checks` reads it back in the same way.
 | `griselinia_cs_shift_SS.lib`, `griselinia_cs_shift_FF.lib` | Timing models, shift mode, with the arcs of `scan_en` and the scan ports |
 | `griselinia_cs_{SS,TT,FF}.spef` | Parasitics, one RC set for every corner |
 | `griselinia_cs_{func,shift}_{SS,FF}.sdc` | Constraints of each mode at each corner, without the sign-off script |
-| `griselinia_cs_spares.csv` | Spare map: every spare cell's group, master, lower-left corner, orientation and the flops' clock nets; in release 1.4 also `used` or `free` |
+| `griselinia_cs_spares.csv` | Spare map: every spare cell's group, master, lower-left corner, orientation and the flops' clock nets |
 
 ## Known limits
 
 - A whole sign-off takes about an hour, most of it the gate-level
-  simulation of the `accepted` run, which needs 42 minutes from each start
-  on the final netlist. `make signoff` runs it for release 1.3, for ECO 1,
-  for the 1,200 MHz grade and for the three-lane derivative.
-- Four mutants of the main draw and one of the control draw survive. They
-  change no output in any cycle of the twelve runs. The main draw meets its
-  bar only where the check proves mutant 23 within 20 CPU seconds; elsewhere
-  it ends at 25 of 30, and the pending row and the stand-in proof cover it,
-  for release 1.3, ECO 1 and the 1,200 MHz grade.
+  simulation of the `counters` run, which carries the accepted-slice carry
+  and needs about 45 minutes from each start on the final netlist. `make
+  signoff` runs it for each of the four configurations.
+- The mutant check stops each proof at 20 CPU seconds. Main mutant 23 (the
+  derivative's 20) changes no output, and the check proves it in 3 to 18 CPU
+  s on this machine, but not always on a loaded one: in the whole sign-off of
+  release 1.3's layout of release 1.7 (flow run 14), beside flows and own
+  checks, it was stopped at the limit and the draw ended at 25 of 30 (`SIGNOFF
+  OPEN`), and the mutant check alone then proved it in 3.1 s (26 of 30). The
+  pending row and the stand-in proof cover it in every configuration.
+- The other survivors of the main draw (11, 14, 16 and 24) and one of the
+  control draw (103) change no output in any cycle of the earlier runs; the
+  comparison was not repeated over the `stall` run.
 - The SRAM views are typical only, so SRAM timing carries a 10% derate and
   the SRAM power, the full-load power and the static drop are estimates.
+- Release 1.3's own targets against release 1.2 are missed in its layout of
+  release 1.7: idle standard-cell power 0.856 mW (+3.4%, bar +2%) and full
+  load 15.050 mW (+2.2%, bar +2%). The mean clock arrival from an ideal edge,
+  351.7 ps at SS, is 13.3 ps earlier than release 1.2's and 15.1 ps earlier
+  than release 1.3's, so a top balanced on release 1.3 must take the figure
+  of the integration notes, section 2. These were not tried again on the
+  fixed RTL.
 - Full-load standard-cell power, a target of release 1.2, was to fall 5%
-  below release 1.1.1's; it is 2.8% below in release 1.3 (14.896 mW, 1.2%
-  above release 1.2's 14.726 mW).
-- 906 hold cells remain, none on SRAM inputs, 414 on scan links and 336 on
-  paths from the ports, whose minimum input delay of 0 counts from the mean
-  clock arrival.
-- The idle figure of release 1.3 meets its bar by 2.6 uW. The clock tree
-  builder's root tree follows the placement, and the spare groups changed it:
-  without the smaller delay pads, idle power was 0.850 mW, and other trials
-  ran from 0.890 to 1.027 mW.
-- ECO 1 uses five spares, both NAND2 of `spare_02` among them, so the free
-  NAND2 spares reach every logic cell within 25.08 um, above the 25 um that
-  the groups were placed for. The other kinds reach within 23.14 um. The
-  spare check reports the reach of a layout with used spares and does not
-  hold it to 25 um.
+  below release 1.1.1's (14.560 mW); it is 15.050 mW in release 1.3's
+  function and was 14.896 mW in release 1.3.
+- Release 1.3's function has 752 hold cells, 100 of them on SRAM inputs (its
+  bar is 100), 345 on scan links and 247 on paths from the ports, whose
+  minimum input delay of 0 counts from the mean clock arrival.
 - Decap leakage is in no power figure.
 - The locked `cells` setting (108,000) is a bound on synthesis, not the
   planned size. With the size check's ratio of 1.5 it allows 162,000
-  synthesized logic cells, three times the planned 54,000. The specification
-  states this, and the project's own row for it in `signoff/pending` is
-  removed.
+  synthesized logic cells, three times the planned 54,000.
 - Under the project's simulator the locked testbench's `reset` run fails on
   release 1.3's RTL as well as on ECO 1's, because its reset operation drops
   the register request valids at the clock edge itself. Verilator, which
   sign-off uses, passes it. The line is listed and marked in both cross-run
-  lists, and the fix is left for a later release of the testbench.
-- The twelve testbench runs of the ECO configuration took 60 s against the
-  bench's aim of 40 s (43 to 44 s in release 1.3). Sign-off notes this and
-  does not fail on it.
+  lists.
+- The twelve testbench runs take 53 to 80 s against the bench's aim of 40 s.
+  Sign-off notes this and does not fail on it.
 - The scan chains' inversion parity follows the layout and is given in the
-  integration notes for this layout.
-- The derivative's mutant draw has four survivors (9, 10, 21 and 29) and one
-  in control (102); 29 is new to its draw. The testbench stays locked in
-  release 1.6, so no test was added for them.
+  integration notes for each layout.
+- The derivative's mutant draw has four survivors (10, 11, 21 and 28) and one
+  in control (102); no test was added for them.
 - The spare check reads the spare rows from `flow/settings.tcl` by text for
   every configuration. None changes them, but a configuration that did so in
   its own settings would not be seen.
-- The views check no longer holds the abstracts of releases 1.3 and 1.4 to a
-  fixed outline, since their settings fix none; the abstract check and the
-  die goal still hold it.
 - The views check lists differing implant layers in an order that can
   change between runs.
+- CI took 29.5 minutes on the release's commit, beside a whole sign-off and
+  at low priority, over its aim of 20 minutes; release 1.4's flow through
+  placement is new in it.
